@@ -1,0 +1,447 @@
+Lenoir-BOA interface
+====================
+
+The block has five interfaces: the pixel input, three output streams
+(profile, record and drive), the register port on its own clock, and the scan
+port. N is ``lenoir_pkg::LANES``. All pixel, profile, record and drive ports
+are sampled or launched on the rising edge of ``clk_core``; the register port
+is on ``clk_reg``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     - west
+     - core clock, 7.30 ns
+   * - ``rst_core_n``
+     - in
+     - 1
+     - west
+     - core reset, asynchronous, low for at least 60 ns
+   * - ``clk_reg``
+     - in
+     - 1
+     - west
+     - register port clock, 20 ns, asynchronous to ``clk_core``
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - west
+     - register port reset, asynchronous, low for at least 60 ns
+   * - ``pix_valid``
+     - in
+     - 1
+     - north
+     - a pixel of every lane is presented
+   * - ``pix_data``
+     - in
+     - 12N
+     - north
+     - lane i's pixel in bits 12i+11 to 12i, unsigned
+   * - ``pix_row_last``
+     - in
+     - 1
+     - north
+     - last pixel of the group's rows
+   * - ``pix_frame_first``
+     - in
+     - 1
+     - north
+     - first pixel of a frame (column 0 of group 0)
+   * - ``pix_frame_last``
+     - in
+     - 1
+     - north
+     - last pixel of the frame, implies ``pix_row_last``
+   * - ``pix_abort``
+     - in
+     - 1
+     - north
+     - discard the open frame, read in every cycle
+   * - ``prof_valid``
+     - out
+     - 1
+     - south
+     - a profile word is presented, one cycle per word
+   * - ``prof_data``
+     - out
+     - 56
+     - south
+     - profile word, holds while ``prof_valid`` is low
+   * - ``rec_valid``
+     - out
+     - 1
+     - south
+     - a committed record is presented
+   * - ``rec_data``
+     - out
+     - 64
+     - south
+     - drop record
+   * - ``rec_ready``
+     - in
+     - 1
+     - south
+     - the reader takes the record in this cycle
+   * - ``drv_valid``
+     - out
+     - 1
+     - south
+     - one-cycle drive update strobe
+   * - ``drv_delay``
+     - out
+     - 16
+     - south
+     - drop delay, Q6.10 drop periods
+   * - ``drv_amplitude``
+     - out
+     - 16
+     - south
+     - drive amplitude code
+   * - ``reg_req``
+     - in
+     - 1
+     - west
+     - register request, four-phase
+   * - ``reg_we``
+     - in
+     - 1
+     - west
+     - write when high, read when low
+   * - ``reg_addr``
+     - in
+     - 8
+     - west
+     - register address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - west
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - west
+     - acknowledge, four-phase
+   * - ``reg_rdata``
+     - out
+     - 32
+     - west
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - scan shift enable, opens the clock gates
+   * - ``scan_mode``
+     - in
+     - 1
+     - west
+     - test mode, bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 9
+     - west
+     - chain inputs: 0 to 7 on ``clk_core``, 8 on ``clk_reg``
+   * - ``scan_out``
+     - out
+     - 9
+     - west
+     - chain outputs, low in the RTL until the chains are stitched
+
+Port timing
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``pix_*``
+     - ``clk_core``
+     - 2.9 ns
+     -
+   * - ``prof_*``, ``drv_*``
+     - ``clk_core``
+     -
+     - 3.3 ns
+   * - ``rec_*``
+     - ``clk_core``
+     - 3.3 ns
+     - 3.3 ns
+   * - ``reg_*``
+     - ``clk_reg``
+     - 10 ns
+     - 10 ns
+   * - ``scan_*`` (``shift`` only)
+     - either, 40 ns
+     - 10 ns
+     - 10 ns
+
+Pixel port
+----------
+
+The sensor receiver drives every pixel port on ``clk_core``. The frame, row
+and abort rules are those of the specification. A frame is presented as
+ceil(256/N) groups of W pixels, with W from 32 to 256 and the same for every
+row of the frame. ``pix_row_last``, ``pix_frame_first`` and
+``pix_frame_last`` are read only with ``pix_valid``; ``pix_abort`` is read in
+every cycle.
+
+Profile port
+------------
+
+One 56-bit word leaves for every valid row, lane i's word exactly 10 + i
+cycles after the cycle in which its group's last pixel was presented. The port
+has no ready. Word fields are those of the specification.
+
+Record port
+-----------
+
+A valid/ready stream of committed drop records, oldest first. A record is
+taken in a cycle in which ``rec_valid`` and ``rec_ready`` are both high.
+``rec_valid`` never falls and ``rec_data`` never changes until the record is
+taken. A frame's records become visible together, after all of them have been
+written.
+
+Drive port
+----------
+
+``drv_valid`` is high for one cycle per tracked frame, at most 1,000 cycles
+after the frame's last pixel. ``drv_delay`` and ``drv_amplitude`` change only
+in that cycle.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``clk_reg``:
+
+#. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
+   ``reg_wdata`` stable.
+#. The block raises ``reg_ack``; after a read ``reg_rdata`` holds the data
+   while ``reg_ack`` is high.
+#. The master lowers ``reg_req``; the address and data may then change.
+#. The block lowers ``reg_ack``, and the master may raise the next request.
+
+An access takes about eight ``clk_reg`` cycles. ``reg_rdata`` is zero after
+``rst_reg_n``, changes only when a read is acknowledged and keeps its value
+through writes. A master must hold ``reg_req`` low while ``rst_reg_n`` is low.
+
+Registers
+~~~~~~~~~
+
+Addresses count 32-bit registers. Unlisted addresses read zero and ignore
+writes. Bits that a register does not list read zero and ignore writes. All
+registers are cleared to their reset values by the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Meaning
+   * - 0x00
+     - ID
+     - RO
+     - 31:0
+     - 0x4C42_NN01
+     - block code 0x4C42, N in bits 15:8, version 1
+   * - 0x01
+     - CONTROL
+     - RW
+     - 0
+     - 0
+     - restart: the next frame that starts loads the Kalman states from
+       DELAY_INIT and AMP_INIT; cleared when that frame's snapshot takes it
+   * - 0x02
+     - THRESHOLD
+     - RW
+     - 15:0
+     - 0x0200
+     - edge magnitude threshold
+   * - 0x03
+     - START_CENTER
+     - RW
+     - 15:0
+     - 0x8000
+     - jet center for a frame's first group, Q8.8 column
+   * - 0x04
+     - BREAK_WIDTH
+     - RW
+     - 15:0
+     - 0x0400
+     - smoothed width below which the jet has broken off, Q8.8
+   * - 0x05
+     - HYSTERESIS
+     - RW
+     - 15:0
+     - 0x0100
+     - neck hysteresis, Q8.8
+   * - 0x06
+     - TARGET_ROW
+     - RW
+     - 7:0
+     - 0x80
+     - break-off row that the amplitude update steers to
+   * - 0x07
+     - DELAY_BASE
+     - RW
+     - 15:0
+     - 0
+     - delay at break-off row 0, Q6.10 drop periods
+   * - 0x08
+     - DELAY_PER_ROW
+     - RW
+     - 15:0
+     - 0
+     - delay per row, unsigned Q0.16 drop periods
+   * - 0x09
+     - DELAY_GAIN
+     - RW
+     - 15:0
+     - 0x2000
+     - Kalman gain of the delay, unsigned Q0.16
+   * - 0x0A
+     - AMP_PER_ROW
+     - RW
+     - 15:0
+     - 0
+     - amplitude change per row of break-off error, signed Q8.8 codes
+   * - 0x0B
+     - AMP_GAIN
+     - RW
+     - 15:0
+     - 0x2000
+     - Kalman gain of the amplitude, unsigned Q0.16
+   * - 0x0C
+     - DELAY_INIT
+     - RW
+     - 15:0
+     - 0
+     - delay state loaded by a restart, Q6.10
+   * - 0x0D
+     - AMP_INIT
+     - RW
+     - 15:0
+     - 0
+     - amplitude state loaded by a restart, code
+   * - 0x10
+     - FRAMES
+     - RO
+     - 31:0
+     - 0
+     - bits 15:0 tracked frames, bits 31:16 frames dropped because a pass
+       was still running; both wrap
+   * - 0x11
+     - ERRORS
+     - RO
+     - 31:0
+     - 0
+     - bits 15:0 aborted frames, bits 31:16 frames rolled back from the
+       queue; both wrap
+   * - 0x12
+     - RESULT
+     - RO
+     - 31:0
+     - 0x0000_0100
+     - last pass: bits 8:0 break-off row (256 for none), bits 23:16 drop
+       records formed, bits 31:24 neck count
+   * - 0x13
+     - NECK
+     - RO
+     - 15:0
+     - 0xFFFF
+     - last pass: narrowest neck, Q8.8 (0xFFFF for none)
+   * - 0x14
+     - DRIVE
+     - RO
+     - 31:0
+     - 0
+     - bits 15:0 ``drv_delay``, bits 31:16 ``drv_amplitude``
+   * - 0x15
+     - QUEUE
+     - RO
+     - 8:0
+     - 0
+     - committed records not yet read
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Register write and a frame's snapshot in the same core cycle
+     - The snapshot takes the old value; the write applies from the next
+       frame. As seen from the port, a write acknowledged before a frame's
+       first pixel is presented applies to that frame, a write requested
+       after it does not, and in between the order is free.
+   * - CONTROL write and the snapshot that clears restart
+     - The snapshot takes the old bit and clears it; a restart written in
+       that cycle is kept for the next frame.
+   * - Status read and a counter update in the same cycle
+     - The read returns the value before the update.
+   * - Record taken and a commit in the same cycle
+     - Both happen; the committed records follow the one taken.
+   * - Record taken and a rollback in the same cycle
+     - Both happen; a rollback removes only tentative records.
+   * - Tentative write and a queue read on one macro in the same cycle
+     - The write goes first; the read waits a cycle.
+   * - Abort and a bank swap
+     - An abort of the filling frame never stops a swap already due for the
+       frame before it; the aborted frame itself never swaps.
+   * - Frame end while a pass runs
+     - The frame is dropped and counted in FRAMES.
+   * - Core reset and a register access
+     - The access lands exactly once: acknowledged before the reset took
+       effect (a write is then cleared by the reset), or performed and
+       acknowledged after the reset ends. ``reg_ack`` stays low while the
+       core is in reset.
+   * - Register port reset and a register access
+     - The access is not acknowledged and may or may not have been
+       performed.
+   * - Core reset and a register port reset together
+     - Each acts as alone; the master restarts the access.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - Unaffected
+   * - ``rst_core_n``
+     - 60 ns
+     - lanes, profile port, banks' control, pass, queue and its records,
+       Kalman states, register file, counters; ``reg_ack`` held low
+     - ``reg_port`` holding registers, SRAM contents
+   * - ``rst_reg_n``
+     - 60 ns
+     - ``reg_port``: ``reg_ack``, ``reg_rdata``, request
+     - everything on ``clk_core``
+
+No port accepts a transfer while the logic behind it is in reset. The first
+pixel accepted after ``rst_core_n`` rises is the one presented after the
+second rising edge of ``clk_core`` that follows the release, and an access requested in the first
+``clk_reg`` cycle after ``rst_reg_n`` rises is held until the synchronizer
+releases and then performed once.

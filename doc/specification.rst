@@ -1,0 +1,576 @@
+Lenoir-BOA specification
+========================
+
+Lenoir-BOA finds the edges of the fluid jet in every image row, tracks the
+jet's width down the frame, finds the break-off row and the drops below it,
+and steers the drop delay and drive amplitude of the sorter once per frame.
+It is one flat block, ``lenoir_boa``, in IHP SG13G2 at 137 MHz (7.30 ns at
+the slow corner), with four kit SRAMs. This note is the plan of record. The
+ports and registers are tabulated in the interface note, and the review
+findings in the design review table.
+
+Sizes and names
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Row lanes ``LANES`` (N)
+     - 4, a constant of ``lenoir_pkg`` that the testbench shares; 3 to 6 are
+       supported
+   * - Frame
+     - 256 rows of W pixels, 32 <= W <= 256, 12-bit pixels
+   * - Core clock ``clk_core``
+     - 7.30 ns, reset ``rst_core_n``
+   * - Register clock ``clk_reg``
+     - 20 ns, asynchronous to ``clk_core``, reset ``rst_reg_n``
+   * - Modes
+     - ``func`` and ``shift`` (both clocks at 40 ns)
+   * - Lane depth B
+     - 10 register stages from the pixel pins to the profile port
+   * - Profile latency
+     - B + i cycles for lane i, at most 15 for N = 6
+
+Normal operation
+----------------
+
+The sensor receiver presents N rows of one frame at a time, one pixel of each
+row per cycle, all at the same column. Lane i of group g carries image row
+g x N + i. A frame of 256 rows of width W therefore takes W x ceil(256/N)
+cycles (16,384 cycles for N = 4 and W = 256). A lane never stalls, and
+``pix_valid`` may drop between any two pixels.
+
+Each lane filters its row, suppresses non-maxima, fits each edge to sub-pixel
+precision and pairs the edges that bracket the jet center. At the row's end
+the lane's profile word leaves on the profile port, lanes in order, and is
+written into the filling profile bank at the row's address. When the frame's
+last word has been written the two banks swap. During the next frame the
+neck tracker reads the filled bank, finds the break-off row, and the drop
+labeler writes one record per drop into the record queue. The frame's records
+are committed in one step at the end of that pass, and the Kalman update then
+presents one drive update.
+
+Frame, row and abort rules
+--------------------------
+
+A pixel is accepted in a cycle with ``pix_valid`` high and ``pix_abort`` low,
+while a frame is open or when ``pix_frame_first`` is high.
+
+* A frame opens with an accepted pixel that carries ``pix_frame_first``. That
+  pixel is column 0 of group 0.
+* ``pix_row_last`` marks the last pixel of the group's rows. The next accepted
+  pixel is column 0 of the next group.
+* ``pix_frame_last`` marks the frame's last pixel and implies
+  ``pix_row_last``. The frame closes after that pixel.
+* ``pix_abort`` is read in every cycle, whether or not ``pix_valid`` is high.
+  It closes an open frame at once, and the pixel of that cycle is not
+  accepted. An abort in the same cycle as ``pix_frame_last`` therefore
+  discards that frame, and an abort in the same cycle as
+  ``pix_frame_first`` keeps the frame from opening. An abort with no frame
+  open has no effect and is not counted.
+* A ``pix_frame_first`` while a frame is open discards the open frame, counts
+  it as aborted, and opens the new one.
+* Pixels outside an open frame are ignored. After a reset, a frame that is
+  already streaming is ignored until its next ``pix_frame_first``.
+
+Rows of a discarded frame whose last pixel was accepted before the abort have
+already left on the profile port and stay valid there. The discarded frame's
+bank is never swapped in, so it is never tracked and gives no records and no
+drive update.
+
+The lane row number is nine bits wide. Lane i starts each frame at row i and
+adds N at every row end, holding at 256 or above. A lane row above 255 is
+invalid: it sends no profile word and writes no bank entry. This happens in
+the last group when N does not divide 256, and for any group beyond
+ceil(256/N). The number of valid rows of a frame, R, is at most 256 and is
+stored with its bank.
+
+The minimum row width is 32 pixels. At that width a frame outlasts a tracking
+pass at every N (1,376 cycles for N = 6 against a pass of at most 1,000).
+Rows narrower than 32 pixels are processed by the same rules, but a frame
+that ends while the previous pass still runs is dropped and counted, and rows
+narrower than N pixels lose profile words, because a new group's row end
+restarts the word sequence of the one before.
+
+Lane pipeline
+-------------
+
+Stage registers carry their stage number (``s1_`` to ``s10_``). Each stage
+acts on a valid item from the stage before it and passes the item's row
+markers along, so the latency from a row's last pixel to its word is fixed.
+History registers inside a stage (the pixel window and the neighbour values)
+move only on a valid item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - Input registers: the pixel, a private copy of every strobe, the column
+       and row counts, the frame-open flag and the settings snapshot. A
+       window of the last seven pixels of the row.
+   * - 2
+     - Gradient of column c = j - 3 when pixel j is in stage 1: three
+       pre-differences and the weighted sum, a signed 17-bit value.
+   * - 3
+     - Magnitude, sign and leading-one position.
+   * - 4
+     - Normalize, 32-entry table with interpolation, log2 of the magnitude;
+       neighbour compares of the column before.
+   * - 5
+     - Suppression decision against the threshold, fit numerator and
+       denominator.
+   * - 6
+     - Clamp test and two quotient bits.
+   * - 7
+     - Three quotient bits.
+   * - 8
+     - Last two quotient bits, truncation toward zero, clamp to half a pixel.
+   * - 9
+     - Edge position in Q8.8 (256 x column plus or minus the quotient), pairing
+       update against the group center.
+   * - 10
+     - Row-end selection into the profile output register (lane 0) or the
+       lane's holding register.
+
+The log2 is computed once per column and delayed, so the fit reads three
+stored values rather than running three log units. A divide step costs 1.5 to
+1.8 ns at the slow corner, so a stage holds at most three.
+
+Filter
+~~~~~~
+
+With p(x) the pixel at column x of the row, the gradient of column c is
+
+    g(c) = -p(c-3) - 4 p(c-2) - 5 p(c-1) + 5 p(c+1) + 4 p(c+2) + p(c+3)
+
+computed as 5 (p(c+1) - p(c-1)) + 4 (p(c+2) - p(c-2)) + (p(c+3) - p(c-3)).
+Its range is +/-40,950, held as a signed 17-bit value. A gradient exists for
+columns 3 to W-4. The window never mixes two rows: a gradient is formed only
+once the row has given seven pixels, which the column count in stage 1
+decides.
+
+Magnitude and log2
+~~~~~~~~~~~~~~~~~~
+
+The magnitude m(c) = |g(c)| fits in 16 bits. Its log2 L(c) is an unsigned
+Q4.8 value (12 bits):
+
+* For m = 0, L = 0 (the same as for m = 1).
+* Otherwise e is the position of the leading one (0 to 15) and
+  f = (m << (15 - e)) mod 2^15 is the 15-bit normalized fraction.
+* The table index is k = f[14:10] and the interpolation weight t = f[9:4].
+* L = 256 e + T[k] + (((T[k+1] - T[k]) x t) >> 6).
+
+T[k] = round(256 log2(1 + k/32)) for k = 0 to 32, with T[32] = 256 implied:
+
+    0, 11, 22, 33, 44, 54, 63, 73, 82, 92, 100, 109, 118, 126, 134, 142,
+    150, 157, 165, 172, 179, 186, 193, 200, 207, 213, 220, 226, 232, 238,
+    244, 250, (256)
+
+T rises strictly, so L never falls as m rises.
+
+Non-maximum suppression
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Column c holds an edge when gradients c-1, c and c+1 all exist in the row and
+
+* m(c) > m(c-1), m(c) >= m(c+1), and
+* m(c) > THRESHOLD (the frame's snapshot).
+
+The tie rule keeps the left column of a plateau. Edges therefore lie in
+columns 4 to W-5, and the last one is decided in the slot of the row's last
+pixel. The edge is rising where g(c) > 0 and falling where g(c) < 0; a zero
+gradient cannot pass the threshold test.
+
+Sub-pixel fit
+~~~~~~~~~~~~~
+
+The Gaussian three-point fit uses the logs of the three magnitudes. With
+L- = L(c-1), L0 = L(c) and L+ = L(c+1):
+
+* numerator n = L+ - L- (signed), N = |n|;
+* denominator D = 2 (2 L0 - L- - L+), which the suppression rule keeps at zero
+  or above.
+
+The offset magnitude q, in units of 1/256 pixel (Q1.8), is
+
+* 0 where D = 0 (a flat-topped peak);
+* 128 (half a pixel) where 2N >= D, the clamp;
+* otherwise floor(256 N / D), between 0 and 127.
+
+The divider is restoring: the remainder starts at N, and each of eight steps
+doubles it and subtracts D where it can, giving quotient bits 2^-1 to 2^-8.
+The first bit is the clamp test. The offset is +q where n > 0, -q where n < 0
+and 0 where n = 0. The edge position is P = 256 c + offset, in Q8.8, which
+always lies inside the row.
+
+Pairing and the group center
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The jet is back-lit, so it is darker than the background: its left boundary
+is a falling edge and its right boundary a rising edge. Against the group
+center C (Q8.8), each lane keeps for its row:
+
+* left: the last falling edge with P <= C (the nearest to the center from the
+  left), with its magnitude;
+* right: the first rising edge with P > C, with its magnitude.
+
+All lanes of a group use the same center. Group 0 of a frame uses the start
+center from the frame's snapshot. Each later group uses the midpoint
+(left + right) >> 1 (a 17-bit sum, truncated) of the highest-numbered lane of
+the group before that has a valid row and both edges. A group without such a
+lane keeps the center it had. The update from a frame's last group is never
+applied to the next frame, because the next frame's group 0 always uses its
+start center; the same holds after an abort.
+
+Profile word
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 55:48
+     - row, 0 to 255
+   * - 47:44
+     - flags: bit 44 left found, bit 45 right found, bit 46 pair (both found),
+       bit 47 the group used the start center (no update since frame start)
+   * - 43:32
+     - strength: min(left magnitude, right magnitude) >> 4 for a pair, else 0
+   * - 31:16
+     - right edge, Q8.8, 0 if not found
+   * - 15:0
+     - left edge, Q8.8, 0 if not found
+
+Lane i's word leaves B + i cycles after the row's last pixel was presented.
+``prof_data`` keeps its last word while ``prof_valid`` is low. A bank entry is
+the word without its row (bits 47:0).
+
+Settings snapshot
+~~~~~~~~~~~~~~~~~
+
+When a lane accepts a frame's first pixel it takes a snapshot of THRESHOLD and
+START_CENTER from the register file, in the same cycle. The threshold is used
+at stage 5 and the start center at stage 9, each switching to the new frame's
+value exactly when that frame's first item reaches the stage, so the
+previous frame's last group is judged with its own settings.
+
+In the same cycle the register file takes a pending snapshot of the tracking
+and filter settings (BREAK_WIDTH, HYSTERESIS, TARGET_ROW, DELAY_BASE,
+DELAY_PER_ROW, DELAY_GAIN, AMP_PER_ROW, AMP_GAIN, DELAY_INIT, AMP_INIT and
+CONTROL.restart). The pending snapshot is stored with the filling bank when
+the frame's row 0 is written to it. With back-to-back frames this is always
+after the previous frame's swap, so every frame is tracked and filtered with
+the settings in force when it started. A register write that lands in the
+same cycle as a snapshot is taken by the next frame.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - bank A, bank B
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.48 x 118.78
+     - profile ping-pong, address = row
+   * - queue low, queue high
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - record queue, 256 records
+
+The macros' clock-to-output is about 5.3 ns at the slow corner, so every read
+data bit goes straight into a register beside the macro, with no logic in
+between. A read issued in cycle t is in that register in cycle t + 2. BIST
+inputs are tied off and A_DLY is tied high. Each macro is either written or
+read in a cycle, never both.
+
+Ping-pong banks
+~~~~~~~~~~~~~~~
+
+Every valid profile word is written into the filling bank at its row. At most
+one word leaves per cycle, so a bank takes N writes per group. When the word
+sequence of a frame's last group ends and no pass is running, the filled bank
+becomes the tracked bank together with its settings and R, and a pass starts.
+If a pass is still running, the frame is dropped: it is counted, the banks do
+not swap, and the next frame fills the same bank again. A discarded frame
+never reaches the swap.
+
+Tracking pass
+~~~~~~~~~~~~~
+
+The neck tracker reads rows 0 to R-1 of the tracked bank, one per cycle. The
+width of row r is w(r) = right - left where the pair flag is set, else 0.
+
+* Smoothing: s(r) = (w(r-1) + 2 w(r) + w(r+1)) >> 2 in an 18-bit sum, with
+  w(-1) = w(0) and w(R) = w(R-1).
+* Break-off row: the first row whose s(r) is below BREAK_WIDTH, counted only
+  after an earlier row had s at or above BREAK_WIDTH. Without one the
+  break-off row is 256 (none).
+* Necks: from the first row with s >= BREAK_WIDTH up to the row before the
+  break-off, a two-phase search with hysteresis H = HYSTERESIS. It starts in
+  the rising phase with max = s. Rising: a larger s becomes max; an s with
+  s + H <= max switches to falling with min = s. Falling: a smaller s becomes
+  min; an s with s >= min + H records a neck of width min and switches to
+  rising with max = s. Sums are 17 bits wide. The neck count saturates at
+  255 and the narrowest neck reads 0xFFFF when none was found.
+
+The drop labeler forms one record for each maximal run of rows r with the
+pair flag set, where break-off < r < R. Without a break-off row there are no
+drops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:56
+     - label, 1 for the frame's first drop from the top, then 2, 3, ...
+   * - 55:48
+     - first row
+   * - 47:40
+     - last row
+   * - 39:16
+     - area: sum of w(r) over the drop's rows, Q16.8
+   * - 15:0
+     - minimum width: the smallest w(r) of the drop, Q8.8
+
+Record queue
+~~~~~~~~~~~~
+
+The queue holds 256 records, bits 31:0 in queue low and bits 63:32 in queue
+high, under three pointers: read, committed and write. The labeler writes a
+frame's records as tentative entries. Records are committed in one step at the
+end of the pass, in the manner of the commit and rollback of the PoC stream
+buffer (the reference documents' frame buffer), so the reader never sees part
+of a frame. A record that finds the queue full (256 entries committed, unread
+or tentative) is not written, and at the end of the pass the whole frame is
+rolled back and counted. Records leave in order on the valid/ready port; a
+record is taken in a cycle with ``rec_valid`` and ``rec_ready`` both high.
+``rec_data`` holds while ``rec_valid`` is high and not taken, and keeps its
+last record while ``rec_valid`` is low. The queue sustains at least one record
+every two cycles.
+
+Kalman update
+~~~~~~~~~~~~~
+
+Once per tracked frame, after the commit, a steady-state Kalman filter with
+programmed gains updates two states, drop delay x_d and drive amplitude x_a.
+Both are signed Q16.16 values in 32 bits, zero after reset. The model is a
+random walk (F = 1), so each state moves by its gain times its innovation.
+One time-shared 18x18 signed multiplier forms every product. With b the
+break-off row and the frame's settings:
+
+#. If CONTROL.restart was set in the snapshot, x_d = DELAY_INIT << 6 and
+   x_a = AMP_INIT << 16, and nothing else changes.
+#. Otherwise, if b = 256, both states hold.
+#. Otherwise:
+
+   * z_d = (DELAY_BASE << 6) + b x DELAY_PER_ROW, the delay that the
+     break-off row stands for;
+   * v_d = sat32(z_d - x_d);
+     x_d = sat32(x_d + rnd(op18(v_d) x DELAY_GAIN, 10));
+   * v_a = ((b - TARGET_ROW) x AMP_PER_ROW) << 8, the amplitude change that
+     would move the break-off row to the target;
+     x_a = sat32(x_a + rnd(op18(v_a) x AMP_GAIN, 10)).
+
+Here op18(v) is v >>> 6 (arithmetic, Q10.10) saturated to 18 signed bits,
+the gains are unsigned Q0.16, rnd(p, k) divides by 2^k and rounds to nearest
+with ties away from zero, and sat32 saturates to 32 signed bits. DELAY_PER_ROW
+is unsigned Q0.16 and AMP_PER_ROW signed Q8.8.
+
+Every tracked frame then presents one drive update: ``drv_delay`` =
+clamp(rnd(x_d, 6), 0, 65535) in Q6.10 drop periods and ``drv_amplitude`` =
+clamp(rnd(x_a, 16), 0, 65535), with ``drv_valid`` high for one cycle. Both
+keep their value between updates and are zero after reset.
+
+A pass ends well inside the following frame: it reads R rows, and its drive
+update comes at most 1,000 cycles after the frame's last pixel.
+
+Clocks, resets and modes
+------------------------
+
+Each domain has its own reset, asserted asynchronously and released through a
+``reset_sync`` in its own domain on the second clock edge. Registers that only
+carry data through a pipeline have no reset; every valid, state and count
+register has one.
+
+Core reset
+~~~~~~~~~~
+
+While ``rst_core_n`` is low, the pixel port ignores its inputs, the output
+valids are low, open frames, tentative and committed records, passes, the
+Kalman states, the register file and its counters are cleared, and the
+register port acknowledges nothing. The first pixel accepted after release is
+the one presented after the second rising edge of ``clk_core`` that follows
+the release of ``rst_core_n``.
+
+The core reset reaches the ``clk_reg`` domain only through a ``sync_2ff``, for
+its assertion as well as its release, so that every ``clk_reg`` register sees
+it on the same edge. While that copy is set, ``reg_port`` holds ``reg_ack``
+low, withdraws its request to the core and keeps the access pending. After the
+copy clears it raises the request again. The core takes a request only after
+it has seen the request low once since its own reset ended. An access
+therefore lands exactly once: either it was acknowledged before the core reset
+took effect (its write is then cleared by that reset), or it is performed and
+acknowledged after the reset ends.
+
+The minimum low time of ``rst_core_n`` is 60 ns, three ``clk_reg`` periods,
+so that the ``clk_reg`` copy is caught; this also covers the two-stage core
+synchronizer and the ten-stage lanes, whose valids are cleared at once.
+
+Register port reset
+~~~~~~~~~~~~~~~~~~~
+
+``rst_reg_n`` clears ``reg_port``: ``reg_ack`` and ``reg_rdata`` go low and
+the request to the core is withdrawn. The core then drops its acknowledge,
+and ``reg_port`` waits for that before it takes a new request. An access in
+progress when ``rst_reg_n`` asserts may or may not have been performed; it is
+not acknowledged. Its minimum low time is 60 ns, three ``clk_reg`` periods.
+The core domain is unaffected.
+
+Both resets may be asserted together or in any order.
+
+Register handshake
+~~~~~~~~~~~~~~~~~~
+
+The port uses a four-phase request and acknowledge. ``reg_port`` captures the
+address, write flag and write data into holding registers without reset when
+it takes a request, and the core reads them only after its synchronized
+request rises. The core captures read data into a holding register before it
+raises its acknowledge, and ``reg_port`` reads that register only after its
+synchronized acknowledge rises. Both request and acknowledge cross through
+``sync_2ff``. A write takes effect in the core in the cycle that it is
+performed; configuration then applies from the next frame that starts.
+
+Clock gates and scan
+~~~~~~~~~~~~~~~~~~~~
+
+``clock_gate`` (sg13g2_slgcp_1, its test enable on ``scan_en``) stops each
+lane while it has no pixel, abort or item in flight, the tracker and labeler
+outside a pass, the Kalman filter outside an update and the configuration
+registers outside a write or snapshot.
+
+In ``shift`` mode ``scan_mode`` is high, which bypasses the reset
+synchronizers, ``scan_en`` opens every gate, and both clocks run at 25 MHz.
+Eight chains run on ``clk_core`` and one on ``clk_reg``. No chain mixes
+domains, and no chain ends on a synchronizer's first stage. The scan ports
+have no port budget in the requirements; in ``shift`` they are timed with
+10 ns input and output delays against the 40 ns shift clock, a quarter of the
+period, which the tester provides.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - ``reg_port`` request level
+     - core
+     - ``sync_2ff``
+   * - core acknowledge level
+     - ``reg_port``
+     - ``sync_2ff``
+   * - address, write flag, write data
+     - core
+     - held, qualified by the synchronized request
+   * - read data
+     - ``reg_port``
+     - held, qualified by the synchronized acknowledge
+   * - ``rst_core_n``
+     - ``clk_reg``
+     - ``sync_2ff`` (both edges)
+   * - ``rst_core_n``, ``rst_reg_n``
+     - own domain
+     - ``reset_sync``
+
+Crossing paths are bounded by set_max_delay of one ``clk_core`` period, so
+that the held data is stable for at least one synchronizer stage.
+
+Floorplan
+---------
+
+The die is five times as wide as it is tall, and the core margins keep the
+same ratio, so the core is 5:1 too. Utilization is the standard-cell area
+entering the floorplan (after the scan flop swap, before any later buffer)
+over the core area less the macros' area, and it starts at 53%. Signoff's
+``utilisation_pct`` counts the macros too and reads higher.
+
+The macros stand in one row on the south core edge, mirrored so that their
+pin edge faces north. The south pins sit in the gaps the row leaves: drive
+pins west of bank A, profile pins between bank B and queue low, record pins
+east of queue high. The lanes are vertical slices of the north band in lane
+order under their own pixel pins. The register port, register file and Kalman
+filter sit at the west end beside the west pins. The tracker, labeler and
+queue control sit in the band between the lanes and the macro row.
+
+The core size follows from the first synthesis; the flow's floorplan script
+derives it from the measured cell area.
+
+Power and clock structure
+-------------------------
+
+Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 horizontal
+straps over the macros and where the drop needs them, and TopMetal1 vertical
+straps that are the block's supply pins. Nothing is drawn on TopMetal2, which
+belongs to the chip, and the block has no ring. The static drop limit is 3%
+of the supply on each rail.
+
+``clk_core`` enters on the west edge. A trunk of buffers runs along the middle
+of the strip, and leaf trees hang from its taps. The four A_CLK pins take their
+own early branch, 0.6 to 1.0 ns ahead of the register leaves, because the
+macros need about 1.0 ns of hold on A_DIN and 0.85 ns on A_ADDR at the slow
+corner, and the early clock also widens the read path. ``clk_reg`` has a small
+tree at the west end.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Work
+     - Copies
+   * - ``edge_lane``
+     - stages 1 to 10 of one row lane
+     - N
+   * - ``group_center``
+     - the group center shared by the lanes
+     - 1
+   * - ``profile_out``
+     - the profile port register and the word sequence
+     - 1
+   * - ``profile_banks``
+     - ping-pong control, bank settings, two ``sram_256x48``
+     - 1
+   * - ``neck_tracker``
+     - reads the tracked bank, smoothing, necks, break-off row
+     - 1
+   * - ``drop_labeler``
+     - drop records
+     - 1
+   * - ``record_queue``
+     - commit and rollback pointers, two ``sram_256x32``, valid/ready output
+     - 1
+   * - ``kalman_update``
+     - sequencer, Q16.16 arithmetic, one 18x18 multiplier
+     - 1
+   * - ``reg_port``
+     - ``clk_reg`` side of the register handshake
+     - 1
+   * - ``reg_file``
+     - configuration, snapshots and status in the ``clk_core`` domain
+     - 1
