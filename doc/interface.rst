@@ -235,7 +235,9 @@ An access is a four-phase handshake on ``clk_reg``:
 #. The master lowers ``reg_req``; the address and data may then change.
 #. The block lowers ``reg_ack``, and the master may raise the next request.
 
-An access takes about eight ``clk_reg`` cycles. ``reg_rdata`` is zero after
+An access takes about eight ``clk_reg`` cycles. Without a reset in between,
+a write is performed in the core within 24 ``clk_core`` cycles of ``reg_req``
+rising, and a read samples its register in that window. ``reg_rdata`` is zero after
 ``rst_reg_n``, changes only when a read is acknowledged and keeps its value
 through writes. A master must hold ``reg_req`` low while ``rst_reg_n`` is low.
 
@@ -412,8 +414,10 @@ Where requests meet
    * - Core reset and a register access
      - The access lands exactly once: acknowledged before the reset took
        effect (a write is then cleared by the reset), or performed and
-       acknowledged after the reset ends. ``reg_ack`` stays low while the
-       core is in reset.
+       acknowledged after the reset ends. ``reg_ack`` can rise at the first
+       or second ``clk_reg`` edge after ``rst_core_n`` falls (an access
+       completed before the reset), and stays low from the third edge until
+       the reset has ended.
    * - Register port reset and a register access
      - The access is not acknowledged and may or may not have been
        performed.
@@ -433,7 +437,8 @@ Resets
    * - ``rst_core_n``
      - 60 ns
      - lanes, profile port, banks' control, pass, queue and its records,
-       Kalman states, register file, counters; ``reg_ack`` held low
+       Kalman states, register file, counters; ``reg_ack`` held low from the
+       third ``clk_reg`` edge
      - ``reg_port`` holding registers, SRAM contents
    * - ``rst_reg_n``
      - 60 ns

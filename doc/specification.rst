@@ -84,8 +84,9 @@ The lane row number is nine bits wide. Lane i starts each frame at row i and
 adds N at every row end, holding at 256 or above. A lane row above 255 is
 invalid: it sends no profile word and writes no bank entry. This happens in
 the last group when N does not divide 256, and for any group beyond
-ceil(256/N). The number of valid rows of a frame, R, is at most 256 and is
-stored with its bank.
+ceil(256/N). The number of valid rows of a frame, R, is one more than the highest row
+written to its bank since that bank's last row-0 write. It is at most 256 and
+is stored with the bank.
 
 The minimum row width is 32 pixels. At that width a frame outlasts a tracking
 pass at every N (1,376 cycles for N = 6 against a pass of at most 1,000).
@@ -109,36 +110,41 @@ move only on a valid item.
    * - Stage
      - Work
    * - 1
-     - Input registers: the pixel, a private copy of every strobe, the column
-       and row counts, the frame-open flag and the settings snapshot. A
-       window of the last seven pixels of the row.
+     - Input registers with no logic in front: the pixel, a private copy of
+       every strobe, the frame-open flag, the column count and the settings
+       snapshot. A window of the last seven pixels of the row.
    * - 2
      - Gradient of column c = j - 3 when pixel j is in stage 1: three
        pre-differences and the weighted sum, a signed 17-bit value.
    * - 3
-     - Magnitude, sign and leading-one position.
+     - Magnitude, sign, leading-one position and normalization.
    * - 4
-     - Normalize, 32-entry table with interpolation, log2 of the magnitude;
-       neighbour compares of the column before.
+     - 32-entry table with interpolation, log2 of the magnitude; neighbour
+       compares of the column before.
    * - 5
      - Suppression decision against the threshold, fit numerator and
        denominator.
    * - 6
-     - Clamp test and two quotient bits.
+     - Zero and clamp tests, quotient bits 2 and 3 as one radix-4 digit, and
+       the multiples of the denominator that the later digits need.
    * - 7
-     - Three quotient bits.
+     - Quotient bits 4 to 6 as one radix-8 digit.
    * - 8
-     - Last two quotient bits, truncation toward zero, clamp to half a pixel.
+     - Quotient bits 7 and 8 as one radix-4 digit, clamp and zero select, and
+       the edge position in Q8.8 (256 x column plus or minus the quotient).
    * - 9
-     - Edge position in Q8.8 (256 x column plus or minus the quotient), pairing
-       update against the group center.
+     - Pairing update against the group center, the nine-bit row count and
+       the start center of the frame.
    * - 10
      - Row-end selection into the profile output register (lane 0) or the
        lane's holding register.
 
 The log2 is computed once per column and delayed, so the fit reads three
-stored values rather than running three log units. A divide step costs 1.5 to
-1.8 ns at the slow corner, so a stage holds at most three.
+stored values rather than running three log units. A radix-2 divide step
+costs about 3.3 ns at the slow corner in this library, so each divider stage
+forms its digit in one step: it compares the scaled remainder with the
+precomputed multiples of the denominator and takes the largest that fits,
+which gives exactly the bits of restoring division.
 
 Filter
 ~~~~~~
@@ -255,10 +261,10 @@ Settings snapshot
 ~~~~~~~~~~~~~~~~~
 
 When a lane accepts a frame's first pixel it takes a snapshot of THRESHOLD and
-START_CENTER from the register file, in the same cycle. The threshold is used
-at stage 5 and the start center at stage 9, each switching to the new frame's
-value exactly when that frame's first item reaches the stage, so the
-previous frame's last group is judged with its own settings.
+START_CENTER from the register file, in the same cycle. The threshold is copied
+into stage 4 and the start center into stage 9 when the frame's first item
+reaches that stage, so the previous frame's last group, still further down
+the lane, is judged with its own settings.
 
 In the same cycle the register file takes a pending snapshot of the tracking
 and filter settings (BREAK_WIDTH, HYSTERESIS, TARGET_ROW, DELAY_BASE,
@@ -267,7 +273,8 @@ CONTROL.restart). The pending snapshot is stored with the filling bank when
 the frame's row 0 is written to it. With back-to-back frames this is always
 after the previous frame's swap, so every frame is tracked and filtered with
 the settings in force when it started. A register write that lands in the
-same cycle as a snapshot is taken by the next frame.
+same cycle as a snapshot is taken by the next frame. A restart taken by a
+frame that is later discarded or dropped is lost with that frame.
 
 Memories
 --------
@@ -317,8 +324,8 @@ width of row r is w(r) = right - left where the pair flag is set, else 0.
   after an earlier row had s at or above BREAK_WIDTH. Without one the
   break-off row is 256 (none).
 * Necks: from the first row with s >= BREAK_WIDTH up to the row before the
-  break-off, a two-phase search with hysteresis H = HYSTERESIS. It starts in
-  the rising phase with max = s. Rising: a larger s becomes max; an s with
+  break-off, a two-phase search with hysteresis H = HYSTERESIS. The first of
+  these rows only sets max = s and starts the rising phase. Rising: a larger s becomes max; an s with
   s + H <= max switches to falling with min = s. Falling: a smaller s becomes
   min; an s with s >= min + H records a neck of width min and switches to
   rising with max = s. Sums are 17 bits wide. The neck count saturates at
@@ -357,15 +364,18 @@ or tentative) is not written, and at the end of the pass the whole frame is
 rolled back and counted. Records leave in order on the valid/ready port; a
 record is taken in a cycle with ``rec_valid`` and ``rec_ready`` both high.
 ``rec_data`` holds while ``rec_valid`` is high and not taken, and keeps its
-last record while ``rec_valid`` is low. The queue sustains at least one record
-every two cycles.
+last record while ``rec_valid`` is low. A committed record is presented
+within 32 cycles of its commit, and the queue then sustains at least one
+record every two cycles.
 
 Kalman update
 ~~~~~~~~~~~~~
 
 Once per tracked frame, after the commit, a steady-state Kalman filter with
 programmed gains updates two states, drop delay x_d and drive amplitude x_a.
-Both are signed Q16.16 values in 32 bits, zero after reset. The model is a
+Both are Q16.16 values in 32 bits, zero after reset: x_d is signed and x_a,
+which is never negative, is unsigned, so that it covers the whole 16-bit
+amplitude code. The model is a
 random walk (F = 1), so each state moves by its gain times its innovation.
 One time-shared 18x18 signed multiplier forms every product. With b the
 break-off row and the frame's settings:
@@ -381,11 +391,12 @@ break-off row and the frame's settings:
      x_d = sat32(x_d + rnd(op18(v_d) x DELAY_GAIN, 10));
    * v_a = ((b - TARGET_ROW) x AMP_PER_ROW) << 8, the amplitude change that
      would move the break-off row to the target;
-     x_a = sat32(x_a + rnd(op18(v_a) x AMP_GAIN, 10)).
+     x_a = usat32(x_a + rnd(op18(v_a) x AMP_GAIN, 10)).
 
 Here op18(v) is v >>> 6 (arithmetic, Q10.10) saturated to 18 signed bits,
 the gains are unsigned Q0.16, rnd(p, k) divides by 2^k and rounds to nearest
-with ties away from zero, and sat32 saturates to 32 signed bits. DELAY_PER_ROW
+with ties away from zero, sat32 saturates to 32 signed bits and usat32 to
+the unsigned range 0 to 2^32 - 1. DELAY_PER_ROW
 is unsigned Q0.16 and AMP_PER_ROW signed Q8.8.
 
 Every tracked frame then presents one drive update: ``drv_delay`` =
@@ -393,7 +404,10 @@ clamp(rnd(x_d, 6), 0, 65535) in Q6.10 drop periods and ``drv_amplitude`` =
 clamp(rnd(x_a, 16), 0, 65535), with ``drv_valid`` high for one cycle. Both
 keep their value between updates and are zero after reset.
 
-A pass ends well inside the following frame: it reads R rows, and its drive
+The status results (FRAMES, RESULT, NECK, DRIVE and the rolled-back count)
+change only between a frame's swap and its drive update, and the dropped
+count within four cycles of the dropped frame's swap time. A pass ends well
+inside the following frame: it reads R rows, and its drive
 update comes at most 1,000 cycles after the frame's last pixel.
 
 Clocks, resets and modes
@@ -410,7 +424,7 @@ Core reset
 While ``rst_core_n`` is low, the pixel port ignores its inputs, the output
 valids are low, open frames, tentative and committed records, passes, the
 Kalman states, the register file and its counters are cleared, and the
-register port acknowledges nothing. The first pixel accepted after release is
+register port acknowledges nothing new. The first pixel accepted after release is
 the one presented after the second rising edge of ``clk_core`` that follows
 the release of ``rst_core_n``.
 
@@ -422,7 +436,10 @@ copy clears it raises the request again. The core takes a request only after
 it has seen the request low once since its own reset ended. An access
 therefore lands exactly once: either it was acknowledged before the core reset
 took effect (its write is then cleared by that reset), or it is performed and
-acknowledged after the reset ends.
+acknowledged after the reset ends. Because the copy takes two ``clk_reg``
+edges, ``reg_ack`` can still rise at the first or second ``clk_reg`` edge
+after ``rst_core_n`` falls, for an access that the core completed before the
+reset; from the third edge on it stays low until the reset has ended.
 
 The minimum low time of ``rst_core_n`` is 60 ns, three ``clk_reg`` periods,
 so that the ``clk_reg`` copy is caught; this also covers the two-stage core

@@ -1,0 +1,144 @@
+Lenoir-BOA design review
+========================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. Each finding below holds a failing case,
+its severity, the fix taken into the specification, and the test or run that
+covers it. A second reading of the plan added the findings DR-12 to DR-15.
+The state column says what has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - DR-1
+     - Four divide steps in one stage, at 1.5 to 1.8 ns each, exceed the
+       6.0 ns of usable logic time of a stage at the slow corner.
+     - high
+     - The clamp test and two quotient bits in stage 6, three in stage 7 and
+       two in stage 8; the sign is applied in the stage-9 adder.
+     - Lane timing script (``edge_lane`` alone, slow corner, slack per
+       ``s6_``, ``s7_``, ``s8_`` group), then placed timing of the block.
+     - open
+   * - DR-2
+     - At N = 3 or 6 the last group carries rows 256 and 257, which wrap onto
+       rows 0 and 1 in an eight-bit row count.
+     - high
+     - Nine-bit lane row count; a row above 255 sends no word and writes no
+       bank entry.
+     - Lane-count test: the workload at N = 3 and N = 6, every row once per
+       frame.
+     - open
+   * - DR-3
+     - A zero magnitude has no leading one, and a flat-topped peak gives a
+       zero fit denominator.
+     - medium
+     - log2 of zero is zero; a zero denominator gives an offset of zero.
+     - ``directed`` run: one bright pixel, a flat top (3001, 3003, 3001),
+       edges at columns 4 and W-5, against the model.
+     - open
+   * - DR-4
+     - Column 252 of a 256-pixel row needs pixel 256, which belongs to the
+       next row.
+     - medium
+     - Edges lie in columns 4 to W-5; the last is decided in the slot of the
+       row's last pixel.
+     - ``directed`` run with gradient peaks at columns 251 and 252; workload
+       latency per lane at N = 4 and 6.
+     - open
+   * - DR-5
+     - A snapshot taken at frame start judges the previous frame's last edges,
+       still in the pipeline, with the new threshold; the tracker would use
+       the next frame's settings.
+     - medium
+     - One snapshot per frame travels with the data; the back-end snapshot is
+       stored with the bank.
+     - ``registers`` run: writes in mid-frame and one cycle before a frame's
+       last pixel, an edge between the old and new threshold.
+     - open
+   * - DR-6
+     - A core reset released in mid-frame makes the rest of that frame look
+       like a whole frame.
+     - medium
+     - A frame-open flag set by ``pix_frame_first`` and cleared by reset and
+       abort; lanes write nothing outside an open frame.
+     - ``reset_core`` run: release at random pixels and in the cycle before
+       ``pix_frame_first``.
+     - open
+   * - DR-7
+     - With short rows the group words collide on the profile port, and a
+       frame can end before the previous pass.
+     - medium
+     - A minimum row width of 32 pixels; a frame that ends during a pass is
+       dropped and counted.
+     - ``short`` run at W = 32, with a frame that must be dropped.
+     - open
+   * - DR-8
+     - A core reset in mid-transfer can acknowledge a write that the reset
+       erased, or repeat it.
+     - medium
+     - The core reset reaches ``reg_port`` through a synchronizer; the request
+       is withdrawn and kept pending during the reset.
+     - ``reset_both`` run: core reset of minimum length in each core cycle of
+       a write and of a read, alone and with the register port reset.
+     - open
+   * - DR-9
+     - With balanced macro clocks the SRAM address and data pins miss hold by
+       about 0.6 ns.
+     - medium
+     - An early clock branch for the four A_CLK pins.
+     - Hold report on every macro input pin after the tree, at both corners.
+     - open
+   * - DR-10
+     - The flow's utilization counts the macros and its margins break the 5:1
+       outline.
+     - medium
+     - Die and core given explicitly at 5:1; utilization by the plan's
+       formula.
+     - Floorplan check in CI.
+     - open
+   * - DR-11
+     - The bank writes per group were stated for four lanes only.
+     - low
+     - N writes per group, at most one per cycle.
+     - Lane-count test at N = 6: N words per group and 256 per frame.
+     - open
+   * - DR-12
+     - A core reset asserted just before a ``clk_reg`` edge reaches the
+       request and acknowledge flops of ``reg_port`` inconsistently, so an
+       access can be acknowledged and repeated.
+     - medium
+     - The core reset is synchronized into ``clk_reg`` for assertion and
+       release; the core takes a request only after seeing it low since its
+       own reset.
+     - ``reset_both`` run.
+     - open
+   * - DR-13
+     - The previous frame's last center update can land after the next frame
+       has loaded its start center.
+     - medium
+     - A frame's first item in stage 9 loads the start center after any
+       update from the frame before; group 0 always uses the start center.
+     - ``workload`` and ``registers`` runs with changing start centers.
+     - open
+   * - DR-14
+     - Storing the snapshot with the filling bank at frame start overwrites
+       the previous frame's settings before its swap.
+     - medium
+     - The snapshot is held pending and stored when the frame's row 0 is
+       written.
+     - ``registers`` run with back-to-back frames and new gains.
+     - open
+   * - DR-15
+     - An abort together with the last pixel would still swap in the frame.
+     - medium
+     - ``pix_abort`` has priority: the pixel is not accepted and the frame is
+       discarded.
+     - ``abort`` run.
+     - open

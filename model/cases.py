@@ -1,0 +1,596 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import random
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import lenoir_model as model
+from lenoir_model import (AMP_GAIN, AMP_INIT, AMP_PER_ROW, BREAK_WIDTH, CONTROL, DELAY_BASE,
+                          DELAY_GAIN, DELAY_INIT, DELAY_PER_ROW, HYSTERESIS, START_CENTER,
+                          TARGET_ROW, THRESHOLD, FRAME_ROWS)
+
+ROOT = Path(__file__).resolve().parent.parent
+
+ALL_REGISTERS = list(range(0x00, 0x0E)) + list(range(0x10, 0x16))
+UNLISTED = [0x0E, 0x0F, 0x16, 0x7F, 0xFF]
+
+NARROW = 32
+NARROW_CENTER = 0x1000                  # column 16.0, the middle of a 32-pixel row
+RELEASE_ACCEPTED = model.RESET_ACCEPT       # last reset cycle to the first pixel accepted
+RELEASE_IGNORED = model.RESET_ACCEPT - 1
+KALMAN_SETUP = [
+    (DELAY_BASE, 0x1800),
+    (DELAY_PER_ROW, 0x0123),
+    (AMP_PER_ROW, 0xFF40),
+    (AMP_GAIN, 0x4000),
+    (DELAY_INIT, 0x0C00),
+    (AMP_INIT, 0x0800),
+    (CONTROL, 1),
+]
+NARROW_SETUP = [(START_CENTER, NARROW_CENTER)] + KALMAN_SETUP
+
+
+def read_lanes():
+    text = (ROOT / "rtl" / "lenoir_pkg.sv").read_text()
+    match = re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", text)
+    if not match:
+        raise SystemExit("LANES not found in rtl/lenoir_pkg.sv")
+    return int(match.group(1))
+
+
+def full_groups(lanes):
+    return -(-FRAME_ROWS // lanes)
+
+
+# SYNTHETIC IMAGES
+def normal_cdf(value):
+    return 0.5 * (1.0 + math.erf(value / math.sqrt(2.0)))
+
+
+def render(width, shapes, seed, blur=1.0, noise=6):
+    """Back-lit image: dark intervals (left, right) per row on a bright background."""
+    rng = random.Random(seed)
+    image = []
+    for row, intervals in enumerate(shapes):
+        background = 3100 + 50 * math.sin(row / 41.0 + seed)
+        dark = 700 + 150 * math.sin(row / 23.0 + 2 * seed)
+        pixels = []
+        for column in range(width):
+            x = column + 0.5
+            cover = sum(normal_cdf((x - left) / blur) - normal_cdf((x - right) / blur)
+                        for left, right in intervals)
+            level = background + 240 * (column / (width - 1) - 0.5)
+            value = level - (level - dark) * min(cover, 1.0) + rng.randint(-noise, noise)
+            pixels.append(max(0, min(4095, round(value))))
+        image.append(pixels)
+    return image
+
+
+def jet_shapes(seed, center, radius, breakoff, wavelength):
+    """A varicose jet from row 0 that necks down to a thread, then drops and gaps."""
+    rng = random.Random(seed)
+    shapes = []
+    for row in range(breakoff):
+        middle = center + 0.4 * math.sin(row / 29.0 + seed)
+        if row >= breakoff - 2:
+            half = 0.12 * radius
+        else:
+            growth = (row / breakoff) ** 3
+            phase = 0.5 + 0.5 * math.cos(2 * math.pi * (row - breakoff) / wavelength)
+            half = radius * (1.0 - 0.5 * growth * phase)
+        shapes.append([(middle - half, middle + half)])
+
+    drops = []
+    row = breakoff + 0.6 * wavelength
+    while row - wavelength < FRAME_ROWS:
+        middle = center + rng.uniform(-0.6, 0.6)
+        drops.append((row, middle, radius * rng.uniform(1.05, 1.25), wavelength * rng.uniform(0.26, 0.34)))
+        if rng.random() < 0.5:
+            drops.append((row + 0.5 * wavelength, middle, radius * 0.4, 1.3))
+        row += wavelength * rng.uniform(0.92, 1.08)
+
+    for row in range(breakoff, FRAME_ROWS):
+        intervals = []
+        for drop_row, middle, across, down in drops:
+            if abs(row - drop_row) < down:
+                half = across * math.sqrt(1.0 - ((row - drop_row) / down) ** 2)
+                intervals.append((middle - half, middle + half))
+        shapes.append(intervals)
+    return shapes
+
+
+def jet_image(width, seed, center, radius, breakoff, wavelength):
+    blur = 0.9 + 0.25 * random.Random(seed * 7 + 1).random()
+    return render(width, jet_shapes(seed, center, radius, breakoff, wavelength), seed, blur)
+
+
+def narrow_jet(seed, breakoff, wavelength=18):
+    rng = random.Random(seed)
+    return jet_image(NARROW, seed, 16.0 + rng.uniform(-1.2, 1.2), rng.uniform(4.2, 5.0), breakoff, wavelength)
+
+
+def many_drops_image(seed, first_drop):
+    """A short jet, then single-row drops on every other row."""
+    rng = random.Random(seed)
+    shapes = []
+    for row in range(FRAME_ROWS):
+        middle = 16.0 + 0.5 * math.sin(row / 7.0 + seed)
+        if row < first_drop - 4:
+            half = 4.5 + 0.4 * math.sin(row / 3.0)
+        elif row < first_drop - 2:
+            half = 0.5
+        elif row < first_drop:
+            half = 0.0
+        elif (row - first_drop) % 2 == 0:
+            half = rng.uniform(2.6, 3.6)
+        else:
+            half = 0.0
+        shapes.append([(middle - half, middle + half)] if half else [])
+    return render(NARROW, shapes, seed)
+
+
+# DIRECTED ROWS
+FAINT_STEP = (193, 80, 8, 231, 3, 3)     # gradients 3001, 3003, 3001 two columns after the step starts
+
+
+def faint_dip_row(width, left_edge, right_edge, level=3000):
+    """Falling and rising faint steps whose fits have a zero denominator."""
+    low = level - sum(FAINT_STEP)
+    pixels = [low] * width
+    value = level
+    for index, step in enumerate(reversed(FAINT_STEP)):
+        value -= step
+        pixels[left_edge - 3 + index] = value
+    for column in range(left_edge - 3):
+        pixels[column] = level
+    value = low
+    for index, step in enumerate(FAINT_STEP):
+        value += step
+        pixels[right_edge - 1 + index] = value
+    for column in range(right_edge + 5, width):
+        pixels[column] = level
+    return pixels
+
+
+def step_row(width, dark_from, dark_to, bright=3000, dark=700):
+    """Dark between two steps, each with one mid-level pixel on the edge column."""
+    middle = (bright + dark) // 2
+    pixels = []
+    for column in range(width):
+        if column < dark_from or column > dark_to:
+            pixels.append(bright)
+        elif column in (dark_from, dark_to):
+            pixels.append(middle)
+        else:
+            pixels.append(dark)
+    return pixels
+
+
+def bright_pixel_row(width, column, jet_from, jet_to):
+    pixels = step_row(width, jet_from, jet_to)
+    pixels[column] += 200
+    return pixels
+
+
+def reference_row(width, center):
+    return step_row(width, center - 18, center + 18)
+
+
+def check_edges(pixels, threshold, wanted):
+    found = {edge.column: edge for edge in model.find_edges(pixels, threshold)}
+    for column, offset in wanted.items():
+        if column not in found or found[column].position - 256 * column != offset:
+            raise AssertionError(f"directed row lost its edge at column {column}")
+    return pixels
+
+
+# STIMULUS
+class Frame:
+    def __init__(self, first):
+        self.first = first
+        self.row_ends = []
+        self.last = None
+
+
+class Stimulus:
+    def __init__(self, lanes):
+        self.lanes = lanes
+        self.lines = []
+        self.ready = True
+
+    @property
+    def cycle(self):
+        return len(self.lines)
+
+    def idle(self, count=1, **fields):
+        for _ in range(count):
+            self.lines.append(dict(ready=self.ready, **fields))
+
+    def idle_until(self, cycle):
+        self.idle(max(0, cycle - self.cycle))
+
+    def mark(self, cycle, **fields):
+        self.idle_until(cycle + 1)
+        self.lines[cycle].update(fields)
+
+    def frame(self, image, groups=None, frame_last=True, gaps=None):
+        width = len(image[0])
+        groups = groups or full_groups(self.lanes)
+        frame = Frame(self.cycle)
+        for group in range(groups):
+            for column in range(width):
+                if gaps:
+                    self.idle(gaps(group, column))
+                pixels = []
+                for lane in range(self.lanes):
+                    row = group * self.lanes + lane
+                    pixels.append(image[row][column] if row < len(image) else 0)
+                row_last = column == width - 1
+                last = row_last and frame_last and group == groups - 1
+                self.lines.append(dict(ready=self.ready, valid=True, pixels=tuple(pixels),
+                                       row_last=row_last, frame_last=last,
+                                       frame_first=group == 0 and column == 0))
+                if row_last:
+                    frame.row_ends.append(self.cycle - 1)
+        frame.first = next(index for index in range(frame.first, self.cycle) if self.lines[index].get("valid"))
+        frame.last = self.cycle - 1
+        return frame
+
+    def access(self, cycle, address, data=None):
+        self.mark(cycle, reg_go=True, reg_we=data is not None, reg_addr=address, reg_wdata=data or 0)
+
+    def accesses(self, start, items):
+        """Queue (address, data) items 40 cycles apart; data None reads."""
+        cycle = start
+        for address, data in items:
+            self.access(cycle, address, data)
+            cycle += model.ACCESS_SPACING
+        return cycle
+
+    def encoded(self):
+        blank = (0,) * self.lanes
+        return [model.encode_inputs(model.Inputs(**{"pixels": blank, **line})) for line in self.lines]
+
+
+def reads(addresses):
+    return [(address, None) for address in addresses]
+
+
+def tail_for(stimulus, last_pixel, extra=0):
+    drain = model.QUEUE_LATENCY + 64
+    stimulus.idle_until(last_pixel + model.PASS_LIMIT + 2 * model.MARGIN + drain + extra)
+
+
+def setup(stimulus, items):
+    end = stimulus.accesses(0, items)
+    stimulus.idle_until(end - model.ACCESS_SPACING + model.ACCESS_LANDING + 2)
+
+
+# RUNS
+def run_workload(lanes):
+    stimulus = Stimulus(lanes)
+    setup(stimulus, KALMAN_SETUP)
+    jets = [(11, 126.3, 14.0, 172, 21), (12, 131.8, 12.5, 158, 18), (13, 123.4, 15.5, 186, 24)]
+    for seed, center, radius, breakoff, wavelength in jets:
+        frame = stimulus.frame(jet_image(256, seed, center, radius, breakoff, wavelength))
+    tail_for(stimulus, frame.last)
+    return stimulus
+
+
+def run_directed(lanes):
+    stimulus = Stimulus(lanes)
+    width = 256
+    patterns = [
+        check_edges(bright_pixel_row(width, 140, 100, 160), 0x200, {139: -120}),
+        check_edges(faint_dip_row(width, 97, 151), 0x200, {97: 0, 151: 0}),
+        check_edges(step_row(width, 4, width - 5), 0x200, {4: 0, width - 5: 0}),
+        check_edges(step_row(width, 108, 251), 0x200, {108: 0, 251: 0}),
+        step_row(width, 108, 252),
+        bright_pixel_row(width, 60, 110, 146),
+    ]
+    if any(edge.column > 251 for edge in model.find_edges(patterns[4], 0x200)):
+        raise AssertionError("gradient peak at column 252 gave an edge")
+
+    groups = len(patterns)
+    image = []
+    for group in range(groups):
+        for lane in range(lanes):
+            if lane == lanes - 1:
+                image.append(reference_row(width, 128))
+            else:
+                image.append(patterns[(group + lane) % len(patterns)])
+    rng = random.Random(3)
+    gap_columns = {0, 1, 100, 200, 250, 254, 255}
+
+    def gaps(group, column):
+        return rng.randint(1, 3) if group % 2 and column in gap_columns else 0
+
+    stimulus.idle(8)
+    frame = stimulus.frame(image, groups=groups, frame_last=False, gaps=gaps)
+    stimulus.access(frame.first + 200, START_CENTER, 0x1280)
+    stimulus.idle(2)
+    stimulus.idle(1, abort=True)
+    stimulus.idle(3)
+
+    width = 37
+    odd = [
+        check_edges(step_row(width, 4, width - 5), 0x200, {4: 0, width - 5: 0}),
+        check_edges(step_row(width, 10, 26), 0x200, {10: 0, 26: 0}),
+        check_edges(faint_dip_row(width, 9, width - 5), 0x200, {9: 0, width - 5: 0}),
+    ]
+    image = [odd[row % 3] for row in range(3 * lanes)]
+    stimulus.frame(image, groups=3, frame_last=False)
+    stimulus.idle(1, abort=True)
+    stimulus.idle(model.LANE_DEPTH + lanes + 8)
+    return stimulus
+
+
+def run_abort(lanes):
+    stimulus = Stimulus(lanes)
+    setup(stimulus, NARROW_SETUP)
+    image = narrow_jet(31, 160)
+    partial = dict(frame_last=False)
+
+    # Abort mid-row with a pixel, then mid-row without one, then between frames
+    frame = stimulus.frame(image, groups=4, **partial)
+    stimulus.lines[frame.row_ends[2] + 11]["abort"] = True
+    stimulus.idle(4)
+    stimulus.frame(image, groups=2, **partial)
+    stimulus.idle(3)
+    stimulus.idle(1, abort=True)
+    stimulus.idle(6)
+    stimulus.idle(1, abort=True)
+    stimulus.idle(6)
+
+    # Frame start while a frame is open, then with an abort, open and not
+    stimulus.frame(image, groups=2, **partial)
+    stimulus.frame(narrow_jet(32, 150), groups=2, **partial)
+    frame = stimulus.frame(image, groups=1, **partial)
+    stimulus.lines[frame.first]["abort"] = True
+    stimulus.idle(6)
+    frame = stimulus.frame(image, groups=1, **partial)
+    stimulus.lines[frame.first]["abort"] = True
+    stimulus.idle(6)
+
+    # Abort with the frame's last pixel
+    frame = stimulus.frame(image, groups=3)
+    stimulus.lines[frame.last]["abort"] = True
+    stimulus.idle(6)
+
+    # Clean frame, whose swap is due while the next frame is aborted
+    clean = stimulus.frame(narrow_jet(33, 176))
+    stimulus.frame(narrow_jet(34, 150), groups=1, **partial)
+    stimulus.lines[clean.last + 5]["abort"] = True
+    tail_for(stimulus, clean.last, 40)
+    stimulus.accesses(stimulus.cycle, reads([model.FRAMES, model.ERRORS]))
+    stimulus.idle(model.ACCESS_SPACING)
+    return stimulus
+
+
+def run_short(lanes):
+    stimulus = Stimulus(lanes)
+    setup(stimulus, NARROW_SETUP)
+    stimulus.frame(narrow_jet(41, 150))
+    stimulus.frame(narrow_jet(42, 182))
+    stimulus.frame(narrow_jet(43, 160), groups=3)
+    frame = stimulus.frame(narrow_jet(44, 170))
+    tail_for(stimulus, frame.last, 40)
+    stimulus.accesses(stimulus.cycle, reads([model.FRAMES, model.RESULT]))
+    stimulus.idle(model.ACCESS_SPACING)
+    return stimulus
+
+
+def run_overflow(lanes):
+    stimulus = Stimulus(lanes)
+    stimulus.ready = False
+    setup(stimulus, NARROW_SETUP)
+    for seed, first_drop in ((51, 22), (52, 20), (53, 24)):
+        full = stimulus.frame(many_drops_image(seed, first_drop))
+    stimulus.ready = True
+    frame = stimulus.frame(narrow_jet(54, 176))
+    for line in stimulus.lines[full.last:full.last + model.PASS_LIMIT + 2 * model.MARGIN]:
+        line["ready"] = False
+    tail_for(stimulus, frame.last)
+    stimulus.accesses(stimulus.cycle, reads([model.ERRORS, model.QUEUE, model.RESULT]))
+    stimulus.idle(model.ACCESS_SPACING)
+    return stimulus
+
+
+def run_backpressure(lanes):
+    stimulus = Stimulus(lanes)
+    setup(stimulus, NARROW_SETUP)
+    frame = stimulus.frame(narrow_jet(61, 132, wavelength=11))
+    tail_for(stimulus, frame.last, 200)
+    rng = random.Random(6)
+    for line in stimulus.lines[frame.first:]:
+        line["ready"] = rng.random() < 0.45
+    return stimulus
+
+
+def run_registers(lanes):
+    stimulus = Stimulus(lanes)
+    stimulus.idle(100)
+    stimulus.frame(narrow_jet(71, 166))
+
+    # Reset values, then every register written while the first frame streams
+    cycle = stimulus.accesses(8, reads(ALL_REGISTERS + UNLISTED))
+    writes = [
+        (THRESHOLD, 0xABCD0180),
+        (START_CENTER, 0x00007A40),
+        (BREAK_WIDTH, 0x00000480),
+        (HYSTERESIS, 0x000000C0),
+        (TARGET_ROW, 0xFFFFFF20),
+        (DELAY_BASE, 0x0001FFFF),
+        (DELAY_PER_ROW, 0x0000FFFF),
+        (DELAY_GAIN, 0x00000600),
+        (AMP_PER_ROW, 0x00000100),
+        (AMP_GAIN, 0x0000FFFF),
+        (DELAY_INIT, 0x00001000),
+        (AMP_INIT, 0x0000FFF0),
+        (CONTROL, 0xFFFFFFFE),
+        (0x0E, 0x12345678),
+        (0x20, 0xFFFFFFFF),
+    ]
+    stimulus.accesses(cycle, writes)
+
+    # Threshold change that the last group of a discarded 256-pixel frame must not see
+    width = 256
+    rows = render(width, jet_shapes(72, 122.25, 13.0, 200, 20), 72)[:2 * lanes]
+    faint = [3000 - 80] * 250 + [3000 - 40] + [3000] * 5
+    rows += [check_edges(list(faint), 0x180, {250: 0})] * lanes
+    if any(edge.column == 250 for edge in model.find_edges(faint, 0x500)):
+        raise AssertionError("the faint edge must fall below the new threshold")
+    partial = stimulus.frame(rows, groups=3, frame_last=False)
+    stimulus.accesses(partial.first + 100, [(THRESHOLD, 0x0500), (START_CENTER, NARROW_CENTER), (CONTROL, 1)])
+
+    # Write one cycle before the frame's last pixel, taken by the next frame only
+    second = stimulus.frame(narrow_jet(73, 178))
+    stimulus.access(second.last - 1, BREAK_WIDTH, 0x0900)
+    stimulus.idle(30)
+    third = stimulus.frame(narrow_jet(74, 196))
+    tail_for(stimulus, third.last, 60)
+    stimulus.accesses(stimulus.cycle, reads(ALL_REGISTERS + [0x0E, 0x20]))
+    stimulus.idle(model.ACCESS_SPACING)
+    return stimulus
+
+
+def core_reset(stimulus, first, length):
+    for cycle in range(first, first + length):
+        stimulus.mark(cycle, core_reset=True)
+    return first + length - 1
+
+
+def run_reset_core(lanes):
+    stimulus = Stimulus(lanes)
+    rng = random.Random(8)
+    setup(stimulus, NARROW_SETUP)
+    first = stimulus.frame(narrow_jet(81, 170))
+
+    # Reset while the first frame is tracked, so its pass never ends
+    swap = first.last + model.LANE_DEPTH + lanes
+    stimulus.frame(narrow_jet(82, 160), groups=12, frame_last=False)
+    core_reset(stimulus, swap + rng.randint(30, 200), 9)
+
+    # Released two cycles before a frame start, which is accepted
+    stimulus.idle(30)
+    start = stimulus.cycle + 20
+    core_reset(stimulus, start - RELEASE_ACCEPTED - 11, 12)
+    stimulus.idle_until(start)
+    third = stimulus.frame(narrow_jet(83, 165), groups=16, frame_last=False)
+    core_reset(stimulus, third.row_ends[7] + rng.randint(1, 30), 9)
+
+    # Released in the cycle before a frame start, which is ignored
+    stimulus.idle(30)
+    start = stimulus.cycle + 30
+    last = core_reset(stimulus, start - RELEASE_IGNORED - 19, 20)
+    stimulus.idle_until(start)
+    stimulus.frame(narrow_jet(84, 165), groups=14, frame_last=False)
+    stimulus.accesses(last + 2 * model.ACCESS_SPACING, NARROW_SETUP)
+
+    fifth = stimulus.frame(narrow_jet(86, 158))
+    tail_for(stimulus, fifth.last, 40)
+    stimulus.accesses(stimulus.cycle, reads([model.FRAMES, model.ERRORS, model.DRIVE, model.START_CENTER]))
+    stimulus.idle(model.ACCESS_SPACING)
+    return stimulus
+
+
+def random_traffic(stimulus, rng, until, image):
+    """Partial frames with valid gaps and aborts, each cut off by the next frame start."""
+    def gaps(group, column):
+        return 1 if rng.random() < 0.2 else 0
+
+    while stimulus.cycle < until:
+        stimulus.frame(image, groups=rng.randint(2, 8), frame_last=False, gaps=gaps)
+        if rng.random() < 0.3:
+            stimulus.idle(rng.randint(0, 5), abort=True)
+
+
+def run_reset_reg(lanes):
+    stimulus = Stimulus(lanes)
+    rng = random.Random(9)
+    stimulus.idle(20)
+    random_traffic(stimulus, rng, 1600, narrow_jet(91, 170))
+    stimulus.idle(model.LANE_DEPTH + lanes + 8)
+    for start in range(100, stimulus.cycle - 40, 150):
+        for cycle in range(start, start + rng.randint(9, 14)):
+            stimulus.mark(cycle, reg_reset=True)
+    return stimulus
+
+
+def run_reset_both(lanes):
+    stimulus = Stimulus(lanes)
+    rng = random.Random(10)
+    kinds = ["core", "both", "core_then_reg", "reg_then_core"] * 4
+    spacing = 96
+    zone_end = 200 + spacing * len(kinds)
+
+    stimulus.idle(20)
+    random_traffic(stimulus, rng, zone_end, narrow_jet(101, 170))
+
+    for index, kind in enumerate(kinds):
+        start = 200 + spacing * index
+        core_start = start + (4 if kind == "reg_then_core" else 0)
+        reg_start = start + (4 if kind == "core_then_reg" else 0)
+        core_reset(stimulus, core_start, 9)
+        if kind != "core":
+            for cycle in range(reg_start, reg_start + 9):
+                stimulus.mark(cycle, reg_reset=True)
+
+    stimulus.idle(40)
+    frame = stimulus.frame(narrow_jet(102, 160))
+    tail_for(stimulus, frame.last)
+    return stimulus
+
+
+RUNS = {
+    "workload": run_workload,
+    "directed": run_directed,
+    "abort": run_abort,
+    "short": run_short,
+    "overflow": run_overflow,
+    "backpressure": run_backpressure,
+    "registers": run_registers,
+    "reset_core": run_reset_core,
+    "reset_reg": run_reset_reg,
+    "reset_both": run_reset_both,
+}
+
+
+def generate(name, lanes, directory):
+    lines = RUNS[name](lanes).encoded()
+    if len(lines) >= 1 << 17:
+        raise model.UndecidedError(f"{name} needs {len(lines)} stimulus lines")
+    expected = model.run_model(lines, lanes)
+    directory.mkdir(parents=True, exist_ok=True)
+    for stale in directory.iterdir():
+        stale.unlink()
+    model.write_hex(directory / "stim.hex", lines, 128)
+    model.write_expected(directory, expected)
+    return len(lines), expected
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench case files.")
+    parser.add_argument("--lanes", type=int, default=None)
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--runs", nargs="+", choices=sorted(RUNS), help="runs to write, all by default")
+    arguments = parser.parse_args()
+
+    lanes = arguments.lanes or read_lanes()
+    if not 1 <= lanes <= 6:
+        raise SystemExit(f"the stimulus format carries 1 to 6 lanes, not {lanes}")
+    for name in arguments.runs or RUNS:
+        try:
+            cycles, expected = generate(name, lanes, arguments.out / name)
+        except model.UndecidedError as error:
+            raise SystemExit(f"{name}: outcome not decided by the timing rules: {error}")
+        print(f"{name:13s} {cycles:6d} cycles {len(expected.profile):5d} words "
+              f"{len(expected.records):4d} records {len(expected.drives):2d} drives {len(expected.reads):3d} reads")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,116 @@
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import lenoir_model as model
+
+
+# LOG2
+def test_log2():
+    assert model.log2_magnitude(0) == 0
+    assert model.log2_magnitude(1) == 0
+    assert model.log2_magnitude(3) == 406
+    assert model.log2_magnitude(800) == 2469
+    assert model.log2_magnitude(1000) == 2551
+    assert model.log2_magnitude(40950) == 3921
+
+
+# SUB-PIXEL FIT
+def test_fit_zero_denominator():
+    assert model.log2_magnitude(3001) == 2957
+    assert model.log2_magnitude(3003) == 2957
+    assert model.fit_offset(2957, 2957, 2957) == 0
+
+
+def test_fit_clamp():
+    assert model.fit_offset(2000, 2100, 2100) == 128
+    assert model.fit_offset(2100, 2100, 2000) == -128
+    assert model.fit_offset(2000, 2100, 2090) == 104
+
+
+def test_single_dark_pixel():
+    pixels = [700] * 40
+    pixels[20] = 500
+    edges = model.find_edges(pixels, 512)
+    assert [(edge.column, edge.position, edge.magnitude, edge.rising) for edge in edges] == [
+        (19, 4744, 1000, False), (21, 5496, 1000, True)]
+
+    result = model.pair_edges(edges, 5120)
+    assert result.midpoint == 5120
+    assert model.profile_word(5, result, True) == (
+        5 << 48 | 0xF << 44 | 62 << 32 | 5496 << 16 | 4744)
+
+
+# ROUNDING AND SATURATION
+def test_round_ties_away_from_zero():
+    assert model.rnd(1536, 10) == 2
+    assert model.rnd(-1536, 10) == -2
+    assert model.rnd(-512, 10) == -1
+    assert model.rnd(511, 10) == 0
+
+
+def test_saturation():
+    assert model.sat32(2 ** 31) == 2 ** 31 - 1
+    assert model.sat32(-2 ** 31 - 5) == -2 ** 31
+    assert model.op18(2 ** 24) == 131071
+    assert model.op18(-2 ** 24) == -131072
+
+
+# KALMAN UPDATE
+def settings(values):
+    registers = model.reset_registers()
+    registers.update(values)
+    return model.Settings.from_registers(registers)
+
+
+def test_kalman_step():
+    frame = settings({model.DELAY_BASE: 0x1800, model.DELAY_PER_ROW: 0x0123,
+                        model.AMP_PER_ROW: 0xFF40, model.AMP_GAIN: 0x4000})
+    delay, amplitude = model.kalman_update(0, 2048 << 16, 170, frame)
+    assert delay == 55328
+    assert amplitude == 133701632
+    assert model.drive_values(delay, amplitude) == (865, 2040)
+
+
+def test_kalman_saturation():
+    start = settings({model.AMP_INIT: 0xFFF0, model.CONTROL: 1})
+    delay, amplitude = model.kalman_update(0, 0, 200, start)
+    assert amplitude == 4293918720
+
+    frame = settings({model.AMP_PER_ROW: 0x0100, model.AMP_GAIN: 0xFFFF})
+    delay, amplitude = model.kalman_update(delay, amplitude, 200, frame)
+    assert amplitude == 2 ** 32 - 1
+    assert model.drive_values(delay, amplitude)[1] == 65535
+
+    frame = settings({model.AMP_PER_ROW: 0x8000, model.TARGET_ROW: 0, model.AMP_GAIN: 0xFFFF})
+    delay, amplitude = model.kalman_update(0, 1 << 16, 255, frame)
+    assert amplitude == 0
+
+
+# TRACKER AND LABELER
+def test_track_and_label():
+    widths = [2048, 2048, 1024, 2048, 2560, 2560, 0, 0, 1024, 1024, 0, 512, 0]
+    entries = [(1 << 46 if width else 0) | (0x1000 + width) << 16 | 0x1000 for width in widths]
+
+    result = model.track(entries, 1024, 256)
+    assert result.smoothed[:7] == (2048, 1792, 1536, 1920, 2432, 1920, 640)
+    assert result.breakoff == 6
+    assert result.necks == 1
+    assert result.narrowest == 1536
+
+    assert model.label_drops(entries, result.breakoff) == [
+        1 << 56 | 8 << 48 | 9 << 40 | 2048 << 16 | 1024,
+        2 << 56 | 11 << 48 | 11 << 40 | 512 << 16 | 512]
+
+
+def main():
+    tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+    for test in tests:
+        test()
+        print(f"pass {test.__name__}")
+    print(f"{len(tests)} model checks passed")
+
+
+if __name__ == "__main__":
+    main()
