@@ -125,7 +125,9 @@ The state column says what has been run.
      - medium
      - A frame's first item in stage 9 loads the start center after any
        update from the frame before; group 0 always uses the start center.
-     - ``workload`` and ``registers`` runs with changing start centers.
+     - ``workload`` run: the first frame's last group pairs around a satellite
+       drop at column 200, and the next frame, back-to-back, has its jet at
+       columns 118 to 138 with the start center at 128.
      - open
    * - DR-14
      - Storing the snapshot with the filling bank at frame start overwrites
@@ -133,7 +135,9 @@ The state column says what has been run.
      - medium
      - The snapshot is held pending and stored when the frame's row 0 is
        written.
-     - ``registers`` run with back-to-back frames and new gains.
+     - ``workload`` run: new gains and slopes written in the middle of the
+       second frame, with the third frame back-to-back; the second is
+       filtered with the old values and the third with the new.
      - open
    * - DR-15
      - An abort together with the last pixel would still swap in the frame.

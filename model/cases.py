@@ -4,6 +4,7 @@ import math
 import random
 import re
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -32,6 +33,19 @@ KALMAN_SETUP = [
     (CONTROL, 1),
 ]
 NARROW_SETUP = [(START_CENTER, NARROW_CENTER)] + KALMAN_SETUP
+RETUNE = [
+    (DELAY_PER_ROW, 0x0150),
+    (DELAY_GAIN, 0x3000),
+    (AMP_PER_ROW, 0xFF60),
+    (AMP_GAIN, 0x3000),
+]
+SETTING_FIELDS = {
+    DELAY_PER_ROW: "delay_per_row",
+    DELAY_GAIN: "delay_gain",
+    AMP_PER_ROW: "amp_per_row",
+    AMP_GAIN: "amp_gain",
+}
+SATELLITE = 200.0
 
 
 def read_lanes():
@@ -103,9 +117,33 @@ def jet_shapes(seed, center, radius, breakoff, wavelength):
     return shapes
 
 
-def jet_image(width, seed, center, radius, breakoff, wavelength):
+def jet_render(width, seed, shapes):
     blur = 0.9 + 0.25 * random.Random(seed * 7 + 1).random()
-    return render(width, jet_shapes(seed, center, radius, breakoff, wavelength), seed, blur)
+    return render(width, shapes, seed, blur)
+
+
+def jet_image(width, seed, center, radius, breakoff, wavelength):
+    return jet_render(width, seed, jet_shapes(seed, center, radius, breakoff, wavelength))
+
+
+def drifting_tail(shapes, lanes, start, satellite, steps=6, half_width=20.0):
+    """Drops that walk the group center from the jet to a satellite filling the frame's last group."""
+    last = full_groups(lanes) - 1
+    first = last - steps
+    shapes = shapes[:first * lanes] + [[] for _ in range(first * lanes, FRAME_ROWS)]
+
+    # The top lane of every step stays clear, so that each step is a drop of its own
+    rows = max(1, lanes - 1)
+    down = rows / 2 + 1
+    for step in range(steps):
+        middle = start + (satellite - start) * (step + 1) / steps
+        for lane in range(rows):
+            half = half_width * math.sqrt(1.0 - ((lane - (rows - 1) / 2) / down) ** 2)
+            shapes[(first + step) * lanes + lane] = [(middle - half, middle + half)]
+
+    for row in range(last * lanes, FRAME_ROWS):
+        shapes[row] = [(satellite - 3.5, satellite + 3.5)]
+    return shapes
 
 
 def narrow_jet(seed, breakoff, wavelength=18):
@@ -201,6 +239,7 @@ class Stimulus:
         self.lanes = lanes
         self.lines = []
         self.ready = True
+        self.checks = []                # called with the lines and the expected outputs
 
     @property
     def cycle(self):
@@ -270,14 +309,105 @@ def setup(stimulus, items):
     stimulus.idle_until(end - model.ACCESS_SPACING + model.ACCESS_LANDING + 2)
 
 
+# MODEL VARIANTS
+class CarriedCenter(model.LenoirModel):
+    """Center rule changed so that a frame starts from the last update of the frame before."""
+
+    carried = None
+
+    def _open(self, k):
+        super()._open(k)
+        if self.carried is not None:
+            self.frame.center = self.carried
+
+    def _end_group(self, k):
+        super()._end_group(k)
+        self.carried = self.frame.center
+
+
+class UpdateTrace(model.LenoirModel):
+    """Unchanged rules, keeping the states and bank settings that every drive update starts from."""
+
+    def __init__(self, lanes):
+        super().__init__(lanes)
+        self.updates = []
+
+    def _frame_done(self, k, last_pixel):
+        before = (self.delay_state, self.amplitude_state, self.banks[self.filling].settings)
+        passes = len(self.passes)
+        super()._frame_done(k, last_pixel)
+        if len(self.passes) > passes:
+            self.updates.append((*before, self.passes[-1]))
+
+
+def run_variant(variant, lines, lanes):
+    design = variant(lanes)
+    for line in lines:
+        design.step(model.decode_inputs(line, lanes))
+    design.finish()
+    return design
+
+
+def group_words(expected, frame, group, count):
+    words = dict(expected.profile)
+    return [words[frame.row_ends[group] + model.LANE_DEPTH + lane] for lane in range(count)]
+
+
+def word_pair(word):
+    return bool(word >> 46 & 1)
+
+
+def word_midpoint(word):
+    return ((word >> 16 & 0xFFFF) + (word & 0xFFFF)) >> 1
+
+
+def center_hand_over(lanes, before, after):
+    last_rows = FRAME_ROWS - (full_groups(lanes) - 1) * lanes
+
+    def check(lines, expected):
+        last_group = group_words(expected, before, -1, last_rows)
+        if not all(map(word_pair, last_group)) or abs(word_midpoint(last_group[-1]) - 256 * SATELLITE) > 512:
+            raise AssertionError("the satellite does not move the center to its column")
+        if not all(map(word_pair, group_words(expected, after, 0, lanes))):
+            raise AssertionError("the first group after the satellite finds no pair about the start center")
+        carried = group_words(run_variant(CarriedCenter, lines, lanes).expected, after, 0, lanes)
+        if any(map(word_pair, carried)):
+            raise AssertionError("a center carried over from the satellite still finds pairs")
+
+    return check
+
+
+def settings_with_bank(lanes, update):
+    def check(lines, expected):
+        trace = run_variant(UpdateTrace, lines, lanes)
+        delay, amplitude, settings, item = trace.updates[update]
+        retuned = replace(settings, **{SETTING_FIELDS[address]: value for address, value in RETUNE})
+        if trace.updates[update + 1][2] != retuned:
+            raise AssertionError("the frame after the retune is not filtered with the new settings")
+        states = model.kalman_update(delay, amplitude, item.track.breakoff, retuned)
+        if model.drive_values(*states) == (item.delay, item.amplitude):
+            raise AssertionError("the retuned settings leave the drive update of the frame before unchanged")
+
+    return check
+
+
 # RUNS
 def run_workload(lanes):
     stimulus = Stimulus(lanes)
     setup(stimulus, KALMAN_SETUP)
-    jets = [(11, 126.3, 14.0, 172, 21), (12, 131.8, 12.5, 158, 18), (13, 123.4, 15.5, 186, 24)]
-    for seed, center, radius, breakoff, wavelength in jets:
-        frame = stimulus.frame(jet_image(256, seed, center, radius, breakoff, wavelength))
-    tail_for(stimulus, frame.last)
+
+    # Satellite in the first frame's last group, then a jet about the start center
+    shapes = drifting_tail(jet_shapes(11, 126.3, 14.0, 172, 21), lanes, 126.3, SATELLITE)
+    first = stimulus.frame(jet_render(256, 11, shapes))
+    second = stimulus.frame(jet_image(256, 12, 128.0, 10.0, 158, 18))
+    third = stimulus.frame(jet_image(256, 13, 123.4, 15.5, 186, 24))
+    stimulus.checks.append(center_hand_over(lanes, first, second))
+
+    # Gains retuned in mid-frame, taken by the third frame only
+    stimulus.accesses((second.first + second.last) // 2, RETUNE)
+    stimulus.checks.append(settings_with_bank(lanes, 1))
+
+    tail_for(stimulus, third.last)
     return stimulus
 
 
@@ -561,10 +691,13 @@ RUNS = {
 
 
 def generate(name, lanes, directory):
-    lines = RUNS[name](lanes).encoded()
+    stimulus = RUNS[name](lanes)
+    lines = stimulus.encoded()
     if len(lines) >= 1 << 17:
         raise model.UndecidedError(f"{name} needs {len(lines)} stimulus lines")
     expected = model.run_model(lines, lanes)
+    for check in stimulus.checks:
+        check(lines, expected)
     directory.mkdir(parents=True, exist_ok=True)
     for stale in directory.iterdir():
         stale.unlink()
