@@ -18,6 +18,7 @@ SRAM_MODELS = [
     "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
 ]
 THREADS = min(4, os.cpu_count() or 1)
+RUN_TIMEOUT = 300
 
 
 def design():
@@ -86,11 +87,15 @@ def verdict(output, code):
 
 def run_one(program, name, plusargs, log_folder):
     started = time.monotonic()
-    done = subprocess.run([str(program), *plusargs], cwd=ROOT, capture_output=True, text=True)
+    try:
+        done = subprocess.run([str(program), *plusargs], cwd=ROOT, capture_output=True, text=True, timeout=RUN_TIMEOUT)
+        output, code = done.stdout + done.stderr, done.returncode
+    except subprocess.TimeoutExpired as expired:
+        output = (expired.stdout or b"").decode(errors="replace") + f"\nno verdict after {RUN_TIMEOUT} s\n"
+        code = -1
     seconds = time.monotonic() - started
-    output = done.stdout + done.stderr
     (Path(log_folder) / f"run.{name}.log").write_text(output)
-    passed, line = verdict(output, done.returncode)
+    passed, line = verdict(output, code)
     return name, passed, line, seconds, output
 
 
@@ -115,8 +120,8 @@ def main():
     runs = bench_runs()
     chosen = arguments.runs or list(runs)
     unknown = [name for name in chosen if name not in runs]
-    if unknown:
-        sys.exit("unknown runs: " + ", ".join(unknown))
+    if unknown or not chosen:
+        sys.exit("unknown runs: " + ", ".join(unknown) if unknown else "the design names no bench runs")
 
     try:
         program = build_bench(arguments.build, arguments.rtl)
