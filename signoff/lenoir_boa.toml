@@ -19,3 +19,10 @@ sdc = ["sdc/lenoir_boa_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["sdc/lenoir_boa_shift.sdc"]
+
+# The scan ports have no budget in the requirements; the specification gives them a quarter of the shift period.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
