@@ -128,10 +128,11 @@ move only on a valid item.
      - Zero and clamp tests, quotient bits 2 and 3 as one radix-4 digit, and
        the multiples of the denominator that the later digits need.
    * - 7
-     - Quotient bits 4 to 6 as one radix-8 digit.
+     - Quotient bits 4 to 6 as one radix-8 digit, and the column less one.
    * - 8
      - Quotient bits 7 and 8 as one radix-4 digit, clamp and zero select, and
-       the edge position in Q8.8 (256 x column plus or minus the quotient).
+       the edge position in Q8.8 without a carry, as the column above q for
+       +q and the column less one above 256 - q for -q.
    * - 9
      - Pairing update against the group center, the nine-bit row count and
        the start center of the frame.
@@ -233,6 +234,14 @@ lane keeps the center it had. The update from a frame's last group is never
 applied to the next frame, because the next frame's group 0 always uses its
 start center; the same holds after an abort.
 
+The midpoints and the lane choice span the whole strip, so the update is
+registered at the row end and reaches the center register one cycle later.
+The next group's first edge is in stage 9 at least eight cycles after the row
+end, so it always sees the update. A frame's first item in stage 9 loads the
+start center and drops an update still pending from the frame before. The
+start-center flag (bit 47) is cleared at the row end itself, because a group
+of one-pixel rows can end in the next cycle.
+
 Profile word
 ~~~~~~~~~~~~
 
@@ -260,19 +269,21 @@ the word without its row (bits 47:0).
 Settings snapshot
 ~~~~~~~~~~~~~~~~~
 
-When a lane accepts a frame's first pixel it takes a snapshot of THRESHOLD and
-START_CENTER from the register file, in the same cycle. The threshold is copied
-into stage 4 and the start center into stage 9 when the frame's first item
-reaches that stage, so the previous frame's last group, still further down
-the lane, is judged with its own settings.
+Each lane takes a snapshot of THRESHOLD and START_CENTER from the register
+file in the cycle after a frame's first pixel is presented, when that pixel
+is in stage 1 and the lane's own strobe copies show it. The threshold is
+copied into stage 4 and the start center into stage 9 when the frame's first
+item reaches that stage, so the previous frame's last group, still further
+down the lane, is judged with its own settings.
 
 In the same cycle the register file takes a pending snapshot of the tracking
 and filter settings (BREAK_WIDTH, HYSTERESIS, TARGET_ROW, DELAY_BASE,
 DELAY_PER_ROW, DELAY_GAIN, AMP_PER_ROW, AMP_GAIN, DELAY_INIT, AMP_INIT and
-CONTROL.restart). The pending snapshot is stored with the filling bank when
-the frame's row 0 is written to it. With back-to-back frames this is always
-after the previous frame's swap, so every frame is tracked and filtered with
-the settings in force when it started. A register write that lands in the
+CONTROL.restart), enabled by a register copy of the frame-start strobe that is
+taken straight from the pins. The pending snapshot is stored with the filling
+bank when the frame's row 0 is written to it. With back-to-back frames this is
+always after the previous frame's swap, so every frame is tracked and filtered
+with the settings in force when it started. A register write that lands in the
 same cycle as a snapshot is taken by the next frame. A restart taken by a
 frame that is later discarded or dropped is lost with that frame.
 
@@ -365,8 +376,9 @@ rolled back and counted. Records leave in order on the valid/ready port; a
 record is taken in a cycle with ``rec_valid`` and ``rec_ready`` both high.
 ``rec_data`` holds while ``rec_valid`` is high and not taken, and keeps its
 last record while ``rec_valid`` is low. A committed record is presented
-within 32 cycles of its commit, and the queue then sustains at least one
-record every two cycles.
+within 32 cycles of its commit. With the reader always ready the queue gives
+three records every five cycles, and at least one every two cycles over any
+100 cycles, also while the labeler writes.
 
 Kalman update
 ~~~~~~~~~~~~~

@@ -135,6 +135,13 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 detailed_placement
+
+# TIMING REPAIR
+
+# Setup only: hold waits for the clock tree. A small margin covers the step from placement estimates to routed wires.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -max_passes 10
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

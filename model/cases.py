@@ -39,6 +39,8 @@ RETUNE = [
     (AMP_PER_ROW, 0xFF60),
     (AMP_GAIN, 0x3000),
 ]
+NEXT_BREAK_WIDTH = 0x0700
+NEXT_DELAY_GAIN = 0x3400
 SETTING_FIELDS = {
     DELAY_PER_ROW: "delay_per_row",
     DELAY_GAIN: "delay_gain",
@@ -171,6 +173,18 @@ def many_drops_image(seed, first_drop):
     return render(NARROW, shapes, seed)
 
 
+def unbroken_jet(seed):
+    """A varicose jet down the whole frame, wider than the narrow jets at every row."""
+    halves = [6.5 + 0.8 * math.sin(row / 9.0 + seed) for row in range(FRAME_ROWS)]
+    return render(NARROW, [[(16.0 - half, 16.0 + half)] for half in halves], seed)
+
+
+def overrun_rows(lanes, seed):
+    """A wide stem in the rows that the lanes carry beyond row 255 in two more groups."""
+    count = (full_groups(lanes) + 2) * lanes - FRAME_ROWS
+    return render(NARROW, [[(6.0, 26.0)]] * count, seed)
+
+
 # DIRECTED ROWS
 FAINT_STEP = (193, 80, 8, 231, 3, 3)     # gradients 3001, 3003, 3001 two columns after the step starts
 
@@ -299,6 +313,11 @@ def reads(addresses):
     return [(address, None) for address in addresses]
 
 
+def read_results(stimulus, frame):
+    """RESULT and NECK, read once the frame's pass has certainly ended."""
+    stimulus.accesses(frame.last + model.PASS_LIMIT + 2 * model.MARGIN, reads([model.RESULT, model.NECK]))
+
+
 def tail_for(stimulus, last_pixel, extra=0):
     drain = model.QUEUE_LATENCY + 64
     stimulus.idle_until(last_pixel + model.PASS_LIMIT + 2 * model.MARGIN + drain + extra)
@@ -391,6 +410,97 @@ def settings_with_bank(lanes, update):
     return check
 
 
+class BankTrace(model.LenoirModel):
+    """Unchanged rules, keeping the entries and settings of every bank that is tracked."""
+
+    def __init__(self, lanes):
+        super().__init__(lanes)
+        self.tracked = []
+
+    def _frame_done(self, k, last_pixel):
+        bank = self.banks[self.filling]
+        passes = len(self.passes)
+        super()._frame_done(k, last_pixel)
+        if len(self.passes) > passes:
+            self.tracked.append(([bank.entries[row] for row in range(bank.rows)], bank.settings))
+
+
+def tracking_outcome(entries, settings, **changes):
+    settings = replace(settings, **changes)
+    result = model.track(entries, settings.break_width, settings.hysteresis)
+    return result.breakoff, result.necks, result.narrowest, model.label_drops(entries, result.breakoff)
+
+
+def break_width_from_next_frame(lanes, tracked):
+    def check(lines, expected):
+        trace = run_variant(BankTrace, lines, lanes)
+        (entries, settings), (next_entries, next_settings) = trace.tracked[tracked:tracked + 2]
+        if settings.break_width == NEXT_BREAK_WIDTH or next_settings.break_width != NEXT_BREAK_WIDTH:
+            raise AssertionError("the early break width write is not taken by the next frame alone")
+        if not settings.restart:
+            raise AssertionError("the frame with the early write carries no restart")
+        if tracking_outcome(entries, settings) == tracking_outcome(entries, settings, break_width=NEXT_BREAK_WIDTH):
+            raise AssertionError("the early break width would not change the frame's results")
+        if (tracking_outcome(next_entries, next_settings)
+                == tracking_outcome(next_entries, next_settings, break_width=settings.break_width)):
+            raise AssertionError("the next frame would give the same results with the old break width")
+
+    return check
+
+
+def delay_gain_from_next_frame(lanes, update):
+    def check(lines, expected):
+        trace = run_variant(UpdateTrace, lines, lanes)
+        old = trace.updates[update - 1][2].delay_gain
+        delay, amplitude, settings, item = trace.updates[update]
+        if old == NEXT_DELAY_GAIN or settings.delay_gain != NEXT_DELAY_GAIN:
+            raise AssertionError("the late delay gain write is not taken by the next frame alone")
+        states = model.kalman_update(delay, amplitude, item.track.breakoff, replace(settings, delay_gain=old))
+        if model.drive_values(*states) == (item.delay, item.amplitude):
+            raise AssertionError("the old delay gain gives the same drive update")
+
+    return check
+
+
+def states_held(lanes, tracked):
+    def check(lines, expected):
+        entries, settings = run_variant(BankTrace, lines, lanes).tracked[tracked]
+        if tracking_outcome(entries, settings)[0] != FRAME_ROWS:
+            raise AssertionError("the unbroken jet has a break-off row")
+        if expected.drives[tracked][1:] != expected.drives[tracked - 1][1:]:
+            raise AssertionError("the drive update of the unbroken jet differs from the one before")
+
+    return check
+
+
+def wide_below_top(lanes, tracked, rows):
+    def check(lines, expected):
+        entries, settings = run_variant(BankTrace, lines, lanes).tracked[tracked]
+        smoothed = model.track(entries, settings.break_width, settings.hysteresis).smoothed
+        if any(value >= settings.break_width for value in smoothed[:rows]):
+            raise AssertionError("the hidden top rows of the jet are wide")
+        if tracking_outcome(entries, settings)[0] == FRAME_ROWS:
+            raise AssertionError("the jet hidden at the top has no break-off row")
+
+    return check
+
+
+def read_addresses(stimulus):
+    return [line["reg_addr"] for line in stimulus.lines if line.get("reg_go") and not line.get("reg_we")]
+
+
+def necks_read(stimulus, index):
+    """The chosen NECK read, and the RESULT read before it, see a pass that found necks."""
+    def check(lines, expected):
+        values = list(zip(read_addresses(stimulus), [data for mask, data in expected.reads]))
+        position = [place for place, (address, data) in enumerate(values) if address == model.NECK][index]
+        result = next(data for address, data in reversed(values[:position]) if address == model.RESULT)
+        if values[position][1] == 0xFFFF or result >> 24 == 0:
+            raise AssertionError("the NECK read does not follow a pass that found necks")
+
+    return check
+
+
 # RUNS
 def run_workload(lanes):
     stimulus = Stimulus(lanes)
@@ -407,6 +517,10 @@ def run_workload(lanes):
     stimulus.accesses((second.first + second.last) // 2, RETUNE)
     stimulus.checks.append(settings_with_bank(lanes, 1))
 
+    # Necks of the wide jets, read after each pass
+    for frame in (first, second, third):
+        read_results(stimulus, frame)
+    stimulus.checks.extend(necks_read(stimulus, index) for index in range(3))
     tail_for(stimulus, third.last)
     return stimulus
 
@@ -491,8 +605,14 @@ def run_abort(lanes):
     stimulus.lines[frame.last]["abort"] = True
     stimulus.idle(6)
 
-    # Clean frame, whose swap is due while the next frame is aborted
+    # Abort in mid-frame while the sensor sends the rest of the frame up to its last pixel
+    rest = stimulus.frame(narrow_jet(35, 168))
+    stimulus.lines[rest.row_ends[9] + 13]["abort"] = True
+
+    # Clean frame and a stray pixel with row and frame strobes right after its last pixel. The
+    # clean frame's swap is due while the next frame is aborted.
     clean = stimulus.frame(narrow_jet(33, 176))
+    stimulus.idle(1, valid=True, pixels=stimulus.lines[clean.last]["pixels"], row_last=True, frame_last=True)
     stimulus.frame(narrow_jet(34, 150), groups=1, **partial)
     stimulus.lines[clean.last + 5]["abort"] = True
     tail_for(stimulus, clean.last, 40)
@@ -506,11 +626,22 @@ def run_short(lanes):
     setup(stimulus, NARROW_SETUP)
     stimulus.frame(narrow_jet(41, 150))
     stimulus.frame(narrow_jet(42, 182))
+
+    # A jet that never breaks off holds the Kalman states. Its wide last rows come just before
+    # a tracked frame whose narrow top rows must not count as a break-off.
+    stimulus.frame(unbroken_jet(45))
+    stimulus.checks.append(states_held(lanes, 2))
     stimulus.frame(narrow_jet(43, 160), groups=3)
-    frame = stimulus.frame(narrow_jet(44, 170))
+
+    # Jet hidden in the first two groups, and two groups past row 255, which give no words and
+    # no bank writes
+    image = render(NARROW, [[]] * (2 * lanes), 44) + narrow_jet(44, 170)[2 * lanes:]
+    frame = stimulus.frame(image + overrun_rows(lanes, 44), groups=full_groups(lanes) + 2)
+    stimulus.checks.append(wide_below_top(lanes, 3, 2 * lanes))
     tail_for(stimulus, frame.last, 40)
-    stimulus.accesses(stimulus.cycle, reads([model.FRAMES, model.RESULT]))
+    stimulus.accesses(stimulus.cycle, reads([model.FRAMES, model.RESULT, model.NECK]))
     stimulus.idle(model.ACCESS_SPACING)
+    stimulus.checks.append(necks_read(stimulus, -1))
     return stimulus
 
 
@@ -577,11 +708,23 @@ def run_registers(lanes):
     partial = stimulus.frame(rows, groups=3, frame_last=False)
     stimulus.accesses(partial.first + 100, [(THRESHOLD, 0x0500), (START_CENTER, NARROW_CENTER), (CONTROL, 1)])
 
-    # Write one cycle before the frame's last pixel, taken by the next frame only
+    # Writes two cycles after the frame's first pixel and one cycle before its last, taken by the
+    # next frame only. The early one lands before the frame's row 0 write, and the frame's restart
+    # must survive it.
     second = stimulus.frame(narrow_jet(73, 178))
-    stimulus.access(second.last - 1, BREAK_WIDTH, 0x0900)
+    early = second.first + 2
+    if early + model.ACCESS_LANDING >= second.row_ends[0] + model.LANE_DEPTH:
+        raise AssertionError("the early write may land after the frame's row 0 write")
+    stimulus.access(early, BREAK_WIDTH, NEXT_BREAK_WIDTH)
+    stimulus.access(second.last - 1, DELAY_GAIN, NEXT_DELAY_GAIN)
     stimulus.idle(30)
     third = stimulus.frame(narrow_jet(74, 196))
+    stimulus.checks.append(break_width_from_next_frame(lanes, 1))
+    stimulus.checks.append(delay_gain_from_next_frame(lanes, 2))
+
+    # Results of the frame with the early write, read while the next one streams
+    read_results(stimulus, second)
+    stimulus.checks.append(necks_read(stimulus, 1))
     tail_for(stimulus, third.last, 60)
     stimulus.accesses(stimulus.cycle, reads(ALL_REGISTERS + [0x0E, 0x20]))
     stimulus.idle(model.ACCESS_SPACING)

@@ -84,9 +84,12 @@ module edge_lane
     end
   end
 
+  // The snapshot is loaded from the lane's own strobe copies, one cycle after
+  // the frame's first pixel, because an enable decoded from the pins cannot
+  // reach every lane in time. The register file snapshots in the same cycle.
   (* keep *)
   always_ff @(posedge clk) begin
-    if (pix_valid && pix_frame_first && !pix_abort) begin
+    if (s1_pixel_valid && s1_frame_first && !s1_abort) begin
       s1_threshold    <= threshold;
       s1_start_center <= start_center;
     end
@@ -295,8 +298,8 @@ module edge_lane
   end
 
   // The stage 1 snapshot is copied when the frame's first item arrives. It can
-  // already belong to a newer frame only if that frame started within two
-  // pixels, and the cut frame then has no edge to judge.
+  // already belong to a newer frame only if that frame started on the next
+  // pixel, and the cut frame then has no edge to judge.
   (* keep *)
   always_ff @(posedge clk) begin
     if (s3_valid && s3_frame_first) begin
@@ -479,6 +482,7 @@ module edge_lane
   logic        s7_falling;
   logic [11:0] s7_strength;
   logic [7:0]  s7_column;
+  logic [7:0]  s7_column_prior;    // c - 1 for a negative offset
   logic        s7_offset_negative;
   logic [13:0] s7_denominator;
   logic [15:0] s7_multiple3;
@@ -506,6 +510,7 @@ module edge_lane
     s7_falling          <= s6_falling;
     s7_strength         <= s6_strength;
     s7_column           <= s6_column;
+    s7_column_prior     <= s6_column - 8'd1;
     s7_offset_negative  <= s6_offset_negative;
     s7_denominator      <= s6_denominator;
     s7_multiple3        <= s6_multiple3;
@@ -530,9 +535,11 @@ module edge_lane
   assign last_selected = last_passing & ~{1'b0, last_passing[3:1]};
   assign last_digit    = {|(last_selected & 4'b1100), |(last_selected & 4'b1010)};
 
-  // The offset is a Q1.8 magnitude from 0 to 128, and its sign is applied
-  // in the position adder.
+  // The offset magnitude q is 0 to 128 and 256 c has no low bits, so the
+  // position needs no carry into the column. 256 c + q is {c, q}, and
+  // 256 c - q is {c - 1, 256 - q} for q > 0.
   logic [7:0]  offset;
+  logic [7:0]  offset_complement;
   logic [15:0] position;
 
   always_comb begin
@@ -545,9 +552,9 @@ module edge_lane
     end
   end
 
-  assign position = {s7_column, 8'h00}
-                  + (s7_offset_negative ? ~{8'h00, offset} : {8'h00, offset})
-                  + 16'(s7_offset_negative);
+  assign offset_complement = 8'(9'd256 - 9'(offset));
+  assign position          = (s7_offset_negative && offset != 8'd0) ? {s7_column_prior, offset_complement}
+                                                                   : {s7_column, offset};
 
   logic        s8_valid;
   logic        s8_row_end;
@@ -651,7 +658,7 @@ module edge_lane
   end
 
   // Copied like the threshold. A newer frame can only have started within
-  // seven pixels, so the cut frame has no edge that the center could place.
+  // six pixels, so the cut frame has no edge that the center could place.
   always_ff @(posedge clk) begin
     if (s8_valid && s8_frame_first) begin
       s9_start_center <= s1_start_center;

@@ -16,29 +16,58 @@ module group_center
 
   // HIGHEST LANE WITH A PAIR
   logic        found;
-  logic [15:0] next_center;
+  logic [15:0] candidate;
 
   always_comb begin
-    found       = 1'b0;
-    next_center = center;
+    found     = 1'b0;
+    candidate = midpoint[0];
     for (int lane = 0; lane < LANES; lane++) begin
       if (row_valid[lane] && pair[lane]) begin
-        found       = 1'b1;
-        next_center = midpoint[lane];
+        found     = 1'b1;
+        candidate = midpoint[lane];
       end
     end
   end
 
-  // CENTER REGISTER
+  // UPDATE CANDIDATE
+  // The midpoints and the lane choice span the strip, so the candidate is
+  // registered at the row end and applied one cycle later. The next group's
+  // first edge reaches stage 9 at least eight cycles after the row end.
+  logic        update_pending;
+  logic [15:0] update_center;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      center          <= 16'h8000;
+      update_pending <= 1'b0;
+    end else begin
+      update_pending <= row_end && found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_center <= candidate;
+  end
+
+  // CENTER REGISTER
+  // A frame's first item in stage 9 wins over an update pending from the
+  // frame before, which is then dropped. The flag keeps the row-end timing,
+  // because a one-pixel row that follows the update reads it in the next cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      center <= 16'h8000;
+    end else if (frame_first) begin
+      center <= start_center;
+    end else if (update_pending) begin
+      center <= update_center;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       center_is_start <= 1'b1;
     end else if (frame_first) begin
-      center          <= start_center;
       center_is_start <= 1'b1;
     end else if (row_end && found) begin
-      center          <= next_center;
       center_is_start <= 1'b0;
     end
   end

@@ -16,24 +16,32 @@ module kalman_update
 );
 
   // SEQUENCER STEPS
-  typedef enum logic [3:0] {
-    IDLE,
+  // The step register is one-hot and all zero while idle, so every step select is a flop of its own.
+  // A product is ready three steps after its operands are loaded.
+  typedef enum int {
     LOAD_DELAY_ROW,     // operands b and DELAY_PER_ROW
     LOAD_AMP_ROW,       // operands b - TARGET_ROW and AMP_PER_ROW
+    WAIT_DELAY_ROW,
     DELAY_TARGET,       // z_d from the first product
     DELAY_ERROR,        // z_d - x_d, operands op18(v_a) and AMP_GAIN
     LOAD_DELAY_GAIN,    // operands op18(v_d) and DELAY_GAIN
+    WAIT_AMP_GAIN,
     ROUND_AMP,
     ROUND_DELAY,
     UPDATE_AMP,
     UPDATE_DELAY,
-    DRIVE
+    DRIVE,
+    STEPS
   } step_t;
 
-  step_t step;
+  logic [STEPS-1:0] step;
 
   logic signed [17:0] operand_a;
   logic signed [17:0] operand_b;
+  logic [17:0]        partial_low;      // low halves of both operands
+  logic signed [17:0] partial_cross_a;  // high half of operand_a, low half of operand_b
+  logic signed [17:0] partial_cross_b;  // low half of operand_a, high half of operand_b
+  logic signed [17:0] partial_high;     // high halves of both operands
   logic signed [35:0] product;
   logic signed [32:0] delay_work;  // z_d, then v_d, then the rounded step, then the new x_d
   logic signed [33:0] amp_work;    // rounded step, then the new x_a
@@ -105,27 +113,29 @@ module kalman_update
   assign restart_amp = {settings.amp_init, 16'd0};
 
   // MULTIPLIER
+  // The multiplier is split over two stages, the four 9x9 partial products of the operand halves
+  // and then their sum. Every partial product fits 18 bits because the low halves are unsigned.
   always_ff @(posedge clk) begin
-    case (step)
-      LOAD_DELAY_ROW: begin
-        operand_a <= {9'd0, breakoff_row};
-        operand_b <= {2'b00, settings.delay_per_row};
-      end
-      LOAD_AMP_ROW: begin
-        operand_a <= 18'(row_error);
-        operand_b <= 18'($signed(settings.amp_per_row));
-      end
-      DELAY_ERROR: begin
-        operand_a <= amp_operand;
-        operand_b <= {2'b00, settings.amp_gain};
-      end
-      default: begin
-        operand_a <= delay_operand;
-        operand_b <= {2'b00, settings.delay_gain};
-      end
-    endcase
+    if (step[LOAD_DELAY_ROW]) begin
+      operand_a <= {9'd0, breakoff_row};
+      operand_b <= {2'b00, settings.delay_per_row};
+    end else if (step[LOAD_AMP_ROW]) begin
+      operand_a <= 18'(row_error);
+      operand_b <= 18'($signed(settings.amp_per_row));
+    end else if (step[DELAY_ERROR]) begin
+      operand_a <= amp_operand;
+      operand_b <= {2'b00, settings.amp_gain};
+    end else if (step[LOAD_DELAY_GAIN]) begin
+      operand_a <= delay_operand;
+      operand_b <= {2'b00, settings.delay_gain};
+    end
 
-    product <= operand_a * operand_b;
+    partial_low <= operand_a[8:0] * operand_b[8:0];
+    partial_cross_a <= $signed(operand_a[17:9]) * $signed({1'b0, operand_b[8:0]});
+    partial_cross_b <= $signed({1'b0, operand_a[8:0]}) * $signed(operand_b[17:9]);
+    partial_high <= $signed(operand_a[17:9]) * $signed(operand_b[17:9]);
+    product <= (36'(partial_high) <<< 18) + (36'(partial_cross_a) <<< 9) + (36'(partial_cross_b) <<< 9)
+             + $signed(36'(partial_low));
   end
 
   // WORK REGISTERS
@@ -136,26 +146,22 @@ module kalman_update
       delay_work <= '0;
       amp_work <= '0;
     end else begin
-      case (step)
-        DELAY_TARGET: begin
-          delay_work <= $signed({11'd0, settings.delay_base, 6'd0}) + product[32:0];
-        end
-        DELAY_ERROR: begin
-          delay_work <= delay_work - 33'(state_delay);
-        end
-        ROUND_AMP: begin
-          amp_work <= 34'(round_q10(product));
-        end
-        ROUND_DELAY: begin
-          delay_work <= 33'(round_q10(product));
-          amp_work <= amp_work + $signed({2'b00, state_amp});
-        end
-        UPDATE_AMP: begin
-          delay_work <= delay_work + 33'(state_delay);
-        end
-        default: begin
-        end
-      endcase
+      if (step[DELAY_TARGET]) begin
+        delay_work <= $signed({11'd0, settings.delay_base, 6'd0}) + product[32:0];
+      end
+      if (step[DELAY_ERROR]) begin
+        delay_work <= delay_work - 33'(state_delay);
+      end
+      if (step[ROUND_AMP]) begin
+        amp_work <= 34'(round_q10(product));
+      end
+      if (step[ROUND_DELAY]) begin
+        delay_work <= 33'(round_q10(product));
+        amp_work <= amp_work + $signed({2'b00, state_amp});
+      end
+      if (step[UPDATE_AMP]) begin
+        delay_work <= delay_work + 33'(state_delay);
+      end
     end
   end
 
@@ -174,51 +180,40 @@ module kalman_update
   // SEQUENCER AND STATES
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step <= IDLE;
+      step <= '0;
       state_delay <= '0;
       state_amp <= '0;
       drv_valid <= 1'b0;
       drv_delay <= '0;
       drv_amplitude <= '0;
     end else begin
-      drv_valid <= 1'b0;
+      step <= {step[STEPS-2:0], start && step == '0};
+      drv_valid <= step[DRIVE];
 
-      case (step)
-        IDLE: begin
-          if (start) begin
-            step <= LOAD_DELAY_ROW;
-          end
+      if (step[UPDATE_AMP]) begin
+        if (settings.restart) begin
+          state_amp <= restart_amp;
+        end else if (!no_breakoff) begin
+          state_amp <= usat32(amp_work);
         end
-        UPDATE_AMP: begin
-          if (settings.restart) begin
-            state_amp <= restart_amp;
-          end else if (!no_breakoff) begin
-            state_amp <= usat32(amp_work);
-          end
-          step <= UPDATE_DELAY;
+      end
+
+      if (step[UPDATE_DELAY]) begin
+        if (settings.restart) begin
+          state_delay <= restart_delay;
+        end else if (!no_breakoff) begin
+          state_delay <= sat32(delay_work);
         end
-        UPDATE_DELAY: begin
-          if (settings.restart) begin
-            state_delay <= restart_delay;
-          end else if (!no_breakoff) begin
-            state_delay <= sat32(delay_work);
-          end
-          step <= DRIVE;
-        end
-        DRIVE: begin
-          drv_valid <= 1'b1;
-          drv_delay <= delay_code;
-          drv_amplitude <= amp_code;
-          step <= IDLE;
-        end
-        default: begin
-          step <= step_t'(step + 4'd1);
-        end
-      endcase
+      end
+
+      if (step[DRIVE]) begin
+        drv_delay <= delay_code;
+        drv_amplitude <= amp_code;
+      end
     end
   end
 
   // The clock stays on for the cycle after DRIVE so that drv_valid falls again.
-  assign busy = (step != IDLE) || drv_valid;
+  assign busy = step != '0 || drv_valid;
 
 endmodule

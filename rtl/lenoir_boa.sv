@@ -103,7 +103,16 @@ module lenoir_boa
     .hold_wdata     (hold_wdata)
   );
 
-  assign frame_start = pix_valid & pix_frame_first & ~pix_abort;
+  // The frame-start strobe is registered straight from the pins, so the
+  // register file snapshots in the same cycle as the lanes, one cycle after
+  // the frame's first pixel.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      frame_start <= 1'b0;
+    end else begin
+      frame_start <= pix_valid & pix_frame_first & ~pix_abort;
+    end
+  end
 
   reg_file u_reg_file (
     .clk              (clk_core),

@@ -117,6 +117,8 @@ module neck_tracker
   logic        wide;
   logic [16:0] smooth_plus_hysteresis;
   logic [16:0] extreme_plus_hysteresis;
+  logic        neck_found;        // a neck closed in the cycle before
+  logic [15:0] neck_width;
 
   assign broken = ~breakoff_row[8];
   assign wide = smooth >= break_width;
@@ -128,37 +130,51 @@ module neck_tracker
       seen_wide <= 1'b0;
       falling <= 1'b0;
       breakoff_row <= 9'd256;
+      neck_found <= 1'b0;
       neck_count <= '0;
       neck_min <= 16'hFFFF;
     end else if (pass_start) begin
       seen_wide <= 1'b0;
       falling <= 1'b0;
       breakoff_row <= 9'd256;
+      neck_found <= 1'b0;
       neck_count <= '0;
       neck_min <= 16'hFFFF;
-    end else if (smooth_valid && !broken) begin
-      if (!seen_wide) begin
-        seen_wide <= wide;
-        falling <= 1'b0;
-      end else if (!wide) begin
-        breakoff_row <= {1'b0, smooth_row};
-      end else if (!falling) begin
-        if (smooth_plus_hysteresis <= {1'b0, extreme}) begin
-          falling <= 1'b1;
+    end else begin
+      neck_found <= 1'b0;
+
+      if (smooth_valid && !broken) begin
+        if (!seen_wide) begin
+          seen_wide <= wide;
+          falling <= 1'b0;
+        end else if (!wide) begin
+          breakoff_row <= {1'b0, smooth_row};
+        end else if (!falling) begin
+          if (smooth_plus_hysteresis <= {1'b0, extreme}) begin
+            falling <= 1'b1;
+          end
+        end else if ({1'b0, smooth} >= extreme_plus_hysteresis) begin
+          falling <= 1'b0;
+          neck_found <= 1'b1;
         end
-      end else if ({1'b0, smooth} >= extreme_plus_hysteresis) begin
-        falling <= 1'b0;
+      end
+
+      // A neck is counted in the cycle after it closes, from its registered width, to keep the
+      // hysteresis sum and compare out of the path into the results.
+      if (neck_found) begin
         if (neck_count != 8'hFF) begin
           neck_count <= neck_count + 8'd1;
         end
-        if (extreme < neck_min) begin
-          neck_min <= extreme;
+        if (neck_width < neck_min) begin
+          neck_min <= neck_width;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    neck_width <= extreme;
+
     if (smooth_valid && !broken) begin
       if (!seen_wide) begin
         extreme <= smooth;

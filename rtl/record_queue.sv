@@ -32,7 +32,7 @@ module record_queue
   logic       frame_overflow;
   logic       take;
   logic [8:0] write_pointer_next;
-  logic [8:0] taken_pointer_next;
+  logic [8:0] occupied_next;      // before this cycle's take
   logic       overflow_next;
 
   assign write_now = record_valid & write_space;
@@ -41,9 +41,11 @@ module record_queue
 
   assign write_pointer_next = (records_done & frame_overflow) ? commit_pointer
                                                                : write_pointer + {8'd0, write_now};
-  assign taken_pointer_next = taken_pointer + {8'd0, take};
+  assign occupied_next = write_pointer_next - taken_pointer;
   assign overflow_next = frame_overflow & ~records_done;
 
+  // rec_ready arrives late, so it only selects between values formed without it. A take always
+  // leaves room, because the queue never holds more than 256 records.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -54,9 +56,11 @@ module record_queue
       rolled_back <= '0;
     end else begin
       write_pointer <= write_pointer_next;
-      taken_pointer <= taken_pointer_next;
       overflow <= overflow_next;
-      write_space <= ~overflow_next & (write_pointer_next - taken_pointer_next != 9'd256);
+      write_space <= ~overflow_next & (take | occupied_next != 9'd256);
+      if (take) begin
+        taken_pointer <= taken_pointer + 9'd1;
+      end
       if (records_done) begin
         if (frame_overflow) begin
           rolled_back <= rolled_back + 16'd1;
@@ -80,8 +84,7 @@ module record_queue
   logic       new_request;
 
   assign issue = read_request & ~write_now;
-  assign new_request = (~read_request | issue) & (fetch_pointer != commit_pointer)
-                     & (reserved - {1'b0, take} != 2'd3);
+  assign new_request = (~read_request | issue) & (fetch_pointer != commit_pointer) & (reserved != 2'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -139,48 +142,59 @@ module record_queue
   end
 
   // OUTPUT BUFFER
-  // Three slots cover the four-cycle loop from a take to the next record, so
-  // the port can give three records in four cycles.
+  // Three slots cover the five-cycle loop from a take to the next record, and
+  // the port gives three records in five cycles. When the buffer runs empty the
+  // head stays on the last record, which rec_data must keep showing, and the
+  // tail steps back to that slot.
   logic                   flight_macro;
   logic                   flight_capture;
+  logic [2:0]             head;               // one-hot, slot on the port
+  logic [2:0]             tail;               // one-hot, slot for the next record
   logic [1:0]             buffered;
-  logic [1:0]             push_slot;
-  logic [RECORD_BITS-1:0] slot_one;
-  logic [RECORD_BITS-1:0] slot_two;
   logic [1:0]             buffered_next;
+  logic [RECORD_BITS-1:0] slot [3];
 
-  assign push_slot = buffered - {1'b0, take};
   assign buffered_next = buffered + {1'b0, flight_capture} - {1'b0, take};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flight_macro <= 1'b0;
       flight_capture <= 1'b0;
+      head <= 3'b001;
+      tail <= 3'b001;
       buffered <= '0;
       rec_valid <= 1'b0;
     end else begin
       flight_macro <= issue;
       flight_capture <= flight_macro;
+
+      if (take && (buffered >= 2'd2 || flight_capture)) begin
+        head <= {head[1:0], head[2]};
+      end
+
+      if (take && buffered == 2'd1 && !flight_capture) begin
+        tail <= head;
+      end else if (flight_capture) begin
+        tail <= {tail[1:0], tail[2]};
+      end
+
       buffered <= buffered_next;
       rec_valid <= buffered_next != 2'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (flight_capture && push_slot == 2'd0) begin
-      rec_data <= capture;
-    end else if (take && buffered >= 2'd2) begin
-      rec_data <= slot_one;
+    for (int index = 0; index < 3; index++) begin
+      if (flight_capture && tail[index]) begin
+        slot[index] <= capture;
+      end
     end
+  end
 
-    if (flight_capture && push_slot == 2'd1) begin
-      slot_one <= capture;
-    end else if (take && buffered == 2'd3) begin
-      slot_one <= slot_two;
-    end
-
-    if (flight_capture && push_slot == 2'd2) begin
-      slot_two <= capture;
+  always_comb begin
+    rec_data = '0;
+    for (int index = 0; index < 3; index++) begin
+      rec_data |= head[index] ? slot[index] : '0;
     end
   end
 

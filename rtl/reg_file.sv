@@ -83,7 +83,8 @@ module reg_file
   // REQUEST SYNCHRONIZER
   logic request;
   logic request_seen_low;  // request seen low since the core reset ended
-  logic access;
+  logic capture;           // request first seen, hold registers taken
+  logic perform;           // access performed from the captured request
   logic write_access;
 
   // The request copy resets high, so a request still raised when the core reset ends is not
@@ -97,20 +98,39 @@ module reg_file
     .sync_out (request)
   );
 
-  assign access = request && request_seen_low && !core_ack;
-  assign write_access = access && hold_we;
+  assign capture = request && request_seen_low && !perform && !core_ack;
+
+  // CAPTURE
+  // These registers are the only loads of the hold registers, so the crossing ends here and the
+  // access is decoded from core registers in the next cycle.
+  logic        access_write;
+  logic [7:0]  access_address;
+  logic [15:0] access_data;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      access_write <= hold_we;
+      access_address <= hold_addr;
+      access_data <= hold_wdata[15:0];
+    end
+  end
+
+  assign write_access = perform && access_write;
 
   // ACKNOWLEDGE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_seen_low <= 1'b0;
+      perform <= 1'b0;
       core_ack <= 1'b0;
     end else begin
       if (!request) begin
         request_seen_low <= 1'b1;
       end
 
-      if (access) begin
+      perform <= capture;
+
+      if (perform) begin
         core_ack <= 1'b1;
       end else if (!request) begin
         core_ack <= 1'b0;
@@ -143,20 +163,20 @@ module reg_file
       end
 
       if (write_access) begin
-        case (hold_addr)
-          ADDR_CONTROL:       settings.restart <= hold_wdata[0];
-          ADDR_THRESHOLD:     threshold <= hold_wdata[15:0];
-          ADDR_START_CENTER:  start_center <= hold_wdata[15:0];
-          ADDR_BREAK_WIDTH:   settings.break_width <= hold_wdata[15:0];
-          ADDR_HYSTERESIS:    settings.hysteresis <= hold_wdata[15:0];
-          ADDR_TARGET_ROW:    settings.target_row <= hold_wdata[7:0];
-          ADDR_DELAY_BASE:    settings.delay_base <= hold_wdata[15:0];
-          ADDR_DELAY_PER_ROW: settings.delay_per_row <= hold_wdata[15:0];
-          ADDR_DELAY_GAIN:    settings.delay_gain <= hold_wdata[15:0];
-          ADDR_AMP_PER_ROW:   settings.amp_per_row <= hold_wdata[15:0];
-          ADDR_AMP_GAIN:      settings.amp_gain <= hold_wdata[15:0];
-          ADDR_DELAY_INIT:    settings.delay_init <= hold_wdata[15:0];
-          ADDR_AMP_INIT:      settings.amp_init <= hold_wdata[15:0];
+        case (access_address)
+          ADDR_CONTROL:       settings.restart <= access_data[0];
+          ADDR_THRESHOLD:     threshold <= access_data;
+          ADDR_START_CENTER:  start_center <= access_data;
+          ADDR_BREAK_WIDTH:   settings.break_width <= access_data;
+          ADDR_HYSTERESIS:    settings.hysteresis <= access_data;
+          ADDR_TARGET_ROW:    settings.target_row <= access_data[7:0];
+          ADDR_DELAY_BASE:    settings.delay_base <= access_data;
+          ADDR_DELAY_PER_ROW: settings.delay_per_row <= access_data;
+          ADDR_DELAY_GAIN:    settings.delay_gain <= access_data;
+          ADDR_AMP_PER_ROW:   settings.amp_per_row <= access_data;
+          ADDR_AMP_GAIN:      settings.amp_gain <= access_data;
+          ADDR_DELAY_INIT:    settings.delay_init <= access_data;
+          ADDR_AMP_INIT:      settings.amp_init <= access_data;
           default: begin
           end
         endcase
@@ -179,7 +199,7 @@ module reg_file
   logic [31:0] read_value;
 
   always_comb begin
-    case (hold_addr)
+    case (access_address)
       ADDR_ID:            read_value = ID_VALUE;
       ADDR_CONTROL:       read_value = {31'd0, settings.restart};
       ADDR_THRESHOLD:     read_value = {16'd0, threshold};
@@ -206,7 +226,7 @@ module reg_file
 
   // The holding register has no reset. The port reads it only after the acknowledge rises.
   always_ff @(posedge clk) begin
-    if (access && !hold_we) begin
+    if (perform && !access_write) begin
       core_rdata <= read_value;
     end
   end

@@ -12,6 +12,7 @@ module lenoir_boa_tb;
   localparam real REG_HALF_PERIOD = 10.0;
   localparam real REG_PHASE = 3.1;        // keeps clk_reg edges apart from clk_core edges and drive times
   localparam real RESET_MINIMUM = 60.0;
+  localparam real DRIVE_RESET_DELAY = 0.3;  // core reset after the edge that raises drv_valid
   localparam int MISMATCH_LIMIT = 5;
   localparam int ACCESS_TIMEOUT = 200;    // clk_reg cycles with both resets released
   localparam int TAIL_LIMIT = 1200;
@@ -950,6 +951,21 @@ module lenoir_boa_tb;
     read_reset_value();
   endtask
 
+  // A core reset asserted a fraction of a nanosecond after the edge that raises drv_valid, so
+  // that drv_valid is high when the reset asserts and the output monitor sees it during the reset.
+  task automatic reset_at_drive_update();
+    traffic_quiet = 1'b0;
+    traffic_force_image = 1'b1;
+    @(posedge drv_valid);
+    #(DRIVE_RESET_DELAY);
+    if (!drv_valid || !rst_core_n) begin
+      stop_failed("no drive update in progress for the core reset meant to meet it");
+    end
+    pulse_reset(RESET_CORE);
+    own_access(1'b1, pick_register(), next_random());
+    read_reset_value();
+  endtask
+
   // Reset values, which hold after a core reset until a frame is accepted
   function automatic logic [39:0] reset_value(int index);
     case (index % 18)
@@ -1018,6 +1034,7 @@ module lenoir_boa_tb;
     for (int delay = 20; delay <= 160; delay += 20) begin
       reset_after_frame(delay);
     end
+    repeat (3) reset_at_drive_update();
     for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
       repeat (3) begin
         traffic_quiet = 1'b0;
