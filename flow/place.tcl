@@ -141,6 +141,7 @@ detailed_placement
 # Setup only: hold waits for the clock tree. A small margin covers the step from placement estimates to routed wires.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -max_passes 10
+global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
