@@ -117,9 +117,9 @@ lanes:
 lane-timing:
 	python3 scripts/lane_timing.py
 
-# Sign-off's own function checks on the RTL: the lock, design.json, every bench run and the mutants.
+# Sign-off's own function checks on the RTL: the lock, design.json, every bench run, coverage and the mutants.
 verify:
-	signoff run signoff/lenoir_boa.toml --only lock,design,bench,mutants --out build/signoff/verify -j $(THREADS)
+	signoff run signoff/lenoir_boa.toml --only lock,design,bench,coverage,mutants --out build/signoff/verify -j $(THREADS)
 
 # CONTINUOUS INTEGRATION
 
