@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Each finding below holds a failing case,
 its severity, the fix taken into the specification, and the test or run that
 covers it. A second reading of the plan added the findings DR-12 to DR-15.
-The state column says what has been run.
+The state column gives the outcome of the last run of that test on the
+committed design.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ The state column says what has been run.
        two in stage 8; the sign is applied in the stage-9 adder.
      - Lane timing script (``edge_lane`` alone, slow corner, slack per
        ``s6_``, ``s7_``, ``s8_`` group), then placed timing of the block.
-     - open
+     - placed: ``s6_`` 0.736, ``s7_`` 0.134, ``s8_`` 0.520 ns (run 003); routed table open
    * - DR-2
      - At N = 3 or 6 the last group carries rows 256 and 257, which wrap onto
        rows 0 and 1 in an eight-bit row count.
@@ -34,7 +35,7 @@ The state column says what has been run.
        bank entry.
      - Lane-count test: the workload at N = 3 and N = 6, every row once per
        frame.
-     - open
+     - passes
    * - DR-3
      - A zero magnitude has no leading one, and a flat-topped peak gives a
        zero fit denominator.
@@ -42,7 +43,7 @@ The state column says what has been run.
      - log2 of zero is zero; a zero denominator gives an offset of zero.
      - ``directed`` run: one bright pixel, a flat top (3001, 3003, 3001),
        edges at columns 4 and W-5, against the model.
-     - open
+     - passes
    * - DR-4
      - Column 252 of a 256-pixel row needs pixel 256, which belongs to the
        next row.
@@ -51,7 +52,7 @@ The state column says what has been run.
        row's last pixel.
      - ``directed`` run with gradient peaks at columns 251 and 252; workload
        latency per lane at N = 4 and 6.
-     - open
+     - passes
    * - DR-5
      - A snapshot taken at frame start judges the previous frame's last edges,
        still in the pipeline, with the new threshold; the tracker would use
@@ -61,7 +62,7 @@ The state column says what has been run.
        stored with the bank.
      - ``registers`` run: writes in mid-frame and one cycle before a frame's
        last pixel, an edge between the old and new threshold.
-     - open
+     - passes
    * - DR-6
      - A core reset released in mid-frame makes the rest of that frame look
        like a whole frame.
@@ -70,7 +71,7 @@ The state column says what has been run.
        abort; lanes write nothing outside an open frame.
      - ``reset_core`` run: release at random pixels and in the cycle before
        ``pix_frame_first``.
-     - open
+     - passes
    * - DR-7
      - With short rows the group words collide on the profile port, and a
        frame can end before the previous pass.
@@ -78,7 +79,7 @@ The state column says what has been run.
      - A minimum row width of 32 pixels; a frame that ends during a pass is
        dropped and counted.
      - ``short`` run at W = 32, with a frame that must be dropped.
-     - open
+     - passes
    * - DR-8
      - A core reset in mid-transfer can acknowledge a write that the reset
        erased, or repeat it.
@@ -87,14 +88,14 @@ The state column says what has been run.
        is withdrawn and kept pending during the reset.
      - ``reset_both`` run: core reset of minimum length in each core cycle of
        a write and of a read, alone and with the register port reset.
-     - open
+     - passes
    * - DR-9
      - With balanced macro clocks the SRAM address and data pins miss hold by
        about 0.6 ns.
      - medium
      - An early clock branch for the four A_CLK pins.
      - Hold report on every macro input pin after the tree, at both corners.
-     - open
+     - open: no clock tree yet
    * - DR-10
      - The flow's utilization counts the macros and its margins break the 5:1
        outline.
@@ -102,13 +103,13 @@ The state column says what has been run.
      - Die and core given explicitly at 5:1; utilization by the plan's
        formula.
      - Floorplan check in CI.
-     - open
+     - passes (run 003)
    * - DR-11
      - The bank writes per group were stated for four lanes only.
      - low
      - N writes per group, at most one per cycle.
      - Lane-count test at N = 6: N words per group and 256 per frame.
-     - open
+     - passes
    * - DR-12
      - A core reset asserted just before a ``clk_reg`` edge reaches the
        request and acknowledge flops of ``reg_port`` inconsistently, so an
@@ -118,7 +119,7 @@ The state column says what has been run.
        release; the core takes a request only after seeing it low since its
        own reset.
      - ``reset_both`` run.
-     - open
+     - passes
    * - DR-13
      - The previous frame's last center update can land after the next frame
        has loaded its start center.
@@ -128,7 +129,7 @@ The state column says what has been run.
      - ``workload`` run: the first frame's last group pairs around a satellite
        drop at column 200, and the next frame, back-to-back, has its jet at
        columns 118 to 138 with the start center at 128.
-     - open
+     - passes
    * - DR-14
      - Storing the snapshot with the filling bank at frame start overwrites
        the previous frame's settings before its swap.
@@ -138,11 +139,11 @@ The state column says what has been run.
      - ``workload`` run: new gains and slopes written in the middle of the
        second frame, with the third frame back-to-back; the second is
        filtered with the old values and the third with the new.
-     - open
+     - passes
    * - DR-15
      - An abort together with the last pixel would still swap in the frame.
      - medium
      - ``pix_abort`` has priority: the pixel is not accepted and the frame is
        discarded.
      - ``abort`` run.
-     - open
+     - passes

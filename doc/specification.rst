@@ -545,8 +545,35 @@ order under their own pixel pins. The register port, register file and Kalman
 filter sit at the west end beside the west pins. The tracker, labeler and
 queue control sit in the band between the lanes and the macro row.
 
-The core size follows from the first synthesis; the flow's floorplan script
-derives it from the measured cell area.
+The flow's floorplan script derives the core from the synthesized netlist,
+so the sizes below move with the RTL. For the run of record (run 003):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard-cell area, flops counted as their scan twins
+     - 542,194 um2
+   * - SRAM area (two 256x48, two 256x32)
+     - 240,677 um2
+   * - Core needed, 542,194 / 0.53 + 240,677
+     - 1,263,685 um2
+   * - Core, 133 rows of 3.78 um at 5:1
+     - 2,513.70 x 502.74 um (1,263,738 um2, 53.0%)
+   * - Margins, west and east / south and north
+     - 16.80 / 3.36 um (5:1)
+   * - Die
+     - 2,547.30 x 509.46 um (1.298 mm2)
+
+The core height is a whole number of rows and its width five times that. The
+SRAM row uses 2,026 um of the core width; the rest is split among the three
+pin gaps in proportion to their pin counts. The macros have halos of 9.6 um
+at the sides and 7.56 um to the north.
+
+The lane count was set at the first synthesis (run 001): a lane costs about
+4,090 logic cells, and four lanes placed 33,658 cells, nearest the planned
+33,000, so N = 4 and a frame takes 16,384 cycles.
 
 Power and clock structure
 -------------------------

@@ -12,17 +12,46 @@ clock.
 
 ![Placed layout](runs/img/placed.png)
 
-Placed layout of run PLACED_RUN (commit PLACED_COMMIT): lanes 0 to 3 west to
+Placed layout of run 003 (commit 8d17c6e): lanes 0 to 3 west to
 east in the north band, register port, file and Kalman update at the west end,
 the SRAM row on the south edge with the pin gaps between the macros.
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures from run 003 and from `make verify` on commit 8d17c6e. Nothing here
+is signed off yet: the clock tree, routing and the full `signoff` run are
+still to come, so timing is at placement with ideal clocks.
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| Core clock, slow corner with 5% OCV | 7.30 ns, slack >= 0 | WNS -0.027 ns, TNS -0.027 ns (placed, ideal clocks) | run 003 |
+| Divider stages `s6_`, `s7_`, `s8_` | slack >= 0 | 0.736, 0.134, 0.520 ns (placed) | run 003 |
+| Hold, fast corner | 50 ps uncertainty, slack >= 0 | not timed before the clock tree | |
+| Register port clock, scan shift clock | 20 ns, 40 ns | constrained; `signoff --early`: sdc, constrained, exceptions pass | run 003 |
+| Port delays | pix 2.9 ns in; prof, rec, drv 3.3 ns; reg 10 ns | in the SDC; early sdc check passes | run 003 |
+| Frame time | 16,384 cycles at 4 pixels a cycle | 16,384 cycles | `make verify` |
+| Tracking and filtering | within the following frame | drive update 292 cycles after the last pixel | `make verify` |
+| Profile latency | constant per lane, at most 15 | 10 + lane, at most 13 | `make verify` |
+| Bit-exact against the model | every run | 10 of 10 runs pass | `make verify` |
+| Outline | 5:1, 53% starting utilization | 2,547.30 x 509.46 um (5.0000), 53.00% (plan's formula), 63.74% (signoff's) | run 003 |
+| Placed cells | about 33,000 | 35,285 standard cells, 4 SRAMs | run 003 |
+| Pin edges, layers | pix north; prof, rec, drv south; rest west; nothing on TopMetal2 | floorplan check passes | run 003 |
+| Full scan, clock gating | every flop on a chain | 4,790 of 4,790 scan flops on 9 chains; 7 clock gates | run 003 |
+| Static IR drop | 3% per rail | not measured (grid estimate 6 mV of 32 mV) | |
+| Mutants, coverage | 85% and 70%; 90% lines and branches | 29 of 30, 20 of 20; 100% lines, 98.6% branches | `make verify` |
 
 ## State
 
-STATE_TEXT
+Closed: the specification, interface and review table; the reference model
+and its ten test runs; the full RTL; the testbench, bit-exact on every run,
+with mutants and coverage over their bars; the lane-count test at three and
+six lanes; the mode constraints; the flow through placement, within 5% of the
+period at the slow corner, with its floorplan check.
+
+Open: the clock tree with its early SRAM branch (DR-9), hold at the fast
+corner, routing, GDS, extraction, DRC, LVS, IR drop and the first full
+`signoff` run; the per-stage slack table from the routed database; the
+register cloning list. The block is not signed off.
 
 ## Documents
 
