@@ -1,6 +1,23 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 
-load_stage place
+# A check that cannot run still ends on the verdict line.
+proc fail {message} {
+    puts "FLOW-ERROR: $message"
+    puts "FLOORPLAN CHECK FAILED: the check could not run"
+    exit 1
+}
+
+# DATABASE
+
+# CHECK_ODB names another database. CHECK_FINAL=1 judges it as the final layout, with its clock tree and routing.
+set database [expr {[info exists ::env(CHECK_ODB)] ? [file normalize $::env(CHECK_ODB)] : "$build_dir/place.odb"}]
+set final [expr {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL) eq "1"}]
+if {![file exists $database]} { fail "no database at $database" }
+read_db $database
+read_views
+if {$final} { set ::clock_tree_built 1 }
+read_constraints func
+puts "Database: $database[expr {$final ? ", judged as the final layout" : ""}]"
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -67,6 +84,7 @@ set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -190,8 +208,8 @@ foreach inst [$block getInsts] {
 }
 result "every flop a scan flop" "[llength $scan_flops] scan flops, $plain plain" [expr {$plain == 0 && [llength $scan_flops]}]
 
-# Each chain is traced from its scan_in port through SCD and Q to the scan_out port. Repair buffers on the way
-# are followed.
+# Each chain is traced from its scan_in port through SCD and Q to the scan_out port. Repair buffers and hold
+# delay cells on the way are followed.
 proc loads_through_buffers {net} {
     set loads {}
     set waiting [list $net]
@@ -201,7 +219,7 @@ proc loads_through_buffers {net} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set output [$inst findITerm X]
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$output getNet] ne "NULL"} {
+            if {[regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]] && [$output getNet] ne "NULL"} {
                 lappend waiting [$output getNet]
             } else {
                 lappend loads $iterm
@@ -252,28 +270,98 @@ set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 result "signal routing layers within Metal1 to Metal5" "$lowest to $highest" \
     [expr {$lowest in {Metal1 Metal2} && $highest eq "Metal5"}]
 
+# Every wire, via and pin is counted, special and routed alike. A final layout must hold routed nets.
+set allowed {Metal1 Metal2 Metal3 Metal4 Metal5}
+set outside 0
 set top_shapes 0
+set routed 0
+
+proc count_layers {signal layers} {
+    foreach layer $layers {
+        if {$signal && $layer ni $::allowed} { incr ::outside }
+        if {$layer eq "TopMetal2"} { incr ::top_shapes }
+    }
+}
+
+proc via_layers {via} {
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
 foreach net [$block getNets] {
+    set signal [expr {[$net getSigType] ni {POWER GROUND}}]
     foreach swire [$net getSWires] {
         foreach shape [$swire getWires] {
             if {[$shape isVia]} {
-                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
-                set layer [$via getTopLayer]
+                count_layers $signal [via_layers [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]]
             } else {
-                set layer [$shape getTechLayer]
+                count_layers $signal [[$shape getTechLayer] getName]
             }
-            if {[$layer getName] eq "TopMetal2"} { incr top_shapes }
+        }
+    }
+
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr routed
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [$piece cget -shape]
+            if {[$shape isVia]} {
+                count_layers $signal [via_layers [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]]
+            } else {
+                count_layers $signal [[$shape getTechLayer] getName]
+            }
         }
     }
 }
 foreach bterm [$block getBTerms] {
+    set signal [expr {[$bterm getSigType] ni {POWER GROUND}}]
     foreach bpin [$bterm getBPins] {
-        foreach shape [$bpin getBoxes] {
-            if {[[$shape getTechLayer] getName] eq "TopMetal2"} { incr top_shapes }
-        }
+        foreach shape [$bpin getBoxes] { count_layers $signal [[$shape getTechLayer] getName] }
     }
 }
-result "nothing on TopMetal2" "$top_shapes shapes or pins" [expr {$top_shapes == 0}]
+result "signal shapes within Metal1 to Metal5" "$routed routed nets, $outside shapes outside" \
+    [expr {$outside == 0 && ($routed || !$final)}]
+result "nothing on TopMetal2" "$top_shapes wires, vias or pins" [expr {$top_shapes == 0}]
+
+# CLOCK TREE
+
+# Arrivals are the ones that the port budgets use, midway between early and late at each register's active edge,
+# with clock gates and SRAMs left out. The SRAM clock pins are fed early on purpose, so their lead is only reported.
+if {$final} {
+    set report_dir $project_root/build/check_final
+    file mkdir $report_dir
+    if {$routed} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $report_dir/final.spef
+        if {[catch {read_spef $report_dir/final.spef} message]} { fail "the extracted parasitics do not read: $message" }
+    } else {
+        estimate_parasitics -placement
+    }
+
+    lassign [::clock_arrival::measure clk_core] name pins means
+    if {![dict size $pins]} { fail "clk_core reaches no register through a propagated clock" }
+    set arrivals [lsort -real [lmap {pin corners} $pins { expr {1e9 * [dict get $corners slow]} }]]
+    set earliest [lindex $arrivals 0]
+    set latest [lindex $arrivals end]
+    set mean [expr {1e9 * [dict get $means slow]}]
+    result "clk_core insertion delay, slow" [format "%.3f to %.3f ns, mean %.3f" $earliest $latest $mean] 1
+    set skew [expr {1000 * ($latest - $earliest)}]
+    result "clk_core skew, slow (at most 200 ps)" [format "%.0f ps over %d registers" $skew [llength $arrivals]] \
+        [expr {$skew <= 200}]
+
+    set leads {}
+    foreach inst [srams_west_to_east] {
+        set pin [sta::find_pin "[$inst getName]/A_CLK"]
+        set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core slow]
+        lappend leads [format %.3f [expr {$mean - 1e9 * $arrival}]]
+    }
+    puts [format "%-44s %s" "SRAM clocks ahead of the register mean" "[join $leads {, }] ns, west to east"]
+}
 
 puts ""
 if {$failures} {
