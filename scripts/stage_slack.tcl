@@ -1,12 +1,13 @@
 # Worst setup slack of each lane stage's register group on the routed database, slow corner, extracted wires.
 
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] .. flow reports.tcl]
 
 set ::clock_tree_built 1
 set database [expr {[info exists ::env(STAGE_SLACK_ODB)] ? $::env(STAGE_SLACK_ODB) : "final"}]
 load_stage $database
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+file mkdir $project_root/build/stage_slack
+read_extracted $project_root/build/stage_slack/$database {slow fast}
 report_units
 
 # PER-STAGE TABLE
