@@ -15,7 +15,8 @@ TIMED := /usr/bin/time -f "Elapsed %e s, peak memory %M KB"
 RTL := rtl/lenoir_pkg.sv $(filter-out rtl/lenoir_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := sdc/lenoir_boa_func.sdc sdc/lenoir_boa_shift.sdc
 
-.PHONY: all synth floorplan macros pins scan pdn place check-floorplan ci-flow early clean-flow FORCE \
+.PHONY: all synth floorplan macros pins scan pdn place clone cts route gds views signoff check-floorplan ci-flow early \
+        clean-flow FORCE \
         model-test cases bench lanes lane-timing verify ci
 
 all: place
@@ -51,6 +52,21 @@ $(BUILD)/pdn.stamp: $(BUILD)/scan.stamp FORCE
 $(BUILD)/place.stamp: $(BUILD)/pdn.stamp FORCE
 	$(call stamp,$@,$< flow/place.tcl scripts/layout_image.py)
 
+$(BUILD)/clone.stamp: $(BUILD)/place.stamp FORCE
+	$(call stamp,$@,$< flow/clone.tcl flow/backend.tcl)
+
+$(BUILD)/cts.stamp: $(BUILD)/clone.stamp FORCE
+	$(call stamp,$@,$< flow/cts.tcl flow/backend.tcl)
+
+$(BUILD)/route.stamp: $(BUILD)/cts.stamp FORCE
+	$(call stamp,$@,$< flow/route.tcl flow/backend.tcl)
+
+$(BUILD)/gds.stamp: $(BUILD)/route.stamp FORCE
+	$(call stamp,$@,$<)
+
+$(BUILD)/views.stamp: $(BUILD)/route.stamp FORCE
+	$(call stamp,$@,$< flow/views.tcl flow/backend.tcl)
+
 # SYNTHESIS
 
 # ORFS judges its own steps by date, so its results go before each run.
@@ -80,6 +96,15 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp | $(BUILD)/pdn.odb
 	$(TIMED) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
 	klayout -b -r scripts/layout_image.py -rd def_path=$(BUILD)/place.def -rd image_path=$(BUILD)/place.png 2>&1 | tee -a $(LOGS)/place.log
 
+$(BUILD)/clone.odb: $(BUILD)/clone.stamp | $(BUILD)/place.odb
+	$(TIMED) $(OPENROAD) flow/clone.tcl 2>&1 | tee $(LOGS)/clone.log
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp | $(BUILD)/clone.odb
+	$(TIMED) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+
+$(BUILD)/final.odb: $(BUILD)/route.stamp | $(BUILD)/cts.odb
+	$(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+
 synth: $(BUILD)/synth.odb
 floorplan: $(BUILD)/floorplan.odb
 macros: $(BUILD)/macros.odb
@@ -87,6 +112,44 @@ pins: $(BUILD)/pins.odb
 scan: $(BUILD)/scan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
+clone: $(BUILD)/clone.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/final.odb
+
+# GDS
+
+# KLayout reads the routed DEF with the LEFs that the technology file lists, and those paths count from the
+# DEF's folder. A DEF streamed from elsewhere loses its vias with only a warning.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# The SRAM layouts place bit-cell frame cells that the kit ships empty, as the ORFS platform notes too.
+SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(BUILD)/final.gds: $(BUILD)/gds.stamp | $(BUILD)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt --output $(BUILD)/final.lyt \
+	    --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef) \
+	    --reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' $(TIMED) klayout -zz -rd design_name=lenoir_boa -rd in_def=$(BUILD)/final.def \
+	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)" \
+	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/final.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
+
+gds: $(BUILD)/final.gds
+
+# HAND-OFF VIEWS
+
+VIEWS := build/views
+
+$(VIEWS)/lenoir_boa.lef: $(BUILD)/views.stamp | $(BUILD)/final.odb
+	VIEW=abstract $(TIMED) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_abstract.log
+
+$(VIEWS)/lenoir_boa_%.lib: $(BUILD)/views.stamp | $(BUILD)/final.odb
+	VIEW=$* $(TIMED) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+
+views: $(VIEWS)/lenoir_boa.lef $(VIEWS)/lenoir_boa_slow.lib $(VIEWS)/lenoir_boa_fast.lib
 
 # CHECKS
 
@@ -120,6 +183,33 @@ lane-timing:
 # Sign-off's own function checks on the RTL: the lock, design.json, every bench run, coverage and the mutants.
 verify:
 	signoff run signoff/lenoir_boa.toml --only lock,design,bench,coverage,mutants --out build/signoff/verify -j $(THREADS)
+
+# OWN CHECKS
+
+.PHONY: scan-shift xprop check-final
+
+scan-shift: $(BUILD)/final.odb
+	python3 scripts/scan_shift.py --odb $<
+
+xprop:
+	python3 scripts/xprop.py
+
+check-final: $(BUILD)/final.odb
+	@mkdir -p build/check_final
+	CHECK_ODB=$< CHECK_FINAL=1 $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/check_final/check_final.log
+
+# SIGN-OFF
+
+# From a clean checkout this builds the layout and the views, runs the sign-off command and then the project's
+# own checks. A failed verdict stops none of the checks, and the target fails at the end if anything failed.
+OWN_CHECKS := scan-shift xprop check-final
+
+signoff: $(BUILD)/final.gds views
+	@failed=""; \
+	signoff run signoff/lenoir_boa.toml --out build/signoff/full -j $(THREADS) 2>&1 | tee $(LOGS)/signoff.log || failed="signoff"; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
+	echo "make signoff: the sign-off run and every own check passed"
 
 # CONTINUOUS INTEGRATION
 

@@ -57,6 +57,21 @@ proc save_stage {name} {
 
 # STAGE CHECKS
 
+# The port that drives a net through the port buffer and any hold delay cells, or nothing.
+proc port_behind_buffer {net} {
+    set net [sta::sta_to_db_net $net]
+    while {![llength [$net getBTerms]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} { return "" }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
 # An endpoint or input that check_timing lists is accepted only where a path delay exception still bounds it, or,
 # for an input, where case analysis leaves it driving nothing. The scan ports and the chain heads behind them are
 # timed in shift mode only, and scan inputs count as endpoints once stitched.
@@ -70,6 +85,7 @@ proc check_constrained {} {
             if {[string match */SCD $name]} {
                 set net [$pin net]
                 if {$net eq "NULL" || [string match scan_in* [get_full_name $net]]} continue
+                if {[string match scan_in* [port_behind_buffer $net]]} continue
             }
             if {[llength [find_timing_paths -to $pin -path_delay max]]} continue
             lappend problems "unconstrained endpoint $name"
