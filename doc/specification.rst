@@ -591,6 +591,14 @@ macros need about 1.0 ns of hold on A_DIN and 0.85 ns on A_ADDR at the slow
 corner, and the early clock also widens the read path. ``clk_reg`` has a small
 tree at the west end.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 8d2cff4, the last RTL change, which the first
+full pass to GDS and its sign-off run did not call into question. From here
+an RTL change needs a reason from a report, a review finding or a failing
+test, and the run record that shows it.
+
 Units
 -----
 

@@ -96,6 +96,8 @@ def trace_chain(index, cells, loads, outputs):
         flops = []
         while waiting:
             current = waiting.pop()
+            if current == f"scan_out[{index}]" or outputs.get(current) == f"scan_out[{index}]":
+                return chain
             for name, pin in loads.get(current, []):
                 cell, pins = cells[name]
                 if pin == "SCD":
