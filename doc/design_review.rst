@@ -26,7 +26,8 @@ committed design.
        two in stage 8; the sign is applied in the stage-9 adder.
      - Lane timing script (``edge_lane`` alone, slow corner, slack per
        ``s6_``, ``s7_``, ``s8_`` group), then placed timing of the block.
-     - placed: ``s6_`` 0.736, ``s7_`` 0.134, ``s8_`` 0.520 ns (run 003); routed table open
+     - passes: routed ``s6_`` 1.046, ``s7_`` 0.773, ``s8_`` 0.894 ns at the
+       slow corner (run 006)
    * - DR-2
      - At N = 3 or 6 the last group carries rows 256 and 257, which wrap onto
        rows 0 and 1 in an eight-bit row count.
@@ -95,7 +96,8 @@ committed design.
      - medium
      - An early clock branch for the four A_CLK pins.
      - Hold report on every macro input pin after the tree, at both corners.
-     - open: no clock tree yet
+     - passes: no hold miss and no hold buffer on any SRAM input after
+       routing, A_CLK 0.91 ns ahead at slow (run 006)
    * - DR-10
      - The flow's utilization counts the macros and its margins break the 5:1
        outline.

@@ -52,3 +52,21 @@ slack at the slow corner; hold is not timed before the clock tree.
      - not run
      - not run
      - 64,969
+   * - :doc:`005 <005-first-full-pass>`
+     - 8d17c6e
+     - GDS, whole sign-off run
+     - -0.408
+     - -0.769 (outputs)
+     - -0.065 (shift)
+     - 0
+     - 0
+     - 620,726
+   * - :doc:`006 <006-signoff-run>`
+     - ae9e5b6
+     - GDS, whole sign-off run
+     - 0.031
+     - 0
+     - 0.049
+     - 0
+     - 0
+     - 630,205

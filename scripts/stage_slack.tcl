@@ -1,7 +1,7 @@
 # Worst setup slack of each lane stage's register group on the routed database, slow corner, extracted wires.
 
 source [file join [file dirname [info script]] .. flow common.tcl]
-source [file join [file dirname [info script]] .. flow reports.tcl]
+source [file join [file dirname [info script]] .. flow backend.tcl]
 
 set ::clock_tree_built 1
 set database [expr {[info exists ::env(STAGE_SLACK_ODB)] ? $::env(STAGE_SLACK_ODB) : "final"}]

@@ -10,48 +10,54 @@ frame a steady-state Kalman update steers the drop delay and drive amplitude.
 Configuration goes through a request/acknowledge register port on its own
 clock.
 
-![Placed layout](runs/img/placed.png)
+![Routed layout](runs/img/routed-006.png)
 
-Placed layout of run 003 (commit 8d17c6e): lanes 0 to 3 west to
-east in the north band, register port, file and Kalman update at the west end,
-the SRAM row on the south edge with the pin gaps between the macros.
+Routed layout of run 006 (commit ae9e5b6): lanes 0 to 3 west to east in the
+north band, register port, file and Kalman update at the west end (orange),
+the SRAM row on the south edge with the drive, profile and record pin gaps
+between the macros.
 
 ## Targets and results
 
-Figures from run 003 and from `make verify` on commit 8d17c6e. Nothing here
-is signed off yet: the clock tree, routing and the full `signoff` run are
-still to come, so timing is at placement with ideal clocks.
+Figures from the whole `signoff` run of run 006 (RTL of commit 8d2cff4,
+flow of commit ae9e5b6) unless the source says otherwise. The block is not
+signed off: that run ended SIGNOFF FAIL on one check (electrical), and the
+plan's clock skew budget is missed; both stand in `signoff/pending`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 7.30 ns, slack >= 0 | WNS -0.027 ns, TNS -0.027 ns (placed, ideal clocks) | run 003 |
-| Divider stages `s6_`, `s7_`, `s8_` | slack >= 0 | 0.736, 0.134, 0.520 ns (placed) | run 003 |
-| Hold, fast corner | 50 ps uncertainty, slack >= 0 | not timed before the clock tree | |
-| Register port clock, scan shift clock | 20 ns, 40 ns | constrained; `signoff --early`: sdc, constrained, exceptions pass | run 003 |
-| Port delays | pix 2.9 ns in; prof, rec, drv 3.3 ns; reg 10 ns | in the SDC; early sdc check passes | run 003 |
-| Frame time | 16,384 cycles at 4 pixels a cycle | 16,384 cycles | `make verify` |
-| Tracking and filtering | within the following frame | drive update 292 cycles after the last pixel | `make verify` |
-| Profile latency | constant per lane, at most 15 | 10 + lane, at most 13 | `make verify` |
-| Bit-exact against the model | every run | 10 of 10 runs pass | `make verify` |
-| Outline | 5:1, 53% starting utilization | 2,547.30 x 509.46 um (5.0000), 53.00% (plan's formula), 63.74% (signoff's) | run 003 |
-| Placed cells | about 33,000 | 35,285 standard cells, 4 SRAMs | run 003 |
-| Pin edges, layers | pix north; prof, rec, drv south; rest west; nothing on TopMetal2 | floorplan check passes | run 003 |
-| Full scan, clock gating | every flop on a chain | 4,790 of 4,790 scan flops on 9 chains; 7 clock gates | run 003 |
-| Static IR drop | 3% per rail | not measured (grid estimate 6 mV of 32 mV) | |
-| Mutants, coverage | 85% and 70%; 90% lines and branches | 29 of 30, 20 of 20; 100% lines, 98.6% branches | `make verify` |
+| Core clock, slow corner with 5% OCV | 7.30 ns, slack >= 0 | setup +0.031 ns (func, slow) | run 006 |
+| Hold, every corner | 50 ps uncertainty, slack >= 0 | +0.049 ns (func, fast); shift +0.062 ns | run 006 |
+| Register port and scan shift clocks | 20 ns, 40 ns | met in both modes; shift setup +2.837 ns | run 006 |
+| Port delays and budgets | pix 2.9 ns in; prof, rec, drv 3.3 ns; reg 10 ns | sdc, constrained, exceptions and clocks checks pass | run 006 |
+| Frame time | 16,384 cycles | 16,384 cycles | run 006 bench |
+| Tracking and filtering | within the following frame | drive update 292 cycles after the last pixel | run 006 bench |
+| Profile latency | constant per lane, at most 15 | 10 + lane, at most 13 | run 006 bench |
+| Bit-exact against the model | every run, RTL and netlists | 10 of 10 runs on RTL; gatesim on both netlists passes | run 006 |
+| Outline | 5:1, 53% starting utilization | 2,547.30 x 509.46 um (5.0000), 53.0% by the plan's formula | run 003, run 006 |
+| Placed cells | about 33,000 | 37,352 standard cells after the tree and repairs (35,285 at placement) | run 006, run 003 |
+| Pin edges, layers | pix north; prof, rec, drv south; rest west; signals Metal1 to Metal5; nothing on TopMetal2 | final layout check passes these items | run 006 |
+| Full scan, clock gating | every flop on a chain | 9 chains, 4,794 flops, all shift the pattern back; 7 clock gates | run 006 |
+| Static IR drop | 3% per rail | 0.12% (1.46 mV) | run 006 |
+| Clock skew (plan's budget) | 200 ps | 305 ps, **missed** | run 006 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 3 SRAM read-data pins at 65 to 81.5 fF against 64 fF, **missed** | run 006 |
+| DRC, LVS | no marker, no fault | 0, 0 | run 006 |
+| Power | reported | 56.6 mW on the workload at 7.30 ns | run 006 |
+| Mutants, coverage | 85% and 70%; 90% lines and branches | 29 of 30, 20 of 20; 100% lines, 98.6% branches | run 006 |
 
 ## State
 
 Closed: the specification, interface and review table; the reference model
-and its ten test runs; the full RTL; the testbench, bit-exact on every run,
-with mutants and coverage over their bars; the lane-count test at three and
-six lanes; the mode constraints; the flow through placement, within 5% of the
-period at the slow corner, with its floorplan check.
+and its ten test runs; the full RTL, frozen at commit 8d2cff4; the testbench,
+bit-exact on every run and on both netlists, with mutants and coverage in CI;
+the lane-count test at three and six lanes; the mode constraints; the flow
+from synthesis to GDS with register cloning, the clock trunk and its early
+SRAM branch (DR-9), routing with no marker, DRC and LVS clean; the
+project's own scan shift, four-state and final layout checks.
 
-Open: the clock tree with its early SRAM branch (DR-9), hold at the fast
-corner, routing, GDS, extraction, DRC, LVS, IR drop and the first full
-`signoff` run; the per-stage slack table from the routed database; the
-register cloning list. The block is not signed off.
+Open, in `signoff/pending`: the capacitance on three SRAM read-data pins,
+and the clock skew against the plan's 200 ps budget. The hand-off Liberty
+views are written by `make signoff` but not yet compared with the layout.
 
 ## Documents
 
@@ -74,11 +80,17 @@ needs and does not contain; only its `SIGNOFF PASS` counts as signed off.
 make ci
 ```
 
-It runs the model's own checks, `signoff run --only lock,design,bench,mutants`
+It runs the model's own checks, `signoff run --only lock,design,bench,coverage,mutants`
 on the RTL, the lane-count test at three and six lanes, the lane timing test,
 the flow from synthesis through placement with its constraint, macro and
 supply checks and the floorplan check, and `signoff run --early` on the placed
 database. `.ci/run` installs what it needs and calls it.
+
+`make signoff` rebuilds everything from a clean checkout to GDS and the
+hand-off views (LEF, Liberty at both corners, netlist, SPEF, SDC in
+build/views), runs the whole `signoff` run and then the project's own
+checks (`make scan-shift`, `make xprop`, `make check-final`). It takes about
+an hour and runs outside CI.
 
 Other targets: `make bench` (the testbench runs), `make cases` (writes the
 test cases again from the model), `make place` (the flow through placement),
