@@ -6,7 +6,9 @@ floorplan to GDS, 8 threads). The routed database and GDS were copied to
 build/snap2 and judged with
 ``signoff run signoff/lenoir_boa.toml -D layout=build/snap2 -D synthesis=build/snap2 --record -j 7``
 (about 30 minutes, DRC 28 of them). ``runs/signoff.csv`` holds this run's
-figures.
+figures. Note that ``flow/clone.tcl`` was edited once more after this run's
+cloning stage had run, and the commit holds the later text, so a rebuild from
+ae9e5b6 may differ in the cloning stage; it has not been rerun.
 
 Verdict::
 
