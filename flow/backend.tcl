@@ -1,3 +1,21 @@
+# ESTIMATES
+
+# Sign-off times the slow corner with 12% more extracted capacitance and the fast corner with 12% less, so the
+# platform's wire estimates are scaled alike for each corner. Reading the SDC resets them, so this follows every read.
+proc scale_estimates {} {
+    set channel [open $::platform_dir/setRC.tcl]
+    set lines [split [read $channel] \n]
+    close $channel
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        foreach line $lines {
+            if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} continue
+            set index [lsearch -exact $arguments -capacitance]
+            if {$index >= 0} { lset arguments [incr index] [expr {[lindex $arguments $index] * $scale}] }
+            $command {*}$arguments -corner $corner
+        }
+    }
+}
+
 # REPAIR
 
 # The functional constraints hold scan_en at 0, and repair_design leaves a constant net alone. It is freed for the
@@ -21,6 +39,63 @@ proc repair_hold {} {
     set_false_path -from [get_ports scan_in*]
     set_false_path -to [get_ports scan_out*]
     set_case_analysis 0 [get_ports scan_en]
+}
+
+# CLOCK BUFFERS
+
+proc microns {value} { return [expr {$value / 1000.0}] }
+proc to_dbu {value} { return [expr {round($value * 1000)}] }
+
+proc location {inst} {
+    set box [$inst getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# A buffer centred on a point, driven by one clock net and driving a new one.
+proc clock_buffer {name master input x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {[to_dbu $x] - $width / 2}] [expr {[to_dbu $y] - $height / 2}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [clock_net "${name}_net"]
+    [$inst findITerm X] connect $output
+    return $output
+}
+
+# The leaf trees differ in depth, and a gated tree has its gate in front. A tree whose registers arrive early on
+# average gets a buffer in front of it, one a round, until every mean lies within about one buffer delay of the
+# latest. The parasitics must be current on entry, and the script refresh makes them so after each round.
+proc balance_leaf_trees {prefix refresh} {
+    set block [ord::get_db_block]
+    set step 0.07
+    for {set round 1} {$round <= 5} {incr round} {
+        set means [leaf_tree_means clk_core slow]
+        set latest [tcl::mathfunc::max {*}[dict values $means]]
+        set added 0
+        dict for {root mean} $means {
+            if {$latest - $mean < $step} continue
+            set driver [$block findInst $root]
+            set net [[$driver findITerm [expr {[$driver findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]] getNet]
+            set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+            lassign [location $driver] x y
+            set delayed [clock_buffer ${prefix}_${round}_[incr added] sg13g2_buf_2 $net $x [expr {$y - 4.0}]]
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $delayed
+            }
+        }
+        puts [format "Balance round %d: latest tree mean %.3f ns, %d trees delayed by a buffer" $round $latest $added]
+        if {!$added} break
+        uplevel #0 $refresh
+    }
 }
 
 # REPORTS

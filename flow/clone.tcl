@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
 load_stage place
+scale_estimates
 set block [ord::get_db_block]
 
 # PORT BUFFERS

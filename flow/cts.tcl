@@ -2,30 +2,9 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
 load_stage clone
+scale_estimates
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-
-proc microns {value} { return [expr {$value / 1000.0}] }
-proc to_dbu {value} { return [expr {round($value * 1000)}] }
-
-proc clock_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $net setSigType CLOCK
-    return $net
-}
-
-# A buffer centred on a point, driven by one clock net and driving a new one.
-proc clock_buffer {name master input x y} {
-    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    $inst setLocation [expr {[to_dbu $x] - $width / 2}] [expr {[to_dbu $y] - $height / 2}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    set output [clock_net "${name}_net"]
-    [$inst findITerm X] connect $output
-    return $output
-}
 
 # Repeaters from one point to another along the middle line, at most max_span apart. Returns the last net.
 proc trunk_run {name input from to} {
@@ -36,11 +15,6 @@ proc trunk_run {name input from to} {
         set net [clock_buffer "${name}_$step" $::trunk_master $net $x $::middle]
     }
     return $net
-}
-
-proc center {inst} {
-    set box [$inst getBBox]
-    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
 # CLOCK SINKS
@@ -85,7 +59,7 @@ foreach gate $gates {
     set groups {}
     foreach iterm [$gated getITerms] {
         if {![$iterm isInputSignal]} continue
-        dict lappend groups [region_of [lindex [center [$iterm getInst]] 0]] $iterm
+        dict lappend groups [region_of [lindex [location [$iterm getInst]] 0]] $iterm
     }
 
     # A region with too few registers gives them to the nearest region that has enough.
@@ -117,7 +91,7 @@ foreach gate $gates {
                 $iterm connect $net
             }
         }
-        set points [lmap iterm $sinks { center [$iterm getInst] }]
+        set points [lmap iterm $sinks { location [$iterm getInst] }]
         set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
         set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
         $copy setLocation [to_dbu $x] [to_dbu $y]
@@ -169,7 +143,7 @@ foreach node $level_two {
 # LEAF SINKS
 
 foreach iterm $registers {
-    $iterm connect [lindex $taps [region_of [lindex [center [$iterm getInst]] 0]]]
+    $iterm connect [lindex $taps [region_of [lindex [location [$iterm getInst]] 0]]]
 }
 foreach entry $gate_copies {
     lassign $entry copy net region
@@ -191,7 +165,7 @@ foreach net $gate_feeds {
 # A_CLK pins of that pair.
 set sram_clock_height 10.0
 set sram_branch [clock_buffer clock_sram_branch $trunk_master $root $root_x [expr {$middle - 20.0}]]
-set by_x [lsort -real -index 1 [lmap iterm $macro_clocks { list $iterm [lindex [center [$iterm getInst]] 0] }]]
+set by_x [lsort -real -index 1 [lmap iterm $macro_clocks { list $iterm [lindex [location [$iterm getInst]] 0] }]]
 set pairs {}
 foreach {first second} $by_x {
     set pins [list [lindex $first 0] [lindex $second 0]]
@@ -230,6 +204,35 @@ clock_tree_synthesis -clk_nets [join $leaf_nets " "] -sink_clustering_enable -si
     -sink_clustering_max_diameter 60 -distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load -apply_ndr none \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# LEAF LEVELS
+
+# The tree builder hangs a few registers straight on a branch buffer, one level above the leaves, so that they run
+# a buffer delay early. They get a buffer of their own, of the kind that drives their neighbours.
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set registers {}
+    set branch ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match sg13g2_buf_* [$master getName]]} {
+            set branch [$master getName]
+        } elseif {![$master isBlock] && [$master findMTerm GCLK] eq "NULL"} {
+            lappend registers $iterm
+        }
+    }
+    if {$branch eq "" || ![llength $registers]} continue
+    set points [lmap iterm $registers { location [$iterm getInst] }]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    set leaf [clock_buffer "[[clock_driver $net] getName]_leaf" $branch $net $x $y]
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    puts "Clock net [$net getName]: [llength $registers] registers moved one level down"
+}
+
 # CLOCK FANOUT
 
 # The tree builder can leave more than eight loads on a buffer of a small tree (the root of clk_reg). Those loads
@@ -242,12 +245,12 @@ foreach net [$block getNets] {
     set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
     if {[llength $loads] <= $fanout_limit} continue
     set master [expr {[string match sg13g2_buf_* [[$driver getMaster] getName]] ? [[$driver getMaster] getName] : "sg13g2_buf_16"}]
-    set by_x [lsort -real -index 1 [lmap iterm $loads { list $iterm [lindex [center [$iterm getInst]] 0] }]]
+    set by_x [lsort -real -index 1 [lmap iterm $loads { list $iterm [lindex [location [$iterm getInst]] 0] }]]
     set groups [expr {int(ceil([llength $loads] / double($fanout_limit)))}]
     set size [expr {int(ceil([llength $loads] / double($groups)))}]
     for {set group 0} {$group < $groups} {incr group} {
         set members [lmap entry [lrange $by_x [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] { lindex $entry 0 }]
-        set points [lmap iterm $members { center [$iterm getInst] }]
+        set points [lmap iterm $members { location [$iterm getInst] }]
         set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
         set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
         set split [clock_buffer "[$driver getName]_split$group" $master $net $x $y]
@@ -263,32 +266,9 @@ detailed_placement
 
 # BALANCE
 
-# The leaf trees differ in depth, and a gated tree has its gate in front. A tree whose registers arrive early on
-# average gets a buffer in front of it, one a round, until every mean lies within one buffer delay of the latest.
 set_propagated_clock [all_clocks]
-set balance_master sg13g2_buf_2
-set balance_step 0.07
-for {set round 1} {$round <= 5} {incr round} {
-    estimate_parasitics -placement
-    set means [leaf_tree_means clk_core slow]
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    set added 0
-    dict for {root mean} $means {
-        if {$latest - $mean < $balance_step} continue
-        set driver [$block findInst $root]
-        set output [$driver findITerm [expr {[$driver findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]]
-        set net [$output getNet]
-        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-        lassign [center $driver] x y
-        set delayed [clock_buffer clock_balance_${round}_[incr added] $balance_master $net $x [expr {$y - 4.0}]]
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $delayed
-        }
-    }
-    puts [format "Balance round %d: latest tree mean %.3f ns, %d trees delayed by a buffer" $round $latest $added]
-    if {!$added} break
-}
+estimate_parasitics -placement
+balance_leaf_trees clock_balance {estimate_parasitics -placement}
 detailed_placement
 
 # NET REPAIR
@@ -304,6 +284,7 @@ estimate_parasitics -placement
 # The port budgets count from the mean register arrival, which exists only now.
 set ::clock_tree_built 1
 read_constraints func
+scale_estimates
 estimate_parasitics -placement
 report_clock_tree cts_before_repair
 

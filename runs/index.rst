@@ -70,3 +70,12 @@ slack at the slow corner; hold is not timed before the clock tree.
      - 0
      - 0
      - 630,205
+   * - :doc:`007 <007-signoff-after-flow-fixes>`
+     - this record's commit
+     - GDS, whole sign-off run
+     - 0.175
+     - 0
+     - 0.040
+     - 0
+     - 0
+     - 632,799

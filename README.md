@@ -55,8 +55,12 @@ from synthesis to GDS with register cloning, the clock trunk and its early
 SRAM branch (DR-9), routing with no marker, DRC and LVS clean; the
 project's own scan shift, four-state and final layout checks.
 
-Open, in `signoff/pending`: the capacitance on three SRAM read-data pins,
-and the clock skew against the plan's 200 ps budget. The hand-off Liberty
+Run 007 (after the flow placed the SRAM read registers beside the macros and
+balanced the gated clock branches) cleared both misses of run 006: every
+capacitance item passes and the clock skew is 150 ps. Its verdict was still
+SIGNOFF FAIL, on two project files: the stale pending row (now removed) and
+runs/signoff.csv, which holds run 006's figures. Open, in `signoff/pending`:
+recording run 007's layout with `--record`. The hand-off Liberty
 views are written by `make signoff` but not yet compared with the layout.
 
 ## Documents
