@@ -186,7 +186,7 @@ verify:
 
 # OWN CHECKS
 
-.PHONY: scan-shift xprop check-final
+.PHONY: scan-shift xprop check-final extra-drc
 
 scan-shift: $(BUILD)/final.odb
 	python3 scripts/scan_shift.py --odb $<
@@ -202,14 +202,23 @@ check-final: $(BUILD)/final.odb
 
 # From a clean checkout this builds the layout and the views, runs the sign-off command and then the project's
 # own checks. A failed verdict stops none of the checks, and the target fails at the end if anything failed.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 OWN_CHECKS := scan-shift xprop check-final
+SIGNOFF_ARGS ?=
 
 signoff: $(BUILD)/final.gds views
 	@failed=""; \
-	signoff run signoff/lenoir_boa.toml --out build/signoff/full -j $(THREADS) 2>&1 | tee $(LOGS)/signoff.log || failed="signoff"; \
+	signoff run signoff/lenoir_boa.toml --out build/signoff/full -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log || failed="signoff"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: the sign-off run and every own check passed"
+
+# The kit's extra DRC rules are left out of a whole run at this size. This runs them alone on the final GDS,
+# through a configuration in the build folder that adds them to the project's.
+extra-drc: $(BUILD)/final.gds
+	@mkdir -p build/extra_drc
+	printf 'include = "signoff/lenoir_boa.toml"\nname = "lenoir_boa"\n[decks]\nextra_rules = true\n' > build/extra_drc/lenoir_boa.toml
+	signoff run build/extra_drc/lenoir_boa.toml --only drc --out build/signoff/extra_rules -j $(THREADS) 2>&1 | tee $(LOGS)/extra_drc.log
 
 # CONTINUOUS INTEGRATION
 

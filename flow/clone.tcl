@@ -51,6 +51,15 @@ proc q_slack {inst} {
     return [get_property [get_pins "[$inst getName]/Q"] slack_max]
 }
 
+# Worst setup slack of the paths into and out of a group of registers, in ns.
+proc through_slack {insts} {
+    set slacks {}
+    foreach inst $insts {
+        foreach pin {D Q} { lappend slacks [get_property [get_pins "[$inst getName]/$pin"] slack_max] }
+    }
+    return [tcl::mathfunc::min {*}$slacks]
+}
+
 proc scan_load {iterm} {
     return [expr {[[$iterm getMTerm] getName] eq "SCD" || [string match scan_out_buffer_* [[$iterm getInst] getName]]}]
 }
@@ -126,8 +135,10 @@ proc split_by_location {loads} {
     return [list $groups $seeds]
 }
 
+# Every register's slack is read before the first copy is made, since each copy changes its neighbours' loads.
+set befores [lmap entry $qualified { through_slack [list [lindex $entry 0]] }]
 set clones {}
-foreach entry $qualified {
+foreach entry $qualified before $befores {
     lassign $entry inst fanout slack
     set name [$inst getName]
     lassign [tree_of [[$inst findITerm Q] getNet]] buffers loads
@@ -164,15 +175,56 @@ foreach entry $qualified {
     }
     $copy setLocation {*}[lmap value [lindex $seeds $moved] { expr {round($value)} }]
     $copy setPlacementStatus PLACED
-    lappend clones [list $inst $copy $fanout $slack [llength [lindex $groups [expr {1 - $moved}]]] [llength [lindex $groups $moved]]]
+    lappend clones [list $inst $copy $fanout $before]
 }
 
-# REPAIR AND LEGALIZATION
+# LOAD REPAIR
 
 global_connect
 estimate_parasitics -placement
 repair_nets
 detailed_placement
+estimate_parasitics -placement
+
+# KEEP OR UNDO
+
+# A clone stays only where the worst path through its register improved, both copies counted. Otherwise its
+# loads, the next scan flop among them, go back to the original, and the net is buffered again as one tree.
+set decisions {}
+set undone 0
+foreach entry $clones {
+    lassign $entry inst copy fanout before
+    set with_clone [through_slack [list $inst $copy]]
+    if {$with_clone > $before + 0.0005} {
+        lappend decisions [list $inst [$copy getName] $fanout $before $with_clone kept]
+        continue
+    }
+    lappend decisions [list $inst - $fanout $before $with_clone undone]
+    set copy_name [$copy getName]
+    lassign [tree_of [[$copy findITerm Q] getNet]] buffers loads
+    if {[llength $buffers]} { remove_buffers {*}[lmap buffer $buffers { $buffer getName }] }
+    lassign [tree_of [[$inst findITerm Q] getNet]] buffers loads
+    if {[llength $buffers]} { remove_buffers {*}[lmap buffer $buffers { $buffer getName }] }
+    set copy [$block findInst $copy_name]
+    set copy_net [[$copy findITerm Q] getNet]
+    set net [[$inst findITerm Q] getNet]
+    foreach iterm [$copy_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm disconnect
+        $iterm connect $net
+    }
+    odb::dbInst_destroy $copy
+    odb::dbNet_destroy $copy_net
+    incr undone
+}
+if {$undone} {
+    estimate_parasitics -placement
+    repair_nets
+    detailed_placement
+}
+
+# REPAIR AND LEGALIZATION
+
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -max_passes 10
 detailed_placement
@@ -182,23 +234,30 @@ check_placement -verbose
 
 # REPORT
 
+# Slack is the worst setup slack at the slow corner of the paths into and out of the register and its copy,
+# before cloning, with the clone after its loads were buffered, and at the end of the stage.
 estimate_parasitics -placement
 set lines {}
 lappend lines "Register cloning from placed timing (slow corner, functional mode, ideal clocks)"
 lappend lines "Qualifies: at least $fanout_minimum loads through repair buffers and a worst slack on those paths under $slack_ceiling ns"
+lappend lines "Kept: the worst slack through the register and its copy improved once the loads were buffered"
 lappend lines ""
-if {[llength $clones]} {
-    lappend lines [format "%-48s %7s %10s %10s %10s %12s" register fanout "before ns" "after ns" "original" "copy"]
-    foreach entry $clones {
-        lassign $entry inst copy fanout slack kept moved
-        set after [expr {min([q_slack $inst], [q_slack $copy])}]
-        lappend lines [format "%-48s %7d %10.3f %10.3f %6d loads %6d loads" [$inst getName] $fanout $slack $after $kept $moved]
+set table [list [join {register copy fanout before_ns with_clone_ns decision final_ns} \t]]
+if {[llength $decisions]} {
+    lappend lines [format "%-44s %6s %10s %10s %8s %10s" register fanout "before ns" "clone ns" decision "final ns"]
+    foreach entry $decisions {
+        lassign $entry inst copy_name fanout before with_clone decision
+        set insts [list $inst]
+        if {$decision eq "kept"} { lappend insts [$block findInst $copy_name] }
+        set final [through_slack $insts]
+        lappend lines [format "%-44s %6d %10.3f %10.3f %8s %10.3f" [$inst getName] $fanout $before $with_clone $decision $final]
+        lappend table [join [list [$inst getName] $copy_name $fanout [format %.3f $before] [format %.3f $with_clone] $decision [format %.3f $final]] \t]
     }
 } else {
-    lappend lines "No register qualifies. Registers with the most loads and the least slack:"
+    lappend lines "No register qualifies."
 }
 lappend lines ""
-lappend lines "Top candidates by slack (loads through repair buffers, worst slack before cloning)"
+lappend lines "Top candidates by slack (loads through repair buffers, worst output slack before cloning)"
 foreach entry [lrange [lsort -real -index 2 $candidates] 0 14] {
     lassign $entry inst fanout slack
     lappend lines [format "  %-48s %7d %10.3f" [$inst getName] $fanout $slack]
@@ -211,11 +270,10 @@ foreach entry [lrange [lsort -integer -decreasing -index 1 $candidates] 0 9] {
 set worst [lindex [find_timing_paths -scenes slow -path_delay max -sort_by_slack] 0]
 lappend lines ""
 lappend lines [format "Worst setup slack after cloning %.3f ns at %s" [expr {[$worst slack] * 1e9}] [get_full_name [$worst pin]]]
-file mkdir $build_dir/reports
-set channel [open $build_dir/reports/clones.txt w]
-puts $channel [join $lines \n]
+write_report clones.txt $lines
+set channel [open $build_dir/reports/clones.tsv w]
+puts $channel [join $table \n]
 close $channel
-puts [join $lines \n]
 report_tns -max -digits 3
 
 # CHECKS

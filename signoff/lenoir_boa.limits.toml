@@ -89,3 +89,8 @@ max = 5.01
 [[goal]]
 figure = "macro_area_um2"           # two 256x48 and two 256x32 SRAMs
 min = 240000
+
+[[goal]]
+figure = "die_area_um2"             # outline of 2,547.30 x 509.46 um, from 53% starting utilization
+min = 1297000
+max = 1298500

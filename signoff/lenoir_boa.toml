@@ -86,3 +86,49 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin before the grid and stitches nine chains after placement"
+
+# POWER
+
+# The chip's TopMetal2 grid feeds each TopMetal1 strap at two points or more, no feed more than 127 um from a
+# strap end and none more than 255 um from the next. The drop is judged at the sparsest such feed: every strap
+# at a quarter and three quarters of its length (y 129.0 and 380.8 um), with the straps at the grid's offset
+# and pitch (VDD from x 68.2 um, VSS from x 30.4 um, every 75.6 um).
+[power]
+sources.VDD = [
+    ["TopMetal1", 68.2, 129.0], ["TopMetal1", 68.2, 380.8], ["TopMetal1", 143.8, 129.0], ["TopMetal1", 143.8, 380.8],
+    ["TopMetal1", 219.4, 129.0], ["TopMetal1", 219.4, 380.8], ["TopMetal1", 295.0, 129.0], ["TopMetal1", 295.0, 380.8],
+    ["TopMetal1", 370.6, 129.0], ["TopMetal1", 370.6, 380.8], ["TopMetal1", 446.2, 129.0], ["TopMetal1", 446.2, 380.8],
+    ["TopMetal1", 521.8, 129.0], ["TopMetal1", 521.8, 380.8], ["TopMetal1", 597.4, 129.0], ["TopMetal1", 597.4, 380.8],
+    ["TopMetal1", 673.0, 129.0], ["TopMetal1", 673.0, 380.8], ["TopMetal1", 748.6, 129.0], ["TopMetal1", 748.6, 380.8],
+    ["TopMetal1", 824.2, 129.0], ["TopMetal1", 824.2, 380.8], ["TopMetal1", 899.8, 129.0], ["TopMetal1", 899.8, 380.8],
+    ["TopMetal1", 975.4, 129.0], ["TopMetal1", 975.4, 380.8], ["TopMetal1", 1051.0, 129.0], ["TopMetal1", 1051.0, 380.8],
+    ["TopMetal1", 1126.6, 129.0], ["TopMetal1", 1126.6, 380.8], ["TopMetal1", 1202.2, 129.0], ["TopMetal1", 1202.2, 380.8],
+    ["TopMetal1", 1277.8, 129.0], ["TopMetal1", 1277.8, 380.8], ["TopMetal1", 1353.4, 129.0], ["TopMetal1", 1353.4, 380.8],
+    ["TopMetal1", 1429.0, 129.0], ["TopMetal1", 1429.0, 380.8], ["TopMetal1", 1504.6, 129.0], ["TopMetal1", 1504.6, 380.8],
+    ["TopMetal1", 1580.2, 129.0], ["TopMetal1", 1580.2, 380.8], ["TopMetal1", 1655.8, 129.0], ["TopMetal1", 1655.8, 380.8],
+    ["TopMetal1", 1731.4, 129.0], ["TopMetal1", 1731.4, 380.8], ["TopMetal1", 1807.0, 129.0], ["TopMetal1", 1807.0, 380.8],
+    ["TopMetal1", 1882.6, 129.0], ["TopMetal1", 1882.6, 380.8], ["TopMetal1", 1958.2, 129.0], ["TopMetal1", 1958.2, 380.8],
+    ["TopMetal1", 2033.8, 129.0], ["TopMetal1", 2033.8, 380.8], ["TopMetal1", 2109.4, 129.0], ["TopMetal1", 2109.4, 380.8],
+    ["TopMetal1", 2185.0, 129.0], ["TopMetal1", 2185.0, 380.8], ["TopMetal1", 2260.6, 129.0], ["TopMetal1", 2260.6, 380.8],
+    ["TopMetal1", 2336.2, 129.0], ["TopMetal1", 2336.2, 380.8], ["TopMetal1", 2411.8, 129.0], ["TopMetal1", 2411.8, 380.8],
+    ["TopMetal1", 2487.4, 129.0], ["TopMetal1", 2487.4, 380.8],
+]
+sources.VSS = [
+    ["TopMetal1", 30.4, 129.0], ["TopMetal1", 30.4, 380.8], ["TopMetal1", 106.0, 129.0], ["TopMetal1", 106.0, 380.8],
+    ["TopMetal1", 181.6, 129.0], ["TopMetal1", 181.6, 380.8], ["TopMetal1", 257.2, 129.0], ["TopMetal1", 257.2, 380.8],
+    ["TopMetal1", 332.8, 129.0], ["TopMetal1", 332.8, 380.8], ["TopMetal1", 408.4, 129.0], ["TopMetal1", 408.4, 380.8],
+    ["TopMetal1", 484.0, 129.0], ["TopMetal1", 484.0, 380.8], ["TopMetal1", 559.6, 129.0], ["TopMetal1", 559.6, 380.8],
+    ["TopMetal1", 635.2, 129.0], ["TopMetal1", 635.2, 380.8], ["TopMetal1", 710.8, 129.0], ["TopMetal1", 710.8, 380.8],
+    ["TopMetal1", 786.4, 129.0], ["TopMetal1", 786.4, 380.8], ["TopMetal1", 862.0, 129.0], ["TopMetal1", 862.0, 380.8],
+    ["TopMetal1", 937.6, 129.0], ["TopMetal1", 937.6, 380.8], ["TopMetal1", 1013.2, 129.0], ["TopMetal1", 1013.2, 380.8],
+    ["TopMetal1", 1088.8, 129.0], ["TopMetal1", 1088.8, 380.8], ["TopMetal1", 1164.4, 129.0], ["TopMetal1", 1164.4, 380.8],
+    ["TopMetal1", 1240.0, 129.0], ["TopMetal1", 1240.0, 380.8], ["TopMetal1", 1315.6, 129.0], ["TopMetal1", 1315.6, 380.8],
+    ["TopMetal1", 1391.2, 129.0], ["TopMetal1", 1391.2, 380.8], ["TopMetal1", 1466.8, 129.0], ["TopMetal1", 1466.8, 380.8],
+    ["TopMetal1", 1542.4, 129.0], ["TopMetal1", 1542.4, 380.8], ["TopMetal1", 1618.0, 129.0], ["TopMetal1", 1618.0, 380.8],
+    ["TopMetal1", 1693.6, 129.0], ["TopMetal1", 1693.6, 380.8], ["TopMetal1", 1769.2, 129.0], ["TopMetal1", 1769.2, 380.8],
+    ["TopMetal1", 1844.8, 129.0], ["TopMetal1", 1844.8, 380.8], ["TopMetal1", 1920.4, 129.0], ["TopMetal1", 1920.4, 380.8],
+    ["TopMetal1", 1996.0, 129.0], ["TopMetal1", 1996.0, 380.8], ["TopMetal1", 2071.6, 129.0], ["TopMetal1", 2071.6, 380.8],
+    ["TopMetal1", 2147.2, 129.0], ["TopMetal1", 2147.2, 380.8], ["TopMetal1", 2222.8, 129.0], ["TopMetal1", 2222.8, 380.8],
+    ["TopMetal1", 2298.4, 129.0], ["TopMetal1", 2298.4, 380.8], ["TopMetal1", 2374.0, 129.0], ["TopMetal1", 2374.0, 380.8],
+    ["TopMetal1", 2449.6, 129.0], ["TopMetal1", 2449.6, 380.8], ["TopMetal1", 2525.2, 129.0], ["TopMetal1", 2525.2, 380.8],
+]
