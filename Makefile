@@ -141,15 +141,53 @@ gds: $(BUILD)/final.gds
 
 # HAND-OFF VIEWS
 
-VIEWS := build/views
+# VIEWS_DIR=build/views_dev, in the environment or on the command line, writes the views elsewhere.
+VIEWS_DIR ?= build/views
+VIEW_SESSION = VIEWS_DIR=$(VIEWS_DIR) VIEW=$(1) $(TIMED) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$(1).log
 
-$(VIEWS)/lenoir_boa.lef: $(BUILD)/views.stamp | $(BUILD)/final.odb
-	VIEW=abstract $(TIMED) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_abstract.log
+$(VIEWS_DIR)/lenoir_boa.gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
-$(VIEWS)/lenoir_boa_%.lib: $(BUILD)/views.stamp | $(BUILD)/final.odb
-	VIEW=$* $(TIMED) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+$(VIEWS_DIR)/lenoir_boa.lef $(VIEWS_DIR)/lenoir_boa.v &: $(BUILD)/views.stamp | $(BUILD)/final.odb
+	$(call VIEW_SESSION,abstract)
 
-views: $(VIEWS)/lenoir_boa.lef $(VIEWS)/lenoir_boa_slow.lib $(VIEWS)/lenoir_boa_fast.lib
+$(VIEWS_DIR)/lenoir_boa_slow.spef $(VIEWS_DIR)/lenoir_boa_fast.spef &: $(BUILD)/views.stamp | $(BUILD)/final.odb
+	$(call VIEW_SESSION,parasitics)
+
+$(VIEWS_DIR)/lenoir_boa_%.sdc: $(BUILD)/views.stamp $(VIEWS_DIR)/lenoir_boa_slow.spef $(VIEWS_DIR)/lenoir_boa_fast.spef | $(BUILD)/final.odb
+	$(call VIEW_SESSION,$*)
+
+$(VIEWS_DIR)/lenoir_boa_%.lib: $(BUILD)/views.stamp $(VIEWS_DIR)/lenoir_boa_%.spef | $(BUILD)/final.odb
+	$(call VIEW_SESSION,$*)
+
+views: $(foreach view,.gds .lef .v _slow.spef _fast.spef _func.sdc _shift.sdc _slow.lib _fast.lib,$(VIEWS_DIR)/lenoir_boa$(view))
+
+# Each model against static timing at its own corner. MODEL=file CORNER=slow or fast checks one model at one
+# corner, for example a model against the other corner, which must fail.
+.PHONY: liberty-check
+
+liberty-check: views
+	@mkdir -p build/liberty_check
+	@failed=""; \
+	for corner in $(or $(CORNER),slow fast); do \
+	    VIEWS_DIR=$(VIEWS_DIR) CHECK_CORNER=$$corner CHECK_MODEL=$(MODEL) $(TIMED) $(OPENROAD) scripts/liberty_check.tcl 2>&1 \
+	        | tee build/liberty_check/$$corner.log || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make liberty-check: failed at the corners:$$failed"; exit 1; fi
+
+# REPORTS
+
+# Timing reports of the routed layout at sign-off's corners. Each script starts one OpenROAD session for every mode
+# and corner it needs. REPORT_CLONES names another clone list.
+REPORTS := build/reports
+
+.PHONY: reports
+
+reports: $(BUILD)/final.odb
+	@mkdir -p $(REPORTS)
+	REPORT_DIR=$(REPORTS) $(OPENROAD) scripts/stage_slack.tcl 2>&1 | tee $(REPORTS)/stage_slack.log
+	REPORT_DIR=$(REPORTS) $(OPENROAD) scripts/worst_paths.tcl 2>&1 | tee $(REPORTS)/worst_paths.log
 
 # CHECKS
 
@@ -201,9 +239,9 @@ check-final: $(BUILD)/final.odb
 # SIGN-OFF
 
 # From a clean checkout this builds the layout and the views, runs the sign-off command and then the project's
-# own checks. A failed verdict stops none of the checks, and the target fails at the end if anything failed.
+# own checks and the routed timing reports. A failed verdict stops none of the checks, and the target fails at the end if anything failed.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-OWN_CHECKS := scan-shift xprop check-final
+OWN_CHECKS := scan-shift xprop check-final liberty-check reports
 SIGNOFF_ARGS ?=
 
 signoff: $(BUILD)/final.gds views
