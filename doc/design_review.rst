@@ -26,8 +26,8 @@ committed design.
        two in stage 8; the sign is applied in the stage-9 adder.
      - Lane timing script (``edge_lane`` alone, slow corner, slack per
        ``s6_``, ``s7_``, ``s8_`` group), then placed timing of the block.
-     - passes: routed ``s6_`` 1.046, ``s7_`` 0.773, ``s8_`` 0.894 ns at the
-       slow corner (run 006)
+     - passes: routed ``s6_`` 1.216, ``s7_`` 0.953, ``s8_`` 0.693 ns at the
+       slow corner (run 008)
    * - DR-2
      - At N = 3 or 6 the last group carries rows 256 and 257, which wrap onto
        rows 0 and 1 in an eight-bit row count.
@@ -96,8 +96,8 @@ committed design.
      - medium
      - An early clock branch for the four A_CLK pins.
      - Hold report on every macro input pin after the tree, at both corners.
-     - passes: no hold miss and no hold buffer on any SRAM input after
-       routing, A_CLK 0.91 ns ahead at slow (run 006)
+     - passes: no hold miss and no hold buffer on any of the 204 SRAM
+       inputs after routing, A_CLK 0.93 ns ahead at slow (run 008)
    * - DR-10
      - The flow's utilization counts the macros and its margins break the 5:1
        outline.

@@ -546,7 +546,8 @@ filter sit at the west end beside the west pins. The tracker, labeler and
 queue control sit in the band between the lanes and the macro row.
 
 The flow's floorplan script derives the core from the synthesized netlist,
-so the sizes below move with the RTL. For the run of record (run 003):
+so the sizes below move with the RTL. For the run of record (run 008; run 003
+gave the same figures):
 
 .. list-table::
    :header-rows: 1
@@ -582,7 +583,9 @@ Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 horizontal
 straps over the macros and where the drop needs them, and TopMetal1 vertical
 straps that are the block's supply pins. Nothing is drawn on TopMetal2, which
 belongs to the chip, and the block has no ring. The static drop limit is 3%
-of the supply on each rail.
+of the supply on each rail. The chip's TopMetal2 grid feeds each TopMetal1
+strap at two points or more, as the integration notes require, and the drop
+is judged at the sparsest such feed.
 
 ``clk_core`` enters on the west edge. A trunk of buffers runs along the middle
 of the strip, and leaf trees hang from its taps. The four A_CLK pins take their

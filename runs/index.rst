@@ -71,7 +71,7 @@ slack at the slow corner; hold is not timed before the clock tree.
      - 0
      - 630,205
    * - :doc:`007 <007-signoff-after-flow-fixes>`
-     - this record's commit
+     - 6f56210
      - GDS, whole sign-off run
      - 0.175
      - 0
@@ -79,3 +79,12 @@ slack at the slow corner; hold is not timed before the clock tree.
      - 0
      - 0
      - 632,799
+   * - :doc:`008 <008-run-of-record>`
+     - 6ee136c
+     - GDS, whole sign-off run (SIGNOFF PASS, recorded)
+     - 0.125
+     - 0
+     - 0.015
+     - 0
+     - 0
+     - 633,057

@@ -1,0 +1,303 @@
+Lenoir-BOA integration notes
+============================
+
+``lenoir_boa`` is a hard block for the chip's strip between the sensor
+receiver and the sort-timing block. These notes give the chip's integrator
+what the block needs from the chip and what the hand-off views contain. The
+ports, registers and handshakes are specified in the interface document; the
+figures below come from the run of record, run 008 (flow of commit 6ee136c),
+unless a row says otherwise.
+
+Outline and pins
+----------------
+
+The outline and the pins are frozen. The die is 2,547.30 x 509.46 um
+(1.298 mm2), five times as wide as it is tall, with the origin at its lower
+left corner. The LEF abstract is the source of every pin's coordinates; the
+table gives the sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+   * - North
+     - ``pix_*``, lane by lane west to east, the strobes at the middle
+     - Metal2
+   * - South
+     - ``drv_*`` west of the first SRAM, ``prof_*`` between the second and
+       third, ``rec_*`` east of the fourth
+     - Metal2
+   * - West
+     - ``clk_core`` at the middle; ``clk_reg``, ``rst_reg_n`` and ``reg_*``
+       above it; ``scan_*``, ``scan_mode`` and ``rst_core_n`` below it
+     - Metal3
+
+Signal pins are 0.2 x 0.8 um (north and south) or 0.8 x 0.2 um (west),
+on the routing tracks, and touch the die edge. The block uses Metal1 to
+TopMetal1, and the LEF has obstructions on all six. The chip may route only
+on TopMetal2 over the block. Nothing of the block is drawn on TopMetal2.
+
+Supplies and power feed
+-----------------------
+
+``VDD`` and ``VSS`` are the block's only supplies, 1.2 V nominal. Their pins
+are the TopMetal1 straps of the grid, 2.2 um wide and running the full core
+height (y 3.14 to 506.73 um). There are 33 ``VDD`` straps from x = 68.2 um
+and 34 ``VSS`` straps from x = 30.4 um, each net every 75.6 um. The four
+SRAMs are fed from the same nets through Metal5 straps over them.
+
+The chip's TopMetal2 grid must feed every TopMetal1 strap through TopVia2 at
+two points or more, none more than 127 um from a strap end and none more than
+255 um from the next. The static IR figure assumes the sparsest such feed:
+each strap at a quarter and at three quarters of its length (y 129.0 and
+380.8 um), 134 points in all, which stand as ``[power] sources`` in the
+sign-off configuration. At the workload's power of 57.0 mW (typical
+corner, 137 MHz) the worst drop is 0.154% of the supply (1.85 mV, on
+``VSS``). The drop of the chip's own
+grid down to those points adds to it, so the chip's share of the 3% is what
+this figure leaves.
+
+Metal fill and density
+----------------------
+
+The block is not filled here. Its GDS holds the standard cells, the filler
+cells and the routing, and no fill shapes on any layer, so the kit's density
+rules were not run on it. The chip's fill run on the merged GDS may place fill
+on Activ, GatPoly and Metal1 to TopMetal2 over the block wherever the kit's
+rules allow it against the block's own shapes, and the chip's density check
+covers the block's area.
+
+The block's timing was signed off without fill. Floating fill on Metal1 to
+Metal5 beside the signal wires adds coupling capacitance that the SPEF does
+not hold; the smallest setup slack, 0.125 ns at the slow corner, is the margin left
+for it, and it was not analysed.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Mode
+   * - ``clk_core``
+     - 7.30 ns (137 MHz)
+     - ``func``
+   * - ``clk_reg``
+     - 20 ns (50 MHz), asynchronous to ``clk_core``
+     - ``func``
+   * - ``clk_core``, ``clk_reg``
+     - 40 ns (25 MHz)
+     - ``shift``
+
+Each clock has its own tree inside the block. The chip's tree should deliver
+each clock to the pin so that the chip's launching and capturing registers
+line up with the block's mean register arrival, which the table gives from
+the pin, at each corner. The SRAM clock pins take an early branch of
+``clk_core``; their arrival is given for the chip's own hold and setup
+reasoning only, since no SRAM pin is a port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - Slow: min / mean / max (ns)
+     - Fast: min / mean / max (ns)
+   * - ``clk_core``, 4,725 registers
+     - 2.108 / 2.195 / 2.288
+     - 0.908 / 0.969 / 1.007
+   * - ``clk_reg``, 67 registers
+     - 0.458 / 0.462 / 0.466
+     - 0.194 / 0.197 / 0.201
+   * - ``A_CLK`` of the four SRAMs (``clk_core``)
+     - 1.252 to 1.262
+     - 0.550 to 0.555
+
+Latency is from the clock pin, midway between the early and late arrival,
+with extracted parasitics. The Liberty models carry the same insertion as
+minimum and maximum clock-tree arcs of ``clk_core`` and ``clk_reg``.
+
+Port timing
+-----------
+
+Every port budget counts from the mean arrival of its clock at the block's
+registers, not from the clock pin. The sign-off constraints drive every input
+with ``sg13g2_buf_4`` and load every output with 20 fF; the chip's drivers
+must be as strong or stronger and its loads no larger. Each switching port
+meets a buffer inside the block first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay allowed outside
+     - Output delay allowed outside
+   * - ``pix_*``
+     - ``clk_core``
+     - 2.9 ns
+     -
+   * - ``prof_*``, ``drv_*``
+     - ``clk_core``
+     -
+     - 3.3 ns
+   * - ``rec_ready``; ``rec_valid``, ``rec_data*``
+     - ``clk_core``
+     - 3.3 ns
+     - 3.3 ns
+   * - ``reg_*``
+     - ``clk_reg``
+     - 10 ns
+     - 10 ns
+   * - ``scan_*`` (``shift`` only)
+     - ``clk_core`` or ``clk_reg``, 40 ns
+     - 10 ns
+     - 10 ns
+
+The minimum input and output delays are 0 ns. The Liberty models carry the
+same arcs, measured from the clock pins.
+
+Resets and the register port
+----------------------------
+
+``rst_core_n`` and ``rst_reg_n`` are active low and asserted asynchronously;
+each is released inside the block through a two-stage synchronizer in its
+own domain. Each must stay low for at least 60 ns, three ``clk_reg`` periods,
+with both clocks running. They may be asserted together or in any order.
+``rst_core_n`` clears the pixel pipeline, the banks' state, the record
+queue, the Kalman states and the register file, and holds off the register
+port's acknowledge. ``rst_reg_n`` clears only the register port. The
+register port is a four-phase request and acknowledge on ``clk_reg``: the
+chip raises ``reg_req`` with the address, write flag and data stable, waits
+for ``reg_ack``, then drops the request and waits for the acknowledge to
+fall. The interface document gives the full rules, the register map and what
+happens when a reset meets an access.
+
+Scan
+----
+
+``scan_mode`` high selects test operation: it bypasses the reset
+synchronizers. ``scan_en`` high shifts and opens every clock gate. Both are
+held low in normal operation. Shift runs at 25 MHz on both clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan in, scan out
+     - Clock
+     - Flops
+   * - 0 to 7
+     - ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
+     - ``clk_core``
+     - 590, 593, 590, 592, 590, 590, 590, 590
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``clk_reg``
+     - 67
+
+The 4,792 flops are every flop of the block, two register clones included.
+
+The chains hold no SRAM. Each chain stays in one clock domain, so the chip's test controller must pulse both clocks. In
+``shift`` the scan ports are timed with 10 ns outside input and output
+delays, a quarter of the shift period, from the mean clock arrival.
+
+SRAM test
+---------
+
+Scan does not reach the four SRAMs, and their BIST access ports
+(``A_BIST_*``) are tied off inside the block, so the chip cannot write or
+read them directly. They are exercised only through normal operation:
+
+- each frame writes all 256 words of one profile bank and the tracking pass
+  reads them back, so a bank fault shows only where it changes the
+  break-off row, the drive update or a record;
+- the record queue holds each frame's records until they leave at the record
+  port, so a queue fault in a word that a record occupies shows in that
+  record.
+
+There is no march test, no direct read of either profile bank, and no test
+of the queue words that a frame's records do not reach. The SRAMs'
+stuck-at and coupling faults are therefore not covered in a structural sense;
+a chip that needs it must take the ``A_BIST_*`` ports to its test
+controller, which changes the RTL and the layout of this block.
+
+Views
+-----
+
+``make views`` writes every view into build/views from the routed database of
+the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Made by
+     - Size (run 008)
+   * - ``lenoir_boa.gds``
+     - KLayout's def2stream from the routed DEF with the kit's cell and SRAM
+       layouts, copied
+     - 39.3 MB
+   * - ``lenoir_boa.lef``
+     - OpenROAD ``write_abstract_lef -bloat_occupied_layers``
+     - 51 kB
+   * - ``lenoir_boa.v``
+     - OpenROAD ``write_verilog``, the routed netlist with fill left out
+     - 6.2 MB
+   * - ``lenoir_boa_slow.spef``, ``lenoir_boa_fast.spef``
+     - OpenRCX with the kit's extraction rules, capacitance scaled by 1.12
+       and 0.88
+     - 34.4 MB each
+   * - ``lenoir_boa_func.sdc``, ``lenoir_boa_shift.sdc``
+     - OpenSTA ``write_sdc`` after the mode's constraints were read on the
+       routed database with the SPEF
+     - 141 kB, 154 kB
+   * - ``lenoir_boa_slow.lib``, ``lenoir_boa_fast.lib``
+     - OpenSTA ``write_timing_model``, one corner a session, from the
+       ``func`` constraints with the inputs undriven, the outputs unloaded
+     - 256 kB each
+
+The corner SPEFs are made exactly as sign-off makes its own: one nominal
+extraction, then the capacitance unit scaled by 1.12 at the slow corner and
+0.88 at the fast corner, with resistance nominal at both. The SPEFs of run
+008 equal the sign-off run's own corner SPEFs line for line, apart from the
+date and the first line, which names the script that wrote them.
+
+The SDCs stand alone: they source nothing and hold every port delay and case
+value that the project's constraints set, resolved to a number against a
+reference register's clock pin (``-reference_pin``), which is how the
+project's constraints count from the mean register arrival. ``make views``
+stops if one is missing. They serve timing of the block itself, from the
+netlist and SPEF. The chip's own constraints time the block through the
+Liberty models.
+
+The models leave out the SDC's derates, drivers and loads, so that the
+chip's own apply. ``make liberty-check`` times the routed database at each
+corner, with the view's SPEF and ``func`` SDC, and compares every arc of the
+model (setup and hold of each input against its clock, clock to output rise
+and fall, and the clock insertion): 726 arcs a model, largest difference
+0.8 ps against a tolerance of 3 ps. The slow model checked at the fast
+corner fails on every arc. ``scan_en``, ``scan_mode``, ``scan_in*`` and
+``reg_wdata[31:16]`` have no arc, because the ``func`` constraints time
+nothing through them.
+
+What was not checked
+--------------------
+
+- The LEF abstract was not compared with the GDS. Its pins and
+  obstructions were only read by the Liberty check's session and by
+  sign-off's LVS of the layout that it comes from.
+- The models carry no ``shift`` arcs. Shift timing at the chip stands on the
+  block's own ``shift`` sign-off and the scan port budgets above.
+- The models list ``VDD`` and ``VSS`` as plain input pins with no
+  capacitance, as OpenSTA writes them, and give the block's area on a line
+  without its closing semicolon. The Liberty check's reader accepts both;
+  another reader may not.
+- Fill: the block's timing holds no fill capacitance, and the kit's density
+  rules were not run on the block.
+- The kit's extra DRC rules were run once on the GDS of run 008, apart from
+  the whole sign-off run (runs/index, run 008).
+- Current density on the supply grid was not checked.

@@ -10,63 +10,92 @@ frame a steady-state Kalman update steers the drop delay and drive amplitude.
 Configuration goes through a request/acknowledge register port on its own
 clock.
 
-![Routed layout](runs/img/routed-006.png)
+![Routed layout](runs/img/routed-008.png)
 
-Routed layout of run 006 (commit ae9e5b6): lanes 0 to 3 west to east in the
-north band, register port, file and Kalman update at the west end (orange),
-the SRAM row on the south edge with the drive, profile and record pin gaps
-between the macros.
+Routed layout of run 008 (flow of commit 6ee136c): lanes 0 to 3 west to east
+in the north band, register port, file and Kalman update at the west end
+(orange), tracker and labeler (green) and the bank, queue and profile logic
+(purple) above the SRAM row on the south edge, with the drive, profile and
+record pin gaps between the macros.
 
 ## Targets and results
 
-Figures from the whole `signoff` run of run 006 (RTL of commit 8d2cff4,
-flow of commit ae9e5b6) unless the source says otherwise. The block is not
-signed off: that run ended SIGNOFF FAIL on one check (electrical), and the
-plan's clock skew budget is missed; both stand in `signoff/pending`.
+Figures from run 008, the run of record: `make signoff` from an empty build
+of commit 6ee136c, which ended in SIGNOFF PASS and whose figures stand in
+`runs/signoff.csv`. The block is signed off.
 
-| Target | Required | Measured | Source |
+| Target | Required | Measured (run 008) | Source |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 7.30 ns, slack >= 0 | setup +0.031 ns (func, slow) | run 006 |
-| Hold, every corner | 50 ps uncertainty, slack >= 0 | +0.049 ns (func, fast); shift +0.062 ns | run 006 |
-| Register port and scan shift clocks | 20 ns, 40 ns | met in both modes; shift setup +2.837 ns | run 006 |
-| Port delays and budgets | pix 2.9 ns in; prof, rec, drv 3.3 ns; reg 10 ns | sdc, constrained, exceptions and clocks checks pass | run 006 |
-| Frame time | 16,384 cycles | 16,384 cycles | run 006 bench |
-| Tracking and filtering | within the following frame | drive update 292 cycles after the last pixel | run 006 bench |
-| Profile latency | constant per lane, at most 15 | 10 + lane, at most 13 | run 006 bench |
-| Bit-exact against the model | every run, RTL and netlists | 10 of 10 runs on RTL; gatesim on both netlists passes | run 006 |
-| Outline | 5:1, 53% starting utilization | 2,547.30 x 509.46 um (5.0000), 53.0% by the plan's formula | run 003, run 006 |
-| Placed cells | about 33,000 | 37,352 standard cells after the tree and repairs (35,285 at placement) | run 006, run 003 |
-| Pin edges, layers | pix north; prof, rec, drv south; rest west; signals Metal1 to Metal5; nothing on TopMetal2 | final layout check passes these items | run 006 |
-| Full scan, clock gating | every flop on a chain | 9 chains, 4,794 flops, all shift the pattern back; 7 clock gates | run 006 |
-| Static IR drop | 3% per rail | 0.12% (1.46 mV) | run 006 |
-| Clock skew (plan's budget) | 200 ps | 305 ps, **missed** | run 006 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 3 SRAM read-data pins at 65 to 81.5 fF against 64 fF, **missed** | run 006 |
-| DRC, LVS | no marker, no fault | 0, 0 | run 006 |
-| Power | reported | 56.6 mW on the workload at 7.30 ns | run 006 |
-| Mutants, coverage | 85% and 70%; 90% lines and branches | 29 of 30, 20 of 20; 100% lines, 98.6% branches | run 006 |
+| Core clock, slow corner with 5% OCV | 7.30 ns, slack >= 0 | setup +0.125 ns (func, slow) | signoff slack |
+| Hold, every corner | 50 ps uncertainty, slack >= 0 | +0.015 ns (func, fast); shift +0.067 ns | signoff slack |
+| Register port and scan shift clocks | 20 ns, 40 ns | met in both modes; shift setup +2.793 ns | signoff slack |
+| Port delays and budgets | pix 2.9 ns in; prof, rec, drv 3.3 ns; reg 10 ns | sdc, constrained, exceptions and clocks pass; port skew 74 ps (at most 500) | signoff |
+| Frame time | 16,384 cycles | 16,384 cycles | signoff bench |
+| Tracking and filtering | within the following frame | drive update 292 cycles after the last pixel | signoff bench |
+| Profile latency | constant per lane, at most 15 | 10 + lane, at most 13 | signoff bench |
+| Bit-exact against the model | every run, RTL and netlists | 10 of 10 runs on RTL; gatesim on both netlists | signoff bench, gatesim |
+| Outline | 5:1, 53% starting utilization | 2,547.30 x 509.46 um (5.0000), 53.0% by the specification's formula | floorplan stage, signoff goals |
+| Placed cells | about 33,000 | 37,559 standard cells after the tree and repairs; 28,065 logic cells | signoff size |
+| Pin edges, layers | pix north; prof, rec, drv south; rest west; signals Metal1 to Metal5; nothing on TopMetal2 | every item passes | final floorplan check |
+| Full scan, clock gating | every flop on a chain | 9 chains, 4,792 flops, each shifts the pattern back; 7 clock gates | scan shift, final floorplan check |
+| Static IR drop | 3% per rail | 0.154% (1.85 mV), fed as the integration notes require | signoff ir |
+| Clock skew (plan's budget) | 200 ps | 177 ps at slow (signoff's clock_skew_ns 0.180) | final floorplan check |
+| Slew, capacitance, fanout | Liberty and SDC limits | every pin within | signoff electrical |
+| DRC, LVS | no marker, no fault | 0 markers (862 rules), clean | signoff drc, lvs |
+| Power | reported | 57.0 mW on the workload at 7.30 ns | signoff power |
+| Mutants, coverage | 85% and 70%; 90% lines and branches | 29 of 30, 18 of 20; 100% lines, 98.6% branches | signoff mutants, coverage |
+| Liberty models | agree with the layout | largest difference 0.8 ps over 726 arcs a corner | liberty check |
+
+The per-stage slack table along the pixel-to-profile path, the worst paths of
+each mode and the list of cloned registers are in the record of
+[run 008](runs/008-run-of-record.rst).
 
 ## State
 
-Closed: the specification, interface and review table; the reference model
-and its ten test runs; the full RTL, frozen at commit 8d2cff4; the testbench,
-bit-exact on every run and on both netlists, with mutants and coverage in CI;
-the lane-count test at three and six lanes; the mode constraints; the flow
-from synthesis to GDS with register cloning, the clock trunk and its early
-SRAM branch (DR-9), routing with no marker, DRC and LVS clean; the
-project's own scan shift, four-state and final layout checks.
+Closed: the specification, interface, integration notes and review table;
+the reference model and its ten test runs; the full RTL, frozen at commit
+8d2cff4; the testbench, bit-exact on every run and on both netlists, with
+mutants and coverage in CI; the lane-count test at three and six lanes; the
+mode constraints; the flow from synthesis to GDS with register cloning that
+keeps only clones that help, the clock trunk with its early SRAM branch,
+routing with no marker; the hand-off views with a check of the Liberty models
+against the layout; a whole sign-off run that passes, recorded, with the
+project's scan shift, four-state and final layout checks.
 
-Run 007 (after the flow placed the SRAM read registers beside the macros and
-balanced the gated clock branches) cleared both misses of run 006: every
-capacitance item passes and the clock skew is 150 ps. Its verdict was still
-SIGNOFF FAIL, on two project files: the stale pending row (now removed) and
-runs/signoff.csv, which holds run 006's figures. Open, in `signoff/pending`:
-recording run 007's layout with `--record`. The hand-off Liberty
-views are written by `make signoff` but not yet compared with the layout.
+Open items and known weaknesses:
+
+- Three mutants survive, and no test at the ports can show them.
+  `filling_rows` never reset: it is read only at the swap and by the compare
+  for rows above 0, and every frame's first profile word (lane 0, row 0)
+  loads it with 1 before that frame's end, so the reset value never reaches
+  a swap. `row_valid` stuck at 1 for the tracker's `width` and `width_row`:
+  those registers are read only under `width_valid`, which is `row_valid`
+  registered, so every read follows a cycle in which the design loads the
+  same value, and the extra loads of the held SRAM word are overwritten
+  before anything reads them. A one-step induction proof in Yosys of the
+  tracker and labeler, with each mutant against the original, was run once
+  outside the repository and passed; it is not committed and not part of
+  any check. The bars pass (29 of 30, 18 of 20).
+- The block is not filled, and its timing holds no fill capacitance; the
+  kit's density rules were not run on it (integration notes, "Metal fill and
+  density").
+- The kit's extra DRC rules run apart from the whole sign-off run
+  (`make extra-drc`); their result is in runs/index.
+- The static IR figure rests on the chip feeding every TopMetal1 strap as the
+  integration notes require. Current density was not checked.
+- The four SRAMs have no structural test; their BIST ports are tied off
+  (integration notes, "SRAM test").
+- The LEF abstract was not compared with the GDS.
+- The record port gives three records in five cycles and can dip below one
+  in two briefly while the labeler writes; the specification says so.
+- `duplicates` reports shape-alike runs in the divider digits, the clock-gate
+  instances and port lists; left as they are, since the RTL is frozen.
 
 ## Documents
 
 - `doc/specification.rst`: the plan of record, with the floorplan and clocking.
 - `doc/interface.rst`: ports, registers, resets and where requests meet.
+- `doc/integration.rst`: what the chip needs from the block and the hand-off views.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
 - `runs/`: the run table and a record of each run that decided something.
 
@@ -91,12 +120,17 @@ supply checks and the floorplan check, and `signoff run --early` on the placed
 database. `.ci/run` installs what it needs and calls it.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the
-hand-off views (LEF, Liberty at both corners, netlist, SPEF, SDC in
-build/views), runs the whole `signoff` run and then the project's own
-checks (`make scan-shift`, `make xprop`, `make check-final`). It takes about
-an hour and runs outside CI.
+hand-off views in build/views (GDS, LEF, Liberty at both corners, netlist,
+SPEF at both corners, SDC of both modes), runs the whole `signoff` run and
+then the project's own checks (`make scan-shift`, `make xprop`,
+`make check-final`, `make liberty-check`) and the routed timing reports
+(`make reports`, into build/reports). It takes about 50 minutes at the
+pinned 8 threads and runs outside CI. `SIGNOFF_ARGS=--record` records the
+run's figures in runs/signoff.csv.
 
 Other targets: `make bench` (the testbench runs), `make cases` (writes the
 test cases again from the model), `make place` (the flow through placement),
 `make check-floorplan BREAK=macro` (the floorplan check on a broken copy,
-which must fail).
+which must fail), `make liberty-check MODEL=build/views/lenoir_boa_slow.lib
+CORNER=fast` (a model against the wrong corner, which must fail),
+`make extra-drc` (the kit's extra DRC rules on the final GDS).
