@@ -224,7 +224,7 @@ verify:
 
 # OWN CHECKS
 
-.PHONY: scan-shift xprop check-final extra-drc
+.PHONY: scan-shift xprop check-final
 
 scan-shift: $(BUILD)/final.odb
 	python3 scripts/scan_shift.py --odb $<
@@ -250,13 +250,6 @@ signoff: $(BUILD)/final.gds views
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: the sign-off run and every own check passed"
-
-# The kit's extra DRC rules are left out of a whole run at this size. This runs them alone on the final GDS,
-# through a configuration in the build folder that adds them to the project's.
-extra-drc: $(BUILD)/final.gds
-	@mkdir -p build/extra_drc
-	printf 'include = "signoff/lenoir_boa.toml"\nname = "lenoir_boa"\n[decks]\nextra_rules = true\n' > build/extra_drc/lenoir_boa.toml
-	signoff run build/extra_drc/lenoir_boa.toml --only drc --out build/signoff/extra_rules -j $(THREADS) 2>&1 | tee $(LOGS)/extra_drc.log
 
 # CONTINUOUS INTEGRATION
 

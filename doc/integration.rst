@@ -55,9 +55,8 @@ each strap at a quarter and at three quarters of its length (y 129.0 and
 380.8 um), 134 points in all, which stand as ``[power] sources`` in the
 sign-off configuration. At the workload's power of 57.0 mW (typical
 corner, 137 MHz) the worst drop is 0.154% of the supply (1.85 mV, on
-``VSS``). The drop of the chip's own
-grid down to those points adds to it, so the chip's share of the 3% is what
-this figure leaves.
+``VSS``). The drop of the chip's own grid down to those points adds to it,
+so the chip's share of the 3% is what this figure leaves.
 
 Metal fill and density
 ----------------------
@@ -71,8 +70,9 @@ covers the block's area.
 
 The block's timing was signed off without fill. Floating fill on Metal1 to
 Metal5 beside the signal wires adds coupling capacitance that the SPEF does
-not hold; the smallest setup slack, 0.125 ns at the slow corner, is the margin left
-for it, and it was not analysed.
+not hold. The smallest setup slack, 0.125 ns at the slow corner, and the
+smallest hold slack, 0.015 ns at the fast corner, are all the margin left
+for it, and its effect was not analysed.
 
 Clocks
 ------
@@ -298,6 +298,4 @@ What was not checked
   another reader may not.
 - Fill: the block's timing holds no fill capacitance, and the kit's density
   rules were not run on the block.
-- The kit's extra DRC rules were run once on the GDS of run 008, apart from
-  the whole sign-off run (runs/index, run 008).
 - Current density on the supply grid was not checked.

@@ -295,8 +295,13 @@ reset), and the final floorplan check (outline, macros, pins, chains, layers,
 skew). The Liberty check on this database: 726 arcs a model, largest
 difference 0.8 ps (tolerance 3 ps).
 
-Not run in this record: the kit's density rules (the block is not filled;
-see the integration notes), and the extra DRC rules, run separately
-(run 008 extra rules, below).
+DRC ran the kit's main deck and its extra rules (the decks extra0 to
+extra5 in the run's drc folder), 862 rules with no marker. A second
+``signoff run --only drc`` on the same GDS, from a configuration that adds
+``extra_rules = true`` to the project's, ran the same decks and rules in
+24 minutes with no marker: a whole run of this size already includes the
+extra rules, and only ``--release`` leaves them out. Not run: the kit's
+density rules, because the block is not filled (integration notes, "Metal
+fill and density").
 
 .. image:: img/routed-008.png

@@ -41,7 +41,7 @@ of commit 6ee136c, which ended in SIGNOFF PASS and whose figures stand in
 | Static IR drop | 3% per rail | 0.154% (1.85 mV), fed as the integration notes require | signoff ir |
 | Clock skew (plan's budget) | 200 ps | 177 ps at slow (signoff's clock_skew_ns 0.180) | final floorplan check |
 | Slew, capacitance, fanout | Liberty and SDC limits | every pin within | signoff electrical |
-| DRC, LVS | no marker, no fault | 0 markers (862 rules), clean | signoff drc, lvs |
+| DRC, LVS | no marker, no fault | 0 markers (862 rules of the kit's main and extra decks), clean | signoff drc, lvs |
 | Power | reported | 57.0 mW on the workload at 7.30 ns | signoff power |
 | Mutants, coverage | 85% and 70%; 90% lines and branches | 29 of 30, 18 of 20; 100% lines, 98.6% branches | signoff mutants, coverage |
 | Liberty models | agree with the layout | largest difference 0.8 ps over 726 arcs a corner | liberty check |
@@ -79,8 +79,6 @@ Open items and known weaknesses:
 - The block is not filled, and its timing holds no fill capacitance; the
   kit's density rules were not run on it (integration notes, "Metal fill and
   density").
-- The kit's extra DRC rules run apart from the whole sign-off run
-  (`make extra-drc`); their result is in runs/index.
 - The static IR figure rests on the chip feeding every TopMetal1 strap as the
   integration notes require. Current density was not checked.
 - The four SRAMs have no structural test; their BIST ports are tied off
@@ -132,5 +130,4 @@ Other targets: `make bench` (the testbench runs), `make cases` (writes the
 test cases again from the model), `make place` (the flow through placement),
 `make check-floorplan BREAK=macro` (the floorplan check on a broken copy,
 which must fail), `make liberty-check MODEL=build/views/lenoir_boa_slow.lib
-CORNER=fast` (a model against the wrong corner, which must fail),
-`make extra-drc` (the kit's extra DRC rules on the final GDS).
+CORNER=fast` (a model against the wrong corner, which must fail).
