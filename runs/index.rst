@@ -88,3 +88,12 @@ slack at the slow corner; hold is not timed before the clock tree.
      - 0
      - 0
      - 633,057
+   * - :doc:`009 <009-repeat-run>`
+     - 3fe1e0a
+     - GDS, whole sign-off run (SIGNOFF PASS, repeats 008 exactly)
+     - 0.125
+     - 0
+     - 0.015
+     - 0
+     - 0
+     - 633,057
