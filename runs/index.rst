@@ -97,3 +97,12 @@ slack at the slow corner; hold is not timed before the clock tree.
      - 0
      - 0
      - 633,057
+   * - :doc:`010 <010-release>`
+     - d715fd7
+     - GDS, whole sign-off run at release 1.0 (SIGNOFF PASS, repeats 008 exactly)
+     - 0.125
+     - 0
+     - 0.015
+     - 0
+     - 0
+     - 633,057

@@ -22,7 +22,8 @@ record pin gaps between the macros.
 
 Figures from run 008, the run of record: `make signoff` from an empty build
 of commit 6ee136c, which ended in SIGNOFF PASS and whose figures stand in
-`runs/signoff.csv`. The block is signed off.
+`runs/signoff.csv`. Runs 009 and 010, each from an empty build, repeated it
+with the same routed layout and figures. The block is signed off.
 
 | Target | Required | Measured (run 008) | Source |
 |---|---|---|---|
@@ -88,6 +89,15 @@ Open items and known weaknesses:
   in two briefly while the labeler writes; the specification says so.
 - `duplicates` reports shape-alike runs in the divider digits, the clock-gate
   instances and port lists; left as they are, since the RTL is frozen.
+
+## Release 1.0
+
+Release 1.0 is commit d715fd7. Run 010, `make signoff THREADS=8` from an
+empty build of that commit, signed it off: `SIGNOFF PASS lenoir_boa: 30
+passed`, every own check passed, signoff/pending empty, and the views in
+build/views (record of [run 010](runs/010-release.rst)). The outline and the
+pins are frozen for chip integration from that commit on. Later commits add
+only run records and this section.
 
 ## Documents
 
