@@ -59,4 +59,6 @@ chains, 4,794 flops), four-state simulation, and the final floorplan check
 with a clk_core skew of 150 ps against the 200 ps budget.
 
 Not done: a run with ``--record`` on this layout, so record stays open in
-signoff/pending; DRC density and the kit's extra rules.
+signoff/pending; DRC density. The kit's extra rules, listed here as not run
+when this record was written, were in fact part of this run's DRC, as of
+every whole run at this size (run 008 shows it).
