@@ -4,7 +4,9 @@ Lenoir-BOA design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Each finding below holds a failing case,
 its severity, the fix taken into the specification, and the test or run that
-covers it. A second reading of the plan added the findings DR-12 to DR-15.
+covers it. A second reading of the plan added the findings DR-12 to DR-15,
+and the review of the memory test (release 1.1), before its RTL was written,
+added DR-16 to DR-22.
 The state column gives the outcome of the last run of that test on the
 committed design.
 
@@ -149,3 +151,66 @@ committed design.
        discarded.
      - ``abort`` run.
      - passes
+   * - DR-16
+     - At N = 6 a frame whose last pixel meets the ENABLE write swaps 16
+       cycles later. A 16-cycle drain lets ACTIVE rise with that pass, whose
+       bank reads and record writes then miss the macros.
+     - high
+     - ACTIVE waits for ENABLE to be set for 32 cycles, above the N + 12 of
+       the swap for every supported N.
+     - ``memtest_modes`` run: ENABLE written while the last rows of a frame
+       are in the lanes; the frame's pass, records and drive update are
+       checked against the model.
+     - open
+   * - DR-17
+     - ACTIVE, formed from the ENABLE register, would fall one cycle after
+       the pixel port reopens.
+     - medium
+     - ACTIVE is formed from the next value of ENABLE, so both change from
+       the cycle after the write.
+     - ``memtest_modes`` run: leaving the mode, the next frame is processed.
+     - open
+   * - DR-18
+     - A core reset in the cycle of a test write clears SELECT, the address
+       and the strobe over reset branches up to 2 mm apart, so an enable
+       formed from SELECT can pulse in another macro.
+     - medium
+     - Each macro's A_BIST_MEN comes from a register of its own, so a reset
+       only ends an access. The specification says that one word of the
+       macro being written can be left undefined.
+     - ``memtest_modes`` run: core reset of 60 ns during a memory access;
+       the other macros are read back unchanged.
+     - open
+   * - DR-19
+     - A_BIST_EN has no timing check in the macro's Liberty view, yet it
+       switches the macro's port and clock mux while the clocks run.
+     - medium
+     - The specification states the rule that A_MEN and A_BIST_MEN are low
+       whenever ACTIVE changes.
+     - Testbench assertion in the ``march`` and ``memtest_modes`` runs.
+     - open
+   * - DR-20
+     - The table of what changes while ENABLE is set said that results,
+       counters and queue pointers are unchanged, while a pass under way and
+       the record reader still change them.
+     - medium
+     - The table lists what changes until ACTIVE rises and what holds once
+       it is high.
+     - ``memtest_modes`` run: ENABLE written while a pass runs and records
+       are taken.
+     - open
+   * - DR-21
+     - The port's view of entry was stated by a frame's first pixel, so a
+       frame that had ended before the write was said to be discarded.
+     - low
+     - The outcome is stated by the frame's last pixel.
+     - ``memtest_modes`` run: ENABLE written while a frame is open.
+     - open
+   * - DR-22
+     - Release 1.1 cannot be told from release 1.0 by its ID register.
+     - low
+     - No change to ID, whose value is a released register's. The
+       specification gives the check: write MEMTEST with only SELECT set and
+       read it back; release 1.0 returns zero.
+     - ``memtest_modes`` run: the read-back of MEMTEST.
+     - open

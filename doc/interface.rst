@@ -245,7 +245,7 @@ Registers
 ~~~~~~~~~
 
 Addresses count 32-bit registers. Unlisted addresses read zero and ignore
-writes. Bits that a register does not list read zero and ignore writes. All
+writes. Release 1.0 has no memory test, so 0x18 to 0x1E are unlisted there. Bits that a register does not list read zero and ignore writes. All
 registers are cleared to their reset values by the core reset.
 
 .. list-table::
@@ -381,6 +381,54 @@ registers are cleared to their reset values by the core reset.
      - 8:0
      - 0
      - committed records not yet read
+   * - 0x18
+     - MEMTEST
+     - RW
+     - 2:0, 8
+     - 0
+     - memory test (release 1.1): bit 0 ENABLE closes the pixel port and
+       enters the mode; bits 2:1 SELECT the macro (0 bank A, 1 bank B, 2 queue
+       low, 3 queue high); bit 8 ACTIVE, read only, the macros are on their
+       test ports
+   * - 0x19
+     - MEM_ACCESS
+     - RW
+     - 8:0
+     - 0
+     - bits 7:0 word address, bit 8 write; a write of this register while
+       ACTIVE is high reads or writes that word of the selected macro
+   * - 0x1A
+     - MEM_DATA0
+     - RW
+     - 15:0
+     - 0
+     - test write data, word bits 15:0
+   * - 0x1B
+     - MEM_DATA1
+     - RW
+     - 15:0
+     - 0
+     - test write data, word bits 31:16
+   * - 0x1C
+     - MEM_DATA2
+     - RW
+     - 15:0
+     - 0
+     - test write data, word bits 47:32 (banks only)
+   * - 0x1D
+     - MEM_READ_LOW
+     - RO
+     - 31:0
+     - 0
+     - bits 31:0 of the selected macro's last read word; zero while ACTIVE is
+       low
+   * - 0x1E
+     - MEM_READ_HIGH
+     - RO
+     - 15:0
+     - 0
+     - bits 47:32 of the selected bank's last read word; zero for a queue
+       macro and while ACTIVE is low
 
 Where requests meet
 -------------------
@@ -423,6 +471,51 @@ Where requests meet
        performed.
    * - Core reset and a register port reset together
      - Each acts as alone; the master restarts the access.
+   * - MEMTEST.ENABLE set while a frame is open
+     - The frame is discarded and counted as aborted, as for ``pix_abort``;
+       its rows already on the profile port stay valid. As seen from the
+       port, a frame whose last pixel was presented before ``reg_req`` rose
+       is kept, one still open when ``reg_ack`` rises is discarded, and in
+       between either can happen. A frame whose first pixel is presented
+       after ``reg_ack`` rises never opens.
+   * - MEMTEST.ENABLE set while a pass runs
+     - The pass ends as usual, with its records, commit and drive update.
+       ACTIVE rises after it and after its records have left the queue
+       macros.
+   * - MEMTEST.ENABLE set while the last rows of a frame are in the lanes
+     - The rows leave and are written, and the frame swaps or is dropped as
+       usual; its pass, if any, runs before ACTIVE rises.
+   * - Frame start while ENABLE is set
+     - Ignored and not counted, with or without ACTIVE.
+   * - Record taken in the cycle that ENABLE is set, or while it is set
+     - Taken as usual. ACTIVE waits until no committed record is left in the
+       queue macros, so a reader that never takes a record keeps ACTIVE low
+       while more than three are committed.
+   * - MEM_ACCESS written while ACTIVE is low
+     - The address and flag are stored; no macro is accessed.
+   * - MEMTEST written with SELECT changed while ACTIVE is high
+     - ACTIVE stays high. The next access and MEM_READ_LOW and MEM_READ_HIGH
+       refer to the new macro.
+   * - MEMTEST.ENABLE cleared
+     - ACTIVE falls and the macros return to their functional pins from the
+       cycle after the write is performed; a frame whose first pixel is
+       presented from then on is processed.
+   * - Core reset during a memory access
+     - The register access lands exactly once, as for any register, and the
+       mode ends at once. A reset that falls in the cycle of a test write can
+       leave one word of that macro undefined; no other macro is written.
+   * - Register port reset during a memory access
+     - The core is unaffected and the mode stays as it is. The access may or
+       may not have been performed; if it was, its word was read or written.
+   * - Memory access in the first ``clk_reg`` cycle after ``rst_core_n``
+       rises
+     - Held until the core takes requests again, then performed once. MEMTEST
+       is clear after the reset, so a MEM_ACCESS write starts nothing and
+       MEM_READ_LOW reads zero.
+   * - Memory access in the first ``clk_reg`` cycle after ``rst_reg_n``
+       rises
+     - Held until the synchronizer releases, then performed once, in the mode
+       as it stands.
 
 Resets
 ------
@@ -437,8 +530,8 @@ Resets
    * - ``rst_core_n``
      - 60 ns
      - lanes, profile port, banks' control, pass, queue and its records,
-       Kalman states, register file, counters; ``reg_ack`` held low from the
-       third ``clk_reg`` edge
+       Kalman states, register file with the memory test registers, counters;
+       ``reg_ack`` held low from the third ``clk_reg`` edge
      - ``reg_port`` holding registers, SRAM contents
    * - ``rst_reg_n``
      - 60 ns

@@ -308,9 +308,10 @@ Memories
 
 The macros' clock-to-output is about 5.3 ns at the slow corner, so every read
 data bit goes straight into a register beside the macro, with no logic in
-between. A read issued in cycle t is in that register in cycle t + 2. BIST
-inputs are tied off and A_DLY is tied high. Each macro is either written or
-read in a cycle, never both.
+between. A read issued in cycle t is in that register in cycle t + 2. A_DLY
+is tied high. The BIST inputs serve the memory test (release 1.1) and are
+tied off in release 1.0. Each macro is either written or read in a cycle,
+never both.
 
 Ping-pong banks
 ~~~~~~~~~~~~~~~
@@ -421,6 +422,189 @@ change only between a frame's swap and its drive update, and the dropped
 count within four cycles of the dropped frame's swap time. A pass ends well
 inside the following frame: it reads R rows, and its drive
 update comes at most 1,000 cycles after the frame's last pixel.
+
+Memory test
+-----------
+
+Release 1.1 gives the chip's test controller access to every word of the
+four macros through the register port, so that they can be tested with a
+march. The mode is entered and left by register writes and adds no port.
+Release 1.0 has no memory test: its addresses 0x18 to 0x1E read zero and
+ignore writes, and its BIST inputs are tied off.
+
+We use each macro's BIST port for the test. While A_BIST_EN is high the macro
+takes its address, data, enables and clock from the BIST pins in place of the
+functional ones, so the functional pins and the logic ahead of them stay as
+in release 1.0. A_BIST_CLK is joined to the macro's A_CLK net, which keeps the
+early SRAM clock branch for both ports, and A_BIST_BM is tied high, so a test
+write sets the whole word. A test read, like a functional read, lands in the
+read register beside the macro. The BIST pins have the same setup and hold
+constraints as the functional pins, about 1.0 ns of hold on data and 0.85 ns
+on the address at the slow corner, which the early branch again provides.
+
+Normal use
+~~~~~~~~~~
+
+#. The controller sets MEMTEST.ENABLE. From the cycle after that write is
+   performed, the pixel port treats every cycle as an abort, so an open frame
+   is discarded and counted as aborted, and no frame opens.
+#. MEMTEST.ACTIVE rises when the block has finished its work: ENABLE has been
+   set for 32 cycles; no pass is running; and every committed record has left
+   the queue macros for the record port's output buffer, with no queue read in
+   flight. A frame whose last pixel is accepted in the cycle of the write swaps
+   N + 12 cycles later (lane 0's row end in stage 9 and the word sequence of
+   the other lanes), at most 18 cycles for N = 6, so its pass is always seen.
+   The controller polls ACTIVE.
+#. For each word it selects the macro with MEMTEST.SELECT, writes the data
+   into MEM_DATA0 to MEM_DATA2 and then writes MEM_ACCESS with the word address
+   and the write flag. For a read it writes MEM_ACCESS with the flag clear and
+   reads MEM_READ_LOW and, for a bank, MEM_READ_HIGH.
+#. It clears ENABLE. ACTIVE falls, the macros return to their functional pins
+   and the pixel port accepts the next frame that starts, all from the cycle
+   after that write is performed.
+
+A write of MEM_ACCESS while ACTIVE is high starts the access in the next
+cycle. The word read is in the macro's read register three cycles after the
+write is performed, well before the next access can be performed.
+MEM_READ_LOW and MEM_READ_HIGH show the read register of the selected macro,
+that is, the word of that macro's last read; a test write leaves it unchanged.
+While ACTIVE is low, writes of MEM_ACCESS and MEM_DATA0 to MEM_DATA2 are stored
+and start nothing, and MEM_READ_LOW and MEM_READ_HIGH read zero. SELECT may be
+changed while ACTIVE is high; the next access and the read registers then
+refer to the newly selected macro.
+
+ACTIVE switches each macro between its two ports through A_BIST_EN, which the
+macro's Liberty view gives no timing check. The switch is safe because both
+A_MEN and A_BIST_MEN are low in every cycle in which ACTIVE changes: no
+functional access can be under way when it rises or after it falls, and a test
+access is started only while it is high. The testbench asserts this, and the
+ECO's constraints bound the A_BIST_EN paths to one clock period.
+
+The ID register keeps its release 1.0 value, because the released registers
+are unchanged. A controller tells release 1.1 by writing MEMTEST with only
+SELECT set and reading it back: release 1.0 returns zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SELECT
+     - Macro
+     - Word bits
+   * - 0
+     - bank A
+     - 47:0
+   * - 1
+     - bank B
+     - 47:0
+   * - 2
+     - queue low (record bits 31:0)
+     - 31:0
+   * - 3
+     - queue high (record bits 63:32)
+     - 31:0
+
+While ENABLE is set
+~~~~~~~~~~~~~~~~~~~
+
+No functional access reaches a macro once ACTIVE is high, because nothing can
+start one: no frame opens, so no bank is written and no pass starts, and no
+record is written or fetched. Work already under way when ENABLE is set ends
+by the usual rules, so until ACTIVE rises a pass can still change the results,
+counters, drive outputs and queue, as the table says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - While ENABLE is set
+     - After ENABLE is cleared
+   * - Pixel port
+     - every cycle is an abort; an open frame is discarded and counted as
+       aborted, no frame opens and nothing is counted
+     - the next frame that starts is processed
+   * - Profile port
+     - words of rows whose last pixel was accepted up to and including the
+       cycle of the write leave as usual, then none
+     - as usual
+   * - Banks
+     - those words are written to the filling bank; a frame they end swaps
+       or is dropped as usual; the test overwrites both banks
+     - the next frame fills the same filling bank, and a pass reads only rows
+       that its own frame wrote
+   * - Tracking pass and drive update
+     - a pass under way ends with its records, commit and drive update; no
+       pass starts
+     - as usual
+   * - Record port and queue
+     - records are presented and taken as usual, so the read pointer and
+       QUEUE move; a pass under way writes, commits or rolls back its records
+       and they are fetched; once ACTIVE is high only the output buffer (at
+       most three records) holds unread records, and only takes move a
+       pointer
+     - pointers continue from where they were; the next frame's records are
+       written before they are read, so test data never leaves the port
+   * - Settings, counters, results
+     - a frame discarded on entry counts as aborted; until ACTIVE rises a pass
+       under way updates FRAMES, ERRORS, RESULT, NECK and DRIVE, and a frame
+       that ends in the lanes can be dropped and counted; a frame that opened
+       in the cycle of the write takes the settings snapshot and a pending
+       restart, which is lost with it; once ACTIVE is high nothing changes
+     - unchanged
+
+Accesses and a march
+~~~~~~~~~~~~~~~~~~~~
+
+An access through the register port takes about eight ``clk_reg`` cycles,
+160 ns at 50 MHz, with a master that raises its next request on the edge after
+``reg_ack`` falls. The least number of accesses for one word is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Bank (48 bits)
+     - Queue macro (32 bits)
+   * - Write, data as for the previous word
+     - 1
+     - 1
+   * - Write, new data
+     - 4
+     - 3
+   * - Read
+     - 3
+     - 2
+
+The testbench runs March C-, {any(w0); up(r0, w1); up(r1, w0); down(r0, w1);
+down(r1, w0); any(r0)}, ten operations a word, on every word of all four
+macros with two data backgrounds. The solid background writes all zeros as 0
+and all ones as 1. The checkerboard writes 0x5555_5555_5555 as 0 at even
+addresses and its complement at odd ones, so its data change every word. A
+solid pass needs 256 x (2 x 20 + 2 x 15) = 17,920 accesses and a checkerboard
+pass 256 x (2 x 35 + 2 x 25) = 30,720, 48,640 in all (the data writes at the
+start of each element add a few more). At 160 ns an access, both backgrounds
+take about 7.8 ms at 50 MHz, about 1.07 million ``clk_core`` cycles.
+
+Resets during the test
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core reset clears MEMTEST, MEM_ACCESS and MEM_DATA0 to MEM_DATA2, so the
+mode ends at once and the macros return to their functional pins. Macro
+contents are not reset. Each macro's A_BIST_MEN comes from a register of its
+own, so a reset can only end an access, never start one in another macro. A
+core reset that falls in the cycle of a test write can still leave one word of
+the macro being written undefined, because its address and data registers
+clear at the same time; every other macro keeps every word. The controller
+restarts the march after a core reset. A register access meeting a
+core reset lands exactly once, as for any register; a MEM_ACCESS write
+performed after the reset finds ACTIVE low and starts nothing.
+
+The register port reset leaves the core, and so the mode, as they are. A
+memory access under way when ``rst_reg_n`` falls may or may not have been
+performed; if it was, the word was read or written. The access after the
+reset is held until the synchronizer releases, and is then performed once.
+
+The new registers are scan flops on ``clk_core`` in a chain of their own
+domain, and their clock comes from the existing ``clk_core`` tree.
 
 Clocks, resets and modes
 ------------------------
