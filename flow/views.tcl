@@ -9,14 +9,15 @@ set views_dir [file normalize [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIE
 file mkdir $views_dir
 set stem $views_dir/lenoir_boa
 set ::clock_tree_built 1
-read_db $build_dir/final.odb
+set layout [file normalize [expr {[info exists ::env(VIEWS_ODB)] ? $::env(VIEWS_ODB) : "$build_dir/final.odb"}]]
+read_db $layout
 
 # The tools write no line naming the script, so one is added in each format's own comment syntax.
 proc label {path format} {
     set channel [open $path]
     set text [read $channel]
     close $channel
-    set note "Written by flow/views.tcl from build/flow/final.odb"
+    set note "Written by flow/views.tcl from [string range $::layout [string length $::project_root/] end]"
     switch $format {
         hash { set text "# $note\n$text" }
         slash { set text "// $note\n$text" }
@@ -28,6 +29,11 @@ proc label {path format} {
     puts -nonewline $channel $text
     close $channel
     file rename -force $path.tmp $path
+}
+
+# VIEWS_SDC names constraints that a variant of the block adds to the project's own.
+proc read_extra_constraints {} {
+    if {[info exists ::env(VIEWS_SDC)]} { read_sdc $::env(VIEWS_SDC) }
 }
 
 proc read_corner_libraries {corner} {
@@ -89,6 +95,7 @@ if {$view in {func shift}} {
         }]
     }
     read_constraints $view
+    read_extra_constraints
     write_sdc -no_timestamp ${stem}_$view.sdc
     label ${stem}_$view.sdc hash
 
@@ -132,6 +139,58 @@ foreach command {set_driving_cell set_load} {
     proc $command {args} {}
 }
 read_constraints func
+read_extra_constraints
 
 write_timing_model -library_name lenoir_boa_$view ${stem}_$view.lib
 label ${stem}_$view.lib liberty
+
+# write_timing_model gives the cell its instance area on a line without a semicolon and lists the supplies as
+# plain input pins. A strict Liberty compiler stops on the first and counts the supplies as signals, so the area
+# is set to the die's and each supply becomes a pg_pin of the corner's voltage, related to every signal pin.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set microns [$block getDbUnitsPerMicron]
+set footprint [format %.3f [expr {double([$die dx]) * [$die dy] / $microns / $microns}]]
+set supplies {}
+foreach bterm [$block getBTerms] {
+    switch [$bterm getSigType] {
+        POWER { dict set supplies [$bterm getName] primary_power }
+        GROUND { dict set supplies [$bterm getName] primary_ground }
+    }
+}
+set power [lindex [dict keys [dict filter $supplies value primary_power]] 0]
+set ground [lindex [dict keys [dict filter $supplies value primary_ground]] 0]
+if {[dict size $supplies] != 2 || $power eq "" || $ground eq ""} { fail "the block needs one power and one ground port, not: $supplies" }
+set supplies [dict create $power primary_power $ground primary_ground]
+
+set model ${stem}_$view.lib
+set channel [open $model]
+set text [read $channel]
+close $channel
+
+if {[regsub -all -line {^([ \t]*)area[ \t]*:[ \t]*[-+0-9.eE]+[ \t]*;?[ \t]*$} $text "\\1area : $footprint;" text] != 1} {
+    fail "$model does not hold exactly one area attribute"
+}
+if {![regexp -line {^([ \t]*)nom_voltage[ \t]*:[ \t]*([0-9.]+);[ \t]*$} $text line indent voltage]} { fail "$model has no nom_voltage" }
+set voltage_maps [join [lmap {name type} $supplies {
+    format "%svoltage_map (%s, %s);" $indent $name [expr {$type eq "primary_power" ? $voltage : "0.0"}]
+}] \n]
+set text [string map [list $line "$line\n$voltage_maps"] $text]
+
+dict for {name type} $supplies {
+    set pattern "\n(\[ \t\]*)pin\\(\"$name\"\\) \\{\n\[ \t\]*direction : input;\n\[ \t\]*capacitance : \[0-9.\]+;\n\[ \t\]*\\}"
+    set group "\n\\1pg_pin (\"$name\") {\n\\1  pg_type : $type;\n\\1  voltage_name : $name;\n\\1}"
+    if {[regsub $pattern $text $group text] != 1} { fail "$model has no plain pin $name to make a pg_pin of" }
+}
+
+set signals [regexp -all {\n[ \t]*pin\("[^"]+"\) \{} $text]
+set related "\\1\\2related_power_pin : $power;\n\\2related_ground_pin : $ground;\n"
+if {[regsub -all {(\n[ \t]*pin\("[^"]+"\) \{\n([ \t]*)direction : [a-z]+;\n)} $text $related text] != $signals} {
+    fail "$model has a signal pin whose group does not start with its direction"
+}
+
+set channel [open $model.tmp w]
+puts -nonewline $channel $text
+close $channel
+file rename -force $model.tmp $model
+puts "Views: $view model with area $footprint um2, supplies [join [dict keys $supplies] { and }] as pg_pin, $signals signal pins"

@@ -5,10 +5,11 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 set corner $::env(CHECK_CORNER)
 if {$corner ni {slow fast}} { fail "CHECK_CORNER must be slow or fast, not '$corner'" }
 set views_dir [file normalize [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$project_root/build/views"}]]
+set layout [file normalize [expr {[info exists ::env(VIEWS_ODB)] ? $::env(VIEWS_ODB) : "$build_dir/final.odb"}]]
 set model_file [expr {[info exists ::env(CHECK_MODEL)] && $::env(CHECK_MODEL) ne "" ? $::env(CHECK_MODEL) : "$views_dir/lenoir_boa_$corner.lib"}]
 set spef_file $views_dir/lenoir_boa_$corner.spef
 set sdc_file $views_dir/lenoir_boa_func.sdc
-foreach file [list $model_file $spef_file $sdc_file $build_dir/final.odb] {
+foreach file [list $model_file $spef_file $sdc_file $layout] {
     if {![file readable $file]} { fail "cannot read $file" }
 }
 puts "Liberty check: model $model_file at the $corner corner"
@@ -188,7 +189,7 @@ read_liberty $platform_dir/lib/sg13g2_stdcell_$suffix.lib
 foreach master $sram_masters {
     read_liberty $sram_dir/lib/${master}_[dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner].lib
 }
-read_db $build_dir/final.odb
+read_db $layout
 read_spef $spef_file
 set ::clock_tree_built 1
 
