@@ -468,6 +468,9 @@ cycle. The word read is in the macro's read register three cycles after the
 write is performed, well before the next access can be performed.
 MEM_READ_LOW and MEM_READ_HIGH show the read register of the selected macro,
 that is, the word of that macro's last read; a test write leaves it unchanged.
+The read registers lie along the whole macro row and the register file at its
+west end, so the test module registers the selected word once more on its
+way, a cycle that the time between two accesses covers many times over.
 While ACTIVE is low, writes of MEM_ACCESS and MEM_DATA0 to MEM_DATA2 are stored
 and start nothing, and MEM_READ_LOW and MEM_READ_HIGH read zero. SELECT may be
 changed while ACTIVE is high; the next access and the read registers then

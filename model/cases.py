@@ -254,6 +254,7 @@ class Stimulus:
         self.lines = []
         self.ready = True
         self.checks = []                # called with the lines and the expected outputs
+        self.script = []                # (write, address, data) played back to back after the lines
 
     @property
     def cycle(self):
@@ -819,6 +820,273 @@ def run_reset_both(lanes):
     return stimulus
 
 
+# MEMORY TEST
+MARCH_C_MINUS = (               # address order (1 up, -1 down) and operations of each element
+    (1, ("w0",)),
+    (1, ("r0", "w1")),
+    (1, ("r1", "w0")),
+    (-1, ("r0", "w1")),
+    (-1, ("r1", "w0")),
+    (1, ("r0",)),
+)
+CHECKERBOARD = 0x5555_5555_5555
+BACKGROUNDS = ("solid", "checkerboard")
+MACROS = (model.BANK_A, model.BANK_B, model.QUEUE_LOW, model.QUEUE_HIGH)
+
+
+def march_word(background, macro, address, bit):
+    """Word that stands for 0 or 1: all zeros, or the checkerboard, which is inverted at odd addresses."""
+    zero = 0
+    if background == "checkerboard":
+        zero = CHECKERBOARD if address % 2 == 0 else ~CHECKERBOARD
+    return (zero ^ -bit) & model.macro_mask(macro)
+
+
+def is_bank(macro):
+    return model.MACRO_BITS[macro] > 32
+
+
+class TestController:
+    """Register accesses of a test controller, as (address, data) items with data None for a read.
+
+    A data register is written only when the word needs another value in it."""
+
+    def __init__(self, select=None):
+        self.items = []
+        self.data = [None, None, None]
+        self.selected = select
+
+    def select(self, macro):
+        if macro != self.selected:
+            self.items.append((model.MEMTEST, 1 | macro << 1))
+            self.selected = macro
+
+    def write_word(self, macro, address, word):
+        self.select(macro)
+        for index in range(3 if is_bank(macro) else 2):
+            part = word >> (16 * index) & 0xFFFF
+            if part != self.data[index]:
+                self.items.append((model.MEM_DATA0 + index, part))
+                self.data[index] = part
+        self.items.append((model.MEM_ACCESS, 0x100 | address))
+
+    def read_word(self, macro, address):
+        self.select(macro)
+        self.items.append((model.MEM_ACCESS, address))
+        self.read_registers(macro)
+
+    def read_registers(self, macro):
+        self.items.append((model.MEM_READ_LOW, None))
+        if is_bank(macro):
+            self.items.append((model.MEM_READ_HIGH, None))
+
+    def script(self):
+        return [(data is not None, address, data or 0) for address, data in self.items]
+
+
+def march_c_minus(controller):
+    for background in BACKGROUNDS:
+        for macro in MACROS:
+            for order, operations in MARCH_C_MINUS:
+                for address in range(model.MACRO_WORDS)[::order]:
+                    for operation in operations:
+                        if operation[0] == "w":
+                            controller.write_word(macro, address, march_word(background, macro, address, int(operation[1])))
+                        else:
+                            controller.read_word(macro, address)
+    return controller
+
+
+def run_march(lanes):
+    stimulus = Stimulus(lanes)
+    stimulus.idle(8)
+    stimulus.access(8, model.MEMTEST, 1)
+    stimulus.access(8 + 2 * model.ACCESS_SPACING, model.MEMTEST)
+    stimulus.idle(model.ACCESS_SPACING)
+    stimulus.script = march_c_minus(TestController(select=model.BANK_A)).script()
+
+    def check(lines, expected):
+        if expected.reads[0][1] != 0x101:
+            raise AssertionError("ACTIVE is not high before the march")
+        halves = {0, 0xFFFF, 0xFFFFFFFF, 0x5555, 0xAAAA, 0x55555555, 0xAAAAAAAA}
+        if {data for mask, data in expected.reads[1:]} != halves:
+            raise AssertionError("the march reads do not give exactly the halves of both backgrounds")
+
+    stimulus.checks.append(check)
+    return stimulus
+
+
+def short_drop_frame(seed):
+    """Twelve rows: a jet that breaks off at row 5 and two drops below it."""
+    shapes = [[(11.5, 20.5)]] * 5 + [[], []] + [[(12.5, 19.5)]] * 3 + [[], [(13.5, 18.5)]]
+    return render(NARROW, shapes, seed)
+
+
+def records_written(stimulus):
+    """Records that the passes of the lines so far write into the queue."""
+    design = model.LenoirModel(stimulus.lanes)
+    for line in stimulus.encoded():
+        design.step(model.decode_inputs(line, stimulus.lanes))
+    return sum(len(item.records) for item in design.passes if item.killed is None)
+
+
+def restart_lost(lanes, tracked):
+    def check(lines, expected):
+        delay, amplitude, settings, item = run_variant(UpdateTrace, lines, lanes).updates[tracked]
+        if settings.restart:
+            raise AssertionError("the restart taken by the discarded frame reaches the next tracked frame")
+        states = model.kalman_update(delay, amplitude, item.track.breakoff, replace(settings, restart=True))
+        if model.drive_values(*states) == (item.delay, item.amplitude):
+            raise AssertionError("a restart would leave the drive update unchanged")
+
+    return check
+
+
+def read_expected(stimulus, expected, address, index):
+    values = [data for (mask, data), read in zip(expected.reads, read_addresses(stimulus)) if read == address]
+    return values[index]
+
+
+def run_memtest_modes(lanes):
+    stimulus = Stimulus(lanes)
+    stimulus.ready = False
+    setup(stimulus, NARROW_SETUP)
+    spacing = model.ACCESS_SPACING
+    pattern_rows = range(12, 16)
+
+    # A frame of many drops whose records wait in the queue, then a jet whose pass runs when the
+    # mode is asked for in mid-row of the frame after it. The reader takes records from just
+    # before the write on, so records leave in the cycles in which it may be performed.
+    many = stimulus.frame(many_drops_image(111, 23))
+    jet = stimulus.frame(narrow_jet(112, 170))
+    stimulus.ready = True
+    open_frame = stimulus.frame(narrow_jet(113, 160), groups=8, frame_last=False)
+    enable_write = open_frame.row_ends[1] + 1
+    for line in stimulus.lines[:enable_write - 8]:
+        line["ready"] = False
+
+    # SELECT alone, as a controller writes it to tell release 1.1 from 1.0, enters no mode
+    stimulus.accesses(many.first + 100, [
+        (model.MEMTEST, model.QUEUE_HIGH << 1),
+        (model.MEMTEST, None),
+        (model.ID, None),
+        (model.MEM_READ_HIGH, None),
+    ])
+    stimulus.accesses(enable_write - spacing, [(model.MEM_DATA0, 0x0BAD), (model.MEMTEST, 1)])
+
+    # Before ACTIVE: status, and a test write that is stored and starts nothing
+    cycle = stimulus.accesses(enable_write + spacing, [
+        (model.MEM_ACCESS, 0x100 | 200),
+        (model.MEMTEST, None),
+        (model.MEM_READ_LOW, None),
+        (model.MEM_READ_HIGH, None),
+        (model.MEM_ACCESS, None),
+    ])
+
+    # Frame starts while the mode holds the pixel port closed
+    stimulus.frame(narrow_jet(114, 150), groups=3, frame_last=False)
+    rng = random.Random(11)
+    for line in stimulus.lines[enable_write + spacing:]:
+        line["ready"] = rng.random() < 0.5
+    stimulus.ready = True
+    settle = jet.last + model.PASS_LIMIT + 2 * model.MARGIN + 200
+    stimulus.idle_until(max(cycle, settle))
+    stimulus.frame(narrow_jet(115, 150), groups=2, frame_last=False)
+
+    # ACTIVE: the read registers as the functional reads left them, SELECT changed while
+    # ACTIVE, then test reads of frame rows and records, and test writes of all four macros
+    test = TestController(select=model.BANK_A)
+    test.items.append((model.MEMTEST, None))
+    for macro in MACROS:
+        test.select(macro)
+        test.items.append((model.MEMTEST, None))
+        test.read_registers(macro)
+    test.read_word(model.BANK_A, 200)
+    test.read_word(model.BANK_B, 37)
+    test.read_word(model.QUEUE_LOW, 3)
+    test.read_word(model.QUEUE_HIGH, 3)
+    words = {}
+    seeds = random.Random(12)
+    for macro in MACROS:
+        for address in (0, 85, 170, 255):
+            words[macro, address] = seeds.getrandbits(model.MACRO_BITS[macro])
+            test.write_word(macro, address, words[macro, address])
+        test.read_registers(macro)
+    for macro, address in words:
+        test.read_word(macro, address)
+
+    # Pairs above the rows of the next frame, which its pass must never read, and test words
+    # where its records will be written
+    for row in pattern_rows:
+        test.write_word(model.BANK_A, row, 1 << 46 | 0x1800 << 16 | 0x0400)
+    test.read_word(model.BANK_A, pattern_rows[-1])
+    pointer = records_written(stimulus)
+    for offset in range(4):
+        test.write_word(model.QUEUE_LOW, (pointer + offset) % model.MACRO_WORDS, 0xDEAD0000 | offset)
+        test.write_word(model.QUEUE_HIGH, (pointer + offset) % model.MACRO_WORDS, 0xBEEF0000 | offset)
+    cycle = stimulus.accesses(stimulus.cycle + 8, test.items)
+
+    # Leaving the mode: the next frame is short and its pass reads only its own rows
+    test_clear = cycle
+    cycle = stimulus.accesses(test_clear, [(model.MEMTEST, 0)])
+    stimulus.idle_until(test_clear + model.ACCESS_LANDING + 1)
+    short = stimulus.frame(short_drop_frame(116), groups=3)
+    stimulus.accesses(cycle, [(model.MEMTEST, None), (model.MEM_READ_LOW, None), (model.MEM_ACCESS, None)])
+
+    # The mode asked for with the last pixel of a frame, whose rows are still in the lanes. The
+    # frame that opens in the next cycle is discarded, and the restart that it took is lost.
+    stimulus.idle_until(short.last + model.PASS_LIMIT + 2 * model.MARGIN)
+    last_rows = stimulus.frame(narrow_jet(117, 176))
+    stimulus.access(last_rows.first + 300, CONTROL, 1)
+    stimulus.access(last_rows.last, model.MEMTEST, 1 | model.QUEUE_HIGH << 1)
+    stimulus.frame(narrow_jet(118, 150), groups=4, frame_last=False)
+    stimulus.frame(narrow_jet(120, 150), groups=2, frame_last=False)
+
+    # A reader that takes no record keeps ACTIVE low while the queue macros hold committed records
+    held = last_rows.last + model.PASS_LIMIT + 2 * model.MARGIN
+    stimulus.access(held, model.MEMTEST)
+    stimulus.idle_until(held + spacing)
+    for line in stimulus.lines[last_rows.last - spacing:]:
+        line["ready"] = False
+    stimulus.idle_until(held + 400)
+    cycle = stimulus.accesses(stimulus.cycle, reads([model.MEMTEST, model.FRAMES, model.ERRORS, model.RESULT]))
+    test = TestController(select=model.QUEUE_HIGH)
+    test.read_registers(model.QUEUE_HIGH)
+    test.read_word(model.BANK_B, 100)
+    test.read_word(model.BANK_A, 0)
+    test.read_word(model.BANK_A, pattern_rows[0])
+    cycle = stimulus.accesses(cycle, test.items)
+
+    # Leaving the mode again, and a full frame processed as usual
+    cycle = stimulus.accesses(cycle, [(model.MEMTEST, 0)])
+    stimulus.idle_until(cycle)
+    final = stimulus.frame(narrow_jet(119, 166))
+    tail_for(stimulus, final.last, 40)
+    stimulus.accesses(stimulus.cycle, reads([model.FRAMES, model.ERRORS, model.QUEUE, model.MEMTEST, CONTROL]))
+    stimulus.idle(spacing)
+    stimulus.checks.append(restart_lost(lanes, 4))
+
+    def outcomes(lines, expected):
+        memtest = [read_expected(stimulus, expected, model.MEMTEST, index)
+                   for index in range(read_addresses(stimulus).count(model.MEMTEST))]
+        if memtest[:3] != [0x006, 0x001, 0x101]:
+            raise AssertionError("SELECT alone, ENABLE while the pass runs and ACTIVE after it read back otherwise")
+        if 0x007 not in memtest or memtest[memtest.index(0x007) + 1] != 0x107:
+            raise AssertionError("the records held by the reader do not keep ACTIVE low")
+        wanted = [
+            (model.MEM_READ_LOW, 0, 0, "MEM_READ_LOW is not zero while ACTIVE is low"),
+            (model.MEM_READ_HIGH, 1, 0, "MEM_READ_HIGH is not zero while ACTIVE is low"),
+            (model.ERRORS, 0, 2, "the frames open at the two ENABLE writes are not both counted as aborted"),
+            (model.FRAMES, 1, 5, "the frames after the mode are not all tracked"),
+        ]
+        for address, index, value, text in wanted:
+            if read_expected(stimulus, expected, address, index) & 0xFFFF != value:
+                raise AssertionError(text)
+
+    stimulus.checks.append(outcomes)
+    return stimulus
+
+
 RUNS = {
     "workload": run_workload,
     "directed": run_directed,
@@ -830,6 +1098,8 @@ RUNS = {
     "reset_core": run_reset_core,
     "reset_reg": run_reset_reg,
     "reset_both": run_reset_both,
+    "march": run_march,
+    "memtest_modes": run_memtest_modes,
 }
 
 
@@ -838,13 +1108,15 @@ def generate(name, lanes, directory):
     lines = stimulus.encoded()
     if len(lines) >= 1 << 17:
         raise model.UndecidedError(f"{name} needs {len(lines)} stimulus lines")
-    expected = model.run_model(lines, lanes)
+    expected = model.run_model(lines, lanes, stimulus.script)
     for check in stimulus.checks:
         check(lines, expected)
     directory.mkdir(parents=True, exist_ok=True)
     for stale in directory.iterdir():
         stale.unlink()
     model.write_hex(directory / "stim.hex", lines, 128)
+    if stimulus.script:
+        model.write_hex(directory / "access.hex", model.encode_script(stimulus.script), 48)
     model.write_expected(directory, expected)
     return len(lines), expected
 

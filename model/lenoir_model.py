@@ -342,6 +342,81 @@ def reset_registers():
     return {address: reset for address, (mask, reset) in CONFIGURATION.items()}
 
 
+# MEMORY TEST (RELEASE 1.1)
+MEMTEST, MEM_ACCESS, MEM_DATA0, MEM_DATA1, MEM_DATA2, MEM_READ_LOW, MEM_READ_HIGH = range(0x18, 0x1F)
+MEMORY_TEST_REGISTERS = range(MEMTEST, MEM_READ_HIGH + 1)
+TEST_WRITE_MASKS = {MEMTEST: 0x7, MEM_ACCESS: 0x1FF, MEM_DATA0: 0xFFFF, MEM_DATA1: 0xFFFF, MEM_DATA2: 0xFFFF}
+BANK_A, BANK_B, QUEUE_LOW, QUEUE_HIGH = range(4)
+MACRO_BITS = (48, 48, 32, 32)
+MACRO_WORDS = 256
+ACTIVE_DELAY = 33               # cycles from the ENABLE write's perform cycle to ACTIVE at the earliest
+BUFFER_SLOTS = 3                # records the output buffer holds outside the queue macros
+QUEUE_FETCH = 8
+
+
+def macro_mask(macro):
+    return (1 << MACRO_BITS[macro]) - 1
+
+
+class MemoryTest:
+    """Registers 0x18 to 0x1E and the words of the four macros, one register access at a time.
+
+    A word or read register that no known write has set is None. ACTIVE is set by the caller,
+    because it rises when the block has finished its work."""
+
+    def __init__(self):
+        self.words = [[None] * MACRO_WORDS for _ in MACRO_BITS]
+        self.read_words = [None] * len(MACRO_BITS)
+        self.clear()
+
+    def clear(self):
+        self.enable = False
+        self.select = BANK_A
+        self.address = 0
+        self.write_flag = False
+        self.data = [0, 0, 0]
+        self.active = False
+
+    def word_data(self):
+        return (self.data[2] << 32 | self.data[1] << 16 | self.data[0]) & macro_mask(self.select)
+
+    def write(self, address, value):
+        value &= TEST_WRITE_MASKS.get(address, 0)
+        if address == MEMTEST:
+            self.enable = bool(value & 1)
+            self.select = value >> 1
+            self.active = self.active and self.enable
+        elif address == MEM_ACCESS:
+            self.address = value & 0xFF
+            self.write_flag = bool(value >> 8)
+            if self.active:
+                self.access()
+        elif address in (MEM_DATA0, MEM_DATA1, MEM_DATA2):
+            self.data[address - MEM_DATA0] = value
+
+    def access(self):
+        if self.write_flag:
+            self.words[self.select][self.address] = self.word_data()
+        else:
+            self.read_words[self.select] = self.words[self.select][self.address]
+
+    def read(self, address):
+        if address == MEMTEST:
+            return int(self.enable) | self.select << 1 | int(self.active) << 8
+        if address == MEM_ACCESS:
+            return self.address | int(self.write_flag) << 8
+        if address in (MEM_DATA0, MEM_DATA1, MEM_DATA2):
+            return self.data[address - MEM_DATA0]
+        if address in (MEM_READ_LOW, MEM_READ_HIGH):
+            if not self.active:
+                return 0
+            word = self.read_words[self.select]
+            if word is None:
+                raise UndecidedError(f"the read register of macro {self.select} holds no known word")
+            return word & 0xFFFFFFFF if address == MEM_READ_LOW else word >> 32
+        return 0
+
+
 # STIMULUS LINE
 @dataclass(frozen=True)
 class Inputs:
@@ -435,6 +510,7 @@ class Frame:
     center_is_start: bool = True
     group: int = 0
     rows: list = field(default_factory=list)
+    closing: int = None            # first cycle in which the memory test may have closed the pixel port
 
 
 @dataclass
@@ -456,6 +532,8 @@ class Pass:
     amplitude: int
     killed: int = None             # core reset cycle that ended the pass early
     rolled_back: bool = False
+    bank: int = 0
+    last_entry: int = None
 
     @property
     def earliest_end(self):
@@ -464,6 +542,15 @@ class Pass:
     @property
     def latest_end(self):
         return self.last_pixel + PASS_LIMIT
+
+
+@dataclass
+class TestPeriod:
+    start: int                     # cycle of the write that sets ENABLE
+    rise_earliest: int = 0
+    rise_latest: int = 0
+    fall_first: int = None         # first cycle in which ACTIVE may be low again
+    fall_last: int = None          # first cycle in which ACTIVE is low for certain
 
 
 @dataclass
@@ -498,6 +585,11 @@ class LenoirModel:
         self.row_zero_writes = []
         self.passes = []
         self.ready = []
+        self.memory = MemoryTest()
+        self.memory_events = []         # (cycle, bank, row, entry) of every bank write
+        self.enable_writes = []         # (queued cycle, ENABLE) since the last core reset
+        self.test_periods = []
+        self.queue_bounds = None
         self._clear_core()
 
     def _clear_core(self):
@@ -569,6 +661,7 @@ class LenoirModel:
                 raise UndecidedError(f"core reset at {k} may meet the end of the pass that swapped at {current.swap}")
 
         self.pending_writes = []
+        self.enable_writes = []
         self.registers = reset_registers()
         self._clear_core()
 
@@ -601,11 +694,32 @@ class LenoirModel:
         if inputs.reg_we and address in CONFIGURATION:
             value &= CONFIGURATION[address][0]
             self.pending_writes.append((k, address, value))
+        if inputs.reg_we and address == MEMTEST:
+            self.enable_writes.append((k, bool(value & 1)))
         self.accesses.append((k, inputs.reg_we, address, value))
 
     # PIXEL PORT
+    def _pixel_hold(self, k):
+        """MEMTEST.ENABLE as the pixel port sees it in cycle k, or None while the write may land."""
+        state = False
+        for queued, enable in self.enable_writes:
+            if k <= queued + 1:
+                break
+            if k <= queued + ACCESS_LANDING and enable != state:
+                return None
+            state = enable
+        return state
+
     def _pixel_port(self, k, inputs):
-        if inputs.abort:
+        hold = self._pixel_hold(k)
+        if hold is None and not inputs.abort:
+            opens = inputs.valid and inputs.frame_first
+            ends = inputs.valid and (inputs.row_last or inputs.frame_last)
+            if opens or (self.frame is not None and ends):
+                raise UndecidedError(f"pixel at {k} meets the MEMTEST write that may land in that cycle")
+            if self.frame is not None and self.frame.closing is None:
+                self.frame.closing = k
+        if inputs.abort or hold:
             if self.frame is not None:
                 self._discard(k)
             return
@@ -633,7 +747,7 @@ class LenoirModel:
             self.frame = None
 
     def _discard(self, k):
-        self.aborts.append(k)
+        self.aborts.append((k if self.frame.closing is None else self.frame.closing, k))
         self.frame = None
 
     def _open(self, k):
@@ -687,6 +801,7 @@ class LenoirModel:
         self.expected.profile.append((k, word))
         row = word >> 48
         bank = self.banks[self.filling]
+        self.memory_events.append((k, self.filling, row, word & ((1 << 48) - 1)))
         if row == 0:
             self.row_zero_writes.append(k)
             bank.rows = 1
@@ -719,7 +834,8 @@ class LenoirModel:
             self.delay_state, self.amplitude_state, result.breakoff, settings)
         delay, amplitude = drive_values(self.delay_state, self.amplitude_state)
 
-        self.active_pass = Pass(k, last_pixel, bank.rows, result, records, delay, amplitude)
+        self.active_pass = Pass(k, last_pixel, bank.rows, result, records, delay, amplitude,
+                                bank=self.filling ^ 1, last_entry=entries[-1])
         self.passes.append(self.active_pass)
 
     # END OF RUN
@@ -737,7 +853,9 @@ class LenoirModel:
         for item in self.passes:
             if item.killed is None:
                 self.expected.drives.append((item.last_pixel, item.amplitude, item.delay))
-        self._resolve_reads(timelines, queue_bounds)
+        self.queue_bounds = queue_bounds
+        memory_reads = self._memory_test(queue_bounds)
+        self._resolve_reads(timelines, queue_bounds, memory_reads)
         return self.expected
 
     def _simulate_queue(self, commits, end):
@@ -821,8 +939,8 @@ class LenoirModel:
         events = []
         for first, last in self.core_resets:
             events.append((first, 0, "reset", first))
-        for cycle in self.aborts:
-            events.append((cycle, 1, "abort", cycle))
+        for earliest, latest in self.aborts:
+            events.append((earliest, 1, "abort", (earliest, latest)))
         for cycle in self.drops:
             events.append((cycle - MARGIN, 1, "drop", cycle))
         for item in self.passes:
@@ -843,7 +961,7 @@ class LenoirModel:
                     timeline.set(data, data, timeline.reset)
             elif kind == "abort":
                 count = timelines["aborted"]
-                count.set(data, data + ABORT_COUNT_DELAY, (count.current() + 1) & 0xFFFF)
+                count.set(data[0], data[1] + ABORT_COUNT_DELAY, (count.current() + 1) & 0xFFFF)
             elif kind == "drop":
                 count = timelines["dropped"]
                 count.set(data - MARGIN, data + MARGIN, (count.current() + 1) & 0xFFFF)
@@ -870,13 +988,137 @@ class LenoirModel:
                 timelines[CONTROL].set(data, data, 0)
         return timelines
 
-    def _resolve_reads(self, timelines, queue_bounds):
+    # MEMORY TEST
+    def _test_periods(self, upper):
+        events = [(first, 0, False) for first, last in self.core_resets]
+        events += [(queued, 1, bool(value & 1)) for queued, write, address, value in self.accesses
+                   if write and address == MEMTEST]
+        events.sort()
+
+        periods = []
+        for cycle, order, enable in events:
+            period = periods[-1] if periods and periods[-1].fall_last is None else None
+            if period is None and enable:
+                periods.append(self._rise_window(cycle, upper))
+            elif period is not None and order == 0:
+                period.fall_first = period.fall_last = cycle
+            elif period is not None and not enable:
+                period.fall_first = cycle + 2
+                period.fall_last = cycle + ACCESS_LANDING + 1
+        return periods
+
+    def _rise_window(self, start, upper):
+        """ACTIVE rises when ENABLE has been set for 32 cycles, no pass runs and the queue macros hold no committed record."""
+        period = TestPeriod(start, start + 1 + ACTIVE_DELAY, start + ACCESS_LANDING + ACTIVE_DELAY)
+        for item in self.passes:
+            if item.killed is not None or item.latest_end < start or item.swap > period.rise_latest:
+                continue
+            if item.swap <= period.rise_earliest:
+                period.rise_earliest = max(period.rise_earliest, item.earliest_end + 1)
+            period.rise_latest = max(period.rise_latest, item.latest_end + MARGIN)
+        clear = next((cycle for cycle in range(period.rise_latest, len(upper)) if upper[cycle] <= BUFFER_SLOTS), None)
+        period.rise_latest = float("inf") if clear is None else max(period.rise_latest, clear + QUEUE_FETCH)
+        return period
+
+    def _active_state(self, lower, cycle):
+        """ACTIVE in a cycle: True, False, or None where the timing rules leave it open."""
+        for period in self.test_periods:
+            if cycle <= period.start or (period.fall_last is not None and cycle >= period.fall_last):
+                continue
+            if cycle < period.rise_earliest:
+                return False
+            if 0 < cycle <= len(lower) and lower[cycle - 1] > BUFFER_SLOTS:
+                return False
+            if period.fall_first is not None and cycle >= period.fall_first:
+                return None
+            return True if cycle >= period.rise_latest else None
+        return False
+
+    def _active_over(self, lower, first, last, what):
+        states = {self._active_state(lower, cycle) for cycle in range(first, last + 1)}
+        if len(states) != 1 or None in states:
+            raise UndecidedError(f"{what} between cycles {first} and {last} meets a change of MEMTEST.ACTIVE")
+        return states.pop()
+
+    def _forget_queue(self, first, count):
+        for offset in range(min(count, MACRO_WORDS)):
+            for macro in (QUEUE_LOW, QUEUE_HIGH):
+                self.memory.words[macro][(first + offset) % MACRO_WORDS] = None
+
+    def _memory_test(self, queue_bounds):
+        """Read data of the memory test registers, with the macro words that functional and test writes leave."""
         upper, lower = queue_bounds
-        for queued, write, address, value in self.accesses:
+        self.test_periods = self._test_periods(upper)
+        memory = self.memory
+        queue_pointer = 0
+
+        events = [(first, 0, "reset", None) for first, last in self.core_resets]
+        events += [(cycle, 1, "bank", (bank, row, entry)) for cycle, bank, row, entry in self.memory_events]
+        events += [(item.swap, 1, "pass", item) for item in self.passes]
+        events += [(access[0], 2, "access", index) for index, access in enumerate(self.accesses)]
+        events.sort(key=lambda event: (event[0], event[1]))
+
+        reads = {}
+        for cycle, order, kind, data in events:
+            if kind == "reset":
+                memory.clear()
+                memory.read_words[QUEUE_LOW] = memory.read_words[QUEUE_HIGH] = None
+                queue_pointer = 0
+            elif kind == "bank":
+                bank, row, entry = data
+                memory.words[bank][row] = entry
+            elif kind == "pass" and data.killed is not None:
+                memory.read_words[data.bank] = None
+                self._forget_queue(queue_pointer, len(data.records))
+            elif kind == "pass":
+                memory.read_words[data.bank] = data.last_entry
+                if data.rolled_back:
+                    self._forget_queue(queue_pointer, len(data.records))
+                    continue
+                for record in data.records:
+                    memory.words[QUEUE_LOW][queue_pointer % MACRO_WORDS] = record & 0xFFFFFFFF
+                    memory.words[QUEUE_HIGH][queue_pointer % MACRO_WORDS] = record >> 32
+                    queue_pointer += 1
+                if data.records:
+                    memory.read_words[QUEUE_LOW] = data.records[-1] & 0xFFFFFFFF
+                    memory.read_words[QUEUE_HIGH] = data.records[-1] >> 32
+            else:
+                queued, write, address, value = self.accesses[data]
+                if address not in MEMORY_TEST_REGISTERS:
+                    continue
+                window = (queued + 1, queued + ACCESS_LANDING)
+                if address in (MEMTEST, MEM_READ_LOW, MEM_READ_HIGH) and not write or address == MEM_ACCESS and write:
+                    memory.active = self._active_over(lower, *window, f"access to register {address:02x}")
+                if write:
+                    memory.write(address, value)
+                else:
+                    reads[data] = memory.read(address)
+        return reads
+
+    def run_script(self, script):
+        """Register accesses played back to back after the stimulus, in the mode as the stimulus leaves it."""
+        memory = self.memory
+        if script:
+            memory.active = self._active_over(self.queue_bounds[1], self.cycle, self.cycle, "the access script")
+        for write, address, value in script:
+            if address not in MEMORY_TEST_REGISTERS:
+                raise UndecidedError(f"the access script reaches register {address:02x} outside the memory test")
+            if write and address == MEMTEST and value & 1 and not memory.enable:
+                raise UndecidedError("the access script sets ENABLE, and ACTIVE would rise at a time the script does not know")
+            if write:
+                memory.write(address, value)
+            else:
+                self.expected.reads.append((0xFFFFFFFF, memory.read(address)))
+
+    def _resolve_reads(self, timelines, queue_bounds, memory_reads):
+        upper, lower = queue_bounds
+        for index, (queued, write, address, value) in enumerate(self.accesses):
             if write:
                 continue
             start, end = queued + 1, queued + ACCESS_LANDING
-            if address == ID:
+            if address in MEMORY_TEST_REGISTERS:
+                data = memory_reads[index]
+            elif address == ID:
                 data = identity(self.lanes)
             elif address in CONFIGURATION:
                 data = timelines[address].value_in(start, end)
@@ -895,11 +1137,21 @@ class LenoirModel:
             self.expected.reads.append((0xFFFFFFFF, data))
 
 
-def run_model(lines, lanes):
+def run_model(lines, lanes, script=()):
     model = LenoirModel(lanes)
     for line in lines:
         model.step(decode_inputs(line, lanes))
-    return model.finish()
+    expected = model.finish()
+    model.run_script(script)
+    return expected
+
+
+def encode_script(script):
+    return [int(write) << 40 | address << 32 | value for write, address, value in script]
+
+
+def decode_script(words):
+    return [(bool(word >> 40 & 1), word >> 32 & 0xFF, word & 0xFFFFFFFF) for word in words]
 
 
 def write_expected(directory, expected):
@@ -920,7 +1172,9 @@ def main():
     parser.add_argument("folder", type=Path)
     parser.add_argument("--lanes", type=int, required=True)
     arguments = parser.parse_args()
-    expected = run_model(read_hex(arguments.folder / "stim.hex"), arguments.lanes)
+    script_file = arguments.folder / "access.hex"
+    script = decode_script(read_hex(script_file)) if script_file.exists() else ()
+    expected = run_model(read_hex(arguments.folder / "stim.hex"), arguments.lanes, script)
     write_expected(arguments.folder, expected)
 
 

@@ -104,6 +104,104 @@ def test_track_and_label():
         2 << 56 | 11 << 48 | 11 << 40 | 512 << 16 | 512]
 
 
+# MEMORY TEST
+def test_memory_test_registers():
+    memory = model.MemoryTest()
+    memory.write(model.MEMTEST, 0xFFFFFF07)
+    assert memory.read(model.MEMTEST) == 0x007
+    memory.write(model.MEM_ACCESS, 0x31FF)
+    assert memory.read(model.MEM_ACCESS) == 0x1FF
+    assert memory.words[model.QUEUE_HIGH][0xFF] is None
+    memory.write(model.MEM_DATA2, 0x12345)
+    assert memory.read(model.MEM_DATA2) == 0x2345
+    assert memory.read(model.MEM_READ_LOW) == 0
+    assert memory.read(0x1F) == 0
+
+
+def test_memory_test_access():
+    memory = model.MemoryTest()
+    memory.write(model.MEMTEST, 1 | model.BANK_B << 1)
+    memory.active = True
+    for part, value in enumerate((0x1111, 0x2222, 0x3333)):
+        memory.write(model.MEM_DATA0 + part, value)
+    memory.write(model.MEM_ACCESS, 0x100 | 7)
+    assert memory.words[model.BANK_B][7] == 0x333322221111
+    assert memory.words[model.BANK_A][7] is None
+
+    # A test write leaves the read register with the last word read
+    memory.write(model.MEM_ACCESS, 7)
+    memory.write(model.MEM_DATA0, 0x4444)
+    memory.write(model.MEM_ACCESS, 0x100 | 8)
+    assert (memory.read(model.MEM_READ_LOW), memory.read(model.MEM_READ_HIGH)) == (0x22221111, 0x3333)
+
+    # A queue macro takes word bits 31:0 and reads zero in MEM_READ_HIGH
+    memory.write(model.MEMTEST, 1 | model.QUEUE_HIGH << 1)
+    assert memory.active
+    memory.write(model.MEM_ACCESS, 0x100 | 7)
+    memory.write(model.MEM_ACCESS, 7)
+    assert (memory.read(model.MEM_READ_LOW), memory.read(model.MEM_READ_HIGH)) == (0x22224444, 0)
+
+    # SELECT alone moves the read registers to another macro, and clearing ENABLE ends ACTIVE
+    memory.write(model.MEMTEST, 1 | model.BANK_B << 1)
+    assert memory.read(model.MEM_READ_LOW) == 0x22221111
+    memory.write(model.MEMTEST, 0)
+    assert not memory.active and memory.read(model.MEM_READ_LOW) == 0
+
+
+def enable_run(frame_first_cycles, read_cycle=350):
+    design = model.LenoirModel(4)
+    for cycle in range(400):
+        design.step(model.Inputs(valid=10 <= cycle < 300, frame_first=cycle in frame_first_cycles, pixels=(3000,) * 4,
+                                 ready=True, reg_go=cycle in (50, read_cycle), reg_we=cycle == 50,
+                                 reg_addr=model.MEMTEST, reg_wdata=1))
+    return design, design.finish()
+
+
+def test_enable_closes_pixel_port():
+    design, expected = enable_run((10, 200))
+    assert design.aborts == [(52, 75)]
+    assert design.frame_starts == [10]
+    assert expected.reads == [(0xFFFFFFFF, 0x101)]
+
+    for frame_first_cycles, read_cycle in (((10, 60), 350), ((10,), 80)):
+        try:
+            enable_run(frame_first_cycles, read_cycle)
+        except model.UndecidedError:
+            continue
+        raise AssertionError("an outcome that the ENABLE write's timing leaves open was decided")
+
+
+def test_march_c_minus():
+    import cases
+
+    script = cases.march_c_minus(cases.TestController(select=model.BANK_A)).script()
+    accesses = [address for write, address, value in script if write and address == model.MEM_ACCESS]
+    reads = [address for write, address, value in script if not write]
+    assert (len(accesses), len(reads), len(script)) == (20480, 15360, 48653)
+
+    # Every read finds the word that March C- last wrote there
+    memory = model.MemoryTest()
+    memory.active = True
+    wanted = []
+    for background in cases.BACKGROUNDS:
+        for macro in cases.MACROS:
+            for order, operations in cases.MARCH_C_MINUS:
+                for address in range(model.MACRO_WORDS)[::order]:
+                    for operation in operations:
+                        word = cases.march_word(background, macro, address, int(operation[1]))
+                        if operation[0] == "r":
+                            wanted += [word & 0xFFFFFFFF] + ([word >> 32] if cases.is_bank(macro) else [])
+    seen = []
+    for write, address, value in script:
+        if write:
+            memory.write(address, value)
+        else:
+            seen.append(memory.read(address))
+    assert seen == wanted
+    assert cases.march_word("checkerboard", model.BANK_A, 0, 0) == 0x555555555555
+    assert cases.march_word("checkerboard", model.QUEUE_LOW, 1, 0) == 0xAAAAAAAA
+
+
 def main():
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     for test in tests:

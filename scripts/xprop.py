@@ -18,12 +18,12 @@ SRAM_MODELS = [
 RUN_TIMEOUT = 600
 
 
-def sources(rtl_folder):
+def sources(rtl_folder, design):
     pdk = os.environ.get("PDK_ROOT")
     if not pdk:
         raise FileNotFoundError("PDK_ROOT is not set, so the SRAM models cannot be found")
     folder = Path(pdk) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
-    rtl = [ROOT / name for name in json.loads((ROOT / "design.json").read_text())["files"]]
+    rtl = [ROOT / name for name in json.loads((ROOT / design).read_text())["files"]]
     if rtl_folder:
         rtl = [Path(rtl_folder).resolve() / file.name if file.parent == ROOT / "rtl" else file for file in rtl]
     files = [*rtl, GATE_MODEL, *[folder / name for name in SRAM_MODELS], BENCH]
@@ -37,13 +37,14 @@ def main():
     parser = argparse.ArgumentParser(description="Four-state Icarus run of the RTL that flags unknown outputs.")
     parser.add_argument("--build", default="build/xprop", help="build folder")
     parser.add_argument("--rtl", help="folder that replaces rtl/ in the design's file list")
+    parser.add_argument("--design", default="design.json", help="design file that lists the RTL")
     arguments = parser.parse_args()
 
     build = (ROOT / arguments.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
     started = time.monotonic()
     try:
-        files = sources(arguments.rtl)
+        files = sources(arguments.rtl, arguments.design)
     except FileNotFoundError as error:
         print(f"error: {error}")
         print("XPROP CHECK FAILED: the check could not run")
@@ -55,7 +56,7 @@ def main():
     command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "xprop_tb", "-o", str(program), *map(str, files)]
     with open(compile_log, "w") as output:
         done = subprocess.run(command, cwd=ROOT, stdout=output, stderr=subprocess.STDOUT)
-    errors = [line for line in compile_log.read_text().splitlines() if "error" in line.lower()]
+    errors = [line for line in compile_log.read_text().splitlines() if "error" in line.lower() and "warning:" not in line]
     if done.returncode != 0 or errors:
         print(f"iverilog exited with {done.returncode}: {errors[0] if errors else 'see ' + str(compile_log)}")
         print("XPROP CHECK FAILED: the testbench did not build")
