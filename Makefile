@@ -127,15 +127,20 @@ SRAM_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 # The SRAM layouts place bit-cell frame cells that the kit ships empty, as the ORFS platform notes too.
 SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(BUILD)/final.gds: $(BUILD)/gds.stamp | $(BUILD)/final.odb
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt --output $(BUILD)/final.lyt \
+# $(1) is the folder of the routed DEF.
+define stream
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt --output $(1)/final.lyt \
 	    --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	    $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef) \
-	    --reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
-	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' $(TIMED) klayout -zz -rd design_name=lenoir_boa -rd in_def=$(BUILD)/final.def \
+	    --reference-dir $(1) --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' $(TIMED) klayout -zz -rd design_name=lenoir_boa -rd in_def=$(1)/final.def \
 	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)" \
-	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/final.lyt -rd layer_map= \
-	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
+	    -rd seal_file= -rd out_file=$(1)/final.gds -rd tech_file=$(1)/final.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/gds.log
+endef
+
+$(BUILD)/final.gds: $(BUILD)/gds.stamp | $(BUILD)/final.odb
+	$(call stream,$(BUILD))
 
 gds: $(BUILD)/final.gds
 
@@ -163,18 +168,41 @@ $(VIEWS_DIR)/lenoir_boa_%.lib: $(BUILD)/views.stamp $(VIEWS_DIR)/lenoir_boa_%.sp
 
 views: $(foreach view,.gds .lef .v _slow.spef _fast.spef _func.sdc _shift.sdc _slow.lib _fast.lib,$(VIEWS_DIR)/lenoir_boa$(view))
 
-# Each model against static timing at its own corner. MODEL=file CORNER=slow or fast checks one model at one
+# Each model is read with the strict Liberty syntax against the LEF, then compared with static timing at its own
+# corner. A model that fails the strict read is not timed. MODEL=file CORNER=slow or fast checks one model at one
 # corner, for example a model against the other corner, which must fail.
-.PHONY: liberty-check
+.PHONY: liberty-check lef-check
 
-liberty-check: views
-	@mkdir -p build/liberty_check
+# $(1) is the views folder, $(2) the routed database and $(3) the folder for the logs.
+define liberty_check
+	@mkdir -p $(3)
 	@failed=""; \
 	for corner in $(or $(CORNER),slow fast); do \
-	    VIEWS_DIR=$(VIEWS_DIR) CHECK_CORNER=$$corner CHECK_MODEL=$(MODEL) $(TIMED) $(OPENROAD) scripts/liberty_check.tcl 2>&1 \
-	        | tee build/liberty_check/$$corner.log || failed="$$failed $$corner"; \
+	    model=$(or $(MODEL),$(1)/lenoir_boa_$$corner.lib); \
+	    if ! python3 scripts/liberty_strict.py --lef $(1)/lenoir_boa.lef $$model 2>&1 \
+	            | tee $(3)/$${corner}_strict.log; then \
+	        failed="$$failed $$corner"; continue; \
+	    fi; \
+	    VIEWS_DIR=$(1) VIEWS_ODB=$(2) CHECK_CORNER=$$corner CHECK_MODEL=$(MODEL) $(TIMED) $(OPENROAD) scripts/liberty_check.tcl 2>&1 \
+	        | tee $(3)/$$corner.log || failed="$$failed $$corner"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make liberty-check: failed at the corners:$$failed"; exit 1; fi
+endef
+
+liberty-check: views
+	$(call liberty_check,$(VIEWS_DIR),$(BUILD)/final.odb,build/liberty_check)
+
+# BREAK=pin or BREAK=obstruction checks a copy of the LEF with one pin moved or one obstruction removed, which must
+# fail.
+define lef_check
+	@mkdir -p $(2)
+	"$${PYTHON_EXE:?must name a Python with the klayout module}" scripts/lef_gds_check.py --lef $(1)/lenoir_boa.lef \
+	    --gds $(1)/lenoir_boa.gds --threads $(THREADS) --work-dir $(2) $(if $(BREAK),--break $(BREAK)) 2>&1 \
+	    | tee $(2)/lef_check$(if $(BREAK),_$(BREAK)).log
+endef
+
+lef-check: $(VIEWS_DIR)/lenoir_boa.lef $(VIEWS_DIR)/lenoir_boa.gds
+	$(call lef_check,$(VIEWS_DIR),build/lef_check)
 
 # REPORTS
 
@@ -238,22 +266,157 @@ check-final: $(BUILD)/final.odb
 
 # SIGN-OFF
 
-# From a clean checkout this builds the layout and the views, runs the sign-off command and then the project's
-# own checks and the routed timing reports. A failed verdict stops none of the checks, and the target fails at the end if anything failed.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-OWN_CHECKS := scan-shift xprop check-final liberty-check reports
+# From a clean checkout this builds release 1.0's layout and views, runs the sign-off command and then the project's
+# own checks and the routed timing reports; beside it, once release 1.0 is routed, the memory test ECO builds
+# release 1.1 on that database and signs it off in the same way. A failed verdict stops none of the checks, and
+# the target fails at the end if anything failed in either. SIGNOFF_ARGS=--record writes the runs' figures to
+# runs/signoff.csv.
+OWN_CHECKS := scan-shift xprop check-final liberty-check lef-check reports
 SIGNOFF_ARGS ?=
 
-signoff: $(BUILD)/final.gds views
+.PHONY: signoff-release
+
+signoff:
+	$(MAKE) --no-print-directory $(BUILD)/final.odb
+	$(MAKE) --no-print-directory -j 2 signoff-release signoff-eco
+	@echo "make signoff: release 1.0 and release 1.1 signed off, and every own check passed"
+
+signoff-release: $(BUILD)/final.gds views
 	@failed=""; \
 	signoff run signoff/lenoir_boa.toml --out build/signoff/full -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log || failed="signoff"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
-	echo "make signoff: the sign-off run and every own check passed"
+	if [ -n "$$failed" ]; then echo "make signoff-release: failed: $$failed"; exit 1; fi; \
+	echo "make signoff-release: the sign-off run of release 1.0 and every own check passed"
+
+# MEMORY TEST ECO (RELEASE 1.1)
+
+# The released RTL and testbench stay as they are. The ECO's patches apply to copies in build/eco/src, which the
+# ECO's design file and sign-off configuration name.
+ECO_SRC := build/eco/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_RTL = $(ECO_SRC)/rtl/lenoir_pkg.sv $(filter-out %/lenoir_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
+
+.PHONY: eco-sources verify-eco lanes-eco eco-synth eco-netlist eco-place eco-route eco-repair eco-gds eco-views signoff-eco
+
+eco-sources: $(ECO_SRC)/stamp
+
+$(ECO_SRC)/stamp: $(ECO_PATCHES) $(RTL) tb/lenoir_boa_tb.sv
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done
+	touch $@
+
+# The memory test at six lanes, on a copy of the ECO's RTL.
+lanes-eco: eco-sources
+	python3 tests/lanes_memtest.py
+
+verify-eco: eco-sources
+	signoff run signoff/lenoir_boa_memtest.toml --only lock,design,bench,coverage,mutants --out build/signoff/verify_eco -j $(THREADS)
+
+# The ECO's layout stages start from the released routed database, so they run only under make signoff. They run
+# beside release 1.0's sign-off, each with a fixed share of the machine.
+ECO_THREADS ?= 6
+ECO_OPENROAD := openroad -exit -no_init -threads $(ECO_THREADS)
+ECO := build/eco/flow
+ECO_SYNTH := build/eco/synth
+ECO_MODULE := build/eco/module
+ECO_VIEWS_DIR := build/eco/views
+
+$(ECO)/synth.stamp: $(ECO_SRC)/stamp FORCE
+	@mkdir -p $(ECO)/logs
+	$(call stamp,$@,$(ECO_PATCHES) $(RTL) sdc/lenoir_boa_func.sdc flow/config.mk eco/memory_test.sdc eco/netlist_cells.py)
+
+$(ECO)/netlist.stamp: $(ECO)/synth.stamp $(BUILD)/route.stamp FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^) eco/netlist.tcl eco/common.tcl)
+
+$(ECO)/place.stamp: $(ECO)/netlist.stamp FORCE
+	$(call stamp,$@,$< eco/place.tcl)
+
+$(ECO)/route.stamp: $(ECO)/place.stamp FORCE
+	$(call stamp,$@,$< eco/route.tcl eco/memtest.sdc)
+
+$(ECO)/repair.stamp: $(ECO)/route.stamp FORCE
+	$(call stamp,$@,$< eco/repair.tcl)
+
+$(ECO)/views.stamp: $(ECO)/repair.stamp FORCE
+	$(call stamp,$@,$< flow/views.tcl flow/backend.tcl eco/memtest.sdc)
+
+# The patched design as a whole, which sign-off compares the layout with, and the test module alone, whose cells
+# the netlist stage brings into the released database.
+$(ECO)/synth.done: $(ECO)/synth.stamp
+	rm -rf $(ECO_SYNTH) $(ECO_MODULE)
+	$(TIMED) $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_SYNTH) VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_RTL))" synth 2>&1 | tee $(ECO)/logs/synth.log
+	$(TIMED) $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_MODULE) DESIGN_NAME=memory_test VERILOG_FILES=$(CURDIR)/$(ECO_SRC)/rtl/memory_test.sv \
+	    SDC_FILE=$(CURDIR)/eco/memory_test.sdc synth 2>&1 | tee $(ECO)/logs/synth_module.log
+	python3 eco/netlist_cells.py $(ECO_MODULE)/results/ihp-sg13g2/memory_test/base/1_2_yosys.v memory_test build/eco/patch_cells.tcl
+	touch $@
+
+$(ECO)/netlist.odb: $(ECO)/netlist.stamp $(ECO)/synth.done | $(BUILD)/final.odb
+	$(TIMED) $(ECO_OPENROAD) eco/netlist.tcl 2>&1 | tee $(ECO)/logs/netlist.log
+
+$(ECO)/place.odb: $(ECO)/place.stamp | $(ECO)/netlist.odb
+	$(TIMED) $(ECO_OPENROAD) eco/place.tcl 2>&1 | tee $(ECO)/logs/place.log
+
+$(ECO)/routed.odb: $(ECO)/route.stamp | $(ECO)/place.odb
+	$(TIMED) $(ECO_OPENROAD) eco/route.tcl 2>&1 | tee $(ECO)/logs/route.log
+
+$(ECO)/final.odb: $(ECO)/repair.stamp | $(ECO)/routed.odb
+	$(TIMED) $(ECO_OPENROAD) eco/repair.tcl 2>&1 | tee $(ECO)/logs/repair.log
+	klayout -b -r scripts/layout_image.py -rd def_path=$(ECO)/final.def -rd image_path=$(ECO)/final.png 2>&1 | tee -a $(ECO)/logs/repair.log
+
+$(ECO)/final.gds: $(ECO)/repair.stamp | $(ECO)/final.odb
+	$(call stream,$(ECO))
+
+eco-synth: $(ECO)/synth.done
+eco-netlist: $(ECO)/netlist.odb
+eco-place: $(ECO)/place.odb
+eco-route: $(ECO)/routed.odb
+eco-repair: $(ECO)/final.odb
+eco-gds: $(ECO)/final.gds
+
+# The hand-off views of release 1.1, one session for each as in release 1.0.
+ECO_VIEW = VIEWS_ODB=$(ECO)/final.odb VIEWS_SDC=eco/memtest.sdc VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW=$(1) $(TIMED) $(ECO_OPENROAD) flow/views.tcl 2>&1 | tee $(ECO)/logs/views_$(1).log
+
+$(ECO_VIEWS_DIR)/views.done: $(ECO)/views.stamp $(ECO)/final.gds | $(ECO)/final.odb
+	@mkdir -p $(ECO_VIEWS_DIR)
+	cp $(ECO)/final.gds $(ECO_VIEWS_DIR)/lenoir_boa.gds
+	$(foreach view,abstract parasitics func shift slow fast,$(call ECO_VIEW,$(view)) &&) true
+	touch $@
+
+eco-views: $(ECO_VIEWS_DIR)/views.done
+
+# Release 1.1's sign-off run and the own checks on its layout and views.
+ECO_CHECKS := eco-scan-shift eco-xprop eco-check-final eco-liberty-check eco-lef-check
+
+.PHONY: $(ECO_CHECKS)
+
+eco-scan-shift: $(ECO)/final.odb
+	python3 scripts/scan_shift.py --odb $(ECO)/final.odb
+
+eco-xprop: eco-sources
+	python3 scripts/xprop.py --design eco/design.json --build build/eco/xprop
+
+eco-check-final: $(ECO)/final.odb
+	@mkdir -p build/eco/check_final
+	CHECK_ODB=$(ECO)/final.odb CHECK_FINAL=1 $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/eco/check_final/check_final.log
+
+eco-liberty-check: eco-views
+	$(call liberty_check,$(ECO_VIEWS_DIR),$(ECO)/final.odb,build/eco/liberty_check)
+
+eco-lef-check: eco-views
+	$(call lef_check,$(ECO_VIEWS_DIR),build/eco/lef_check)
+
+signoff-eco: $(ECO)/final.gds eco-views
+	@failed=""; \
+	signoff run signoff/lenoir_boa_memtest.toml --out build/signoff/eco -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO)/logs/signoff.log || failed="signoff"; \
+	for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff-eco: failed: $$failed"; exit 1; fi; \
+	echo "make signoff-eco: the sign-off run of release 1.1 and every own check passed"
 
 # CONTINUOUS INTEGRATION
 
-ci: model-test verify lanes lane-timing ci-flow early
+ci: model-test verify verify-eco lanes lanes-eco lane-timing ci-flow early
 
 clean-flow:
 	rm -rf $(BUILD)

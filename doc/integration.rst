@@ -208,22 +208,43 @@ delays, a quarter of the shift period, from the mean clock arrival.
 SRAM test
 ---------
 
-Scan does not reach the four SRAMs, and their BIST access ports
-(``A_BIST_*``) are tied off inside the block, so the chip cannot write or
-read them directly. They are exercised only through normal operation:
+Release 1.0 gives the chip no access to the four SRAMs: scan does not reach
+them and their BIST ports are tied off, so they are exercised only through
+normal operation. Release 1.1 adds the memory test of the specification
+("Memory test"), which drives each macro's BIST port from registers and reads
+every word back through the register port. Scan still does not reach the
+macros.
 
-- each frame writes all 256 words of one profile bank and the tracking pass
-  reads them back, so a bank fault shows only where it changes the
-  break-off row, the drive update or a record;
-- the record queue holds each frame's records until they leave at the record
-  port, so a queue fault in a word that a record occupies shows in that
-  record.
+The chip's test controller runs it through the register port alone:
 
-There is no march test, no direct read of either profile bank, and no test
-of the queue words that a frame's records do not reach. The SRAMs'
-stuck-at and coupling faults are therefore not covered in a structural sense;
-a chip that needs it must take the ``A_BIST_*`` ports to its test
-controller, which changes the RTL and the layout of this block.
+#. Stop the sensor stream, or let it run: frames are ignored while the mode
+   is on. Read the record port empty, or at least keep ``rec_ready`` high.
+#. Write MEMTEST with ENABLE set, then poll MEMTEST until ACTIVE (bit 8) is
+   set. This takes at least 33 ``clk_core`` cycles after the write is
+   performed, and longer while a tracking pass or the queue drains.
+#. For each macro, write SELECT, and for each word write MEM_DATA0 to
+   MEM_DATA2 when the data change, then MEM_ACCESS with the address and the
+   write flag. A read is a write of MEM_ACCESS with the flag clear, followed by
+   reads of MEM_READ_LOW and, for a bank, MEM_READ_HIGH.
+#. Write MEMTEST with ENABLE clear. The block processes the next frame that
+   starts. After a core reset during the test, restart the march.
+
+A register access takes about eight ``clk_reg`` cycles (160 ns at 50 MHz).
+March C- on all four macros with a solid and a checkerboard background takes
+48,640 accesses, about 7.8 ms. The testbench's ``march`` run does exactly
+this and checks every read.
+
+What stays uncovered:
+
+- the macros' own BIST ports carry the test, so nothing tests the functional
+  address, data and enable pins of the macros from the test controller; they
+  are exercised only by normal operation, as in release 1.0;
+- accesses are one register access each, far below full speed, so faults that
+  show only at back-to-back accesses at 137 MHz (write recovery, read after
+  write on the same column) are not covered;
+- the write mask is tied high, so the mask inputs are not tested;
+- A_BIST_EN has no timing check in the macro's Liberty view; the mode
+  changes only while no access is under way, which the testbench asserts.
 
 Views
 -----
@@ -257,7 +278,8 @@ the run.
      - 141 kB, 154 kB
    * - ``lenoir_boa_slow.lib``, ``lenoir_boa_fast.lib``
      - OpenSTA ``write_timing_model``, one corner a session, from the
-       ``func`` constraints with the inputs undriven, the outputs unloaded
+       ``func`` constraints with the inputs undriven, the outputs unloaded,
+       then given the die's area and the supplies as ``pg_pin``
      - 256 kB each
 
 The corner SPEFs are made exactly as sign-off makes its own: one nominal
@@ -284,18 +306,38 @@ corner fails on every arc. ``scan_en``, ``scan_mode``, ``scan_in*`` and
 ``reg_wdata[31:16]`` have no arc, because the ``func`` constraints time
 nothing through them.
 
+The models are written for a strict Liberty compiler. The cell's area is the
+die's, 1,297,747.458 um2, and ``VDD`` and ``VSS`` are ``pg_pin`` groups of
+type ``primary_power`` and ``primary_ground``, with a ``voltage_map`` at the
+corner's supply and both named as the related power and ground pin of every
+signal pin. ``write_timing_model`` gives the area of the placed instances on a
+line without its semicolon and lists the supplies as plain input pins, so
+``make views`` corrects both after it. Before the timing comparison,
+``make liberty-check`` reads each model with a strict parser of the Liberty
+syntax and fails on a simple attribute without its semicolon, an unknown
+statement, unbalanced braces, a supply written as a plain pin, or an area
+other than the LEF's. The models handed off with release 1.0 fail this read.
+
+``make lef-check`` compares the LEF abstract with the GDS, taking the layer
+and datatype numbers from the kit's KLayout layer properties. The macro's
+size must equal the die (the GDS ``prBoundary`` shape), every LEF pin
+rectangle must be covered by GDS pin shapes of its layer and hold the pin's
+text label, and every shape on Metal1 to TopMetal2 of the flattened GDS must
+lie under an obstruction or a pin of its own layer. The current views pass
+with 310 pins and 6.8 million shapes compared. The obstructions end at
+x = 2,530.08 um, where the block's shapes end, so a strip 17.22 um wide along
+the east edge is open to the chip's routing on every layer.
+
 What was not checked
 --------------------
 
-- The LEF abstract was not compared with the GDS. Its pins and
-  obstructions were only read by the Liberty check's session and by
-  sign-off's LVS of the layout that it comes from.
+- The LEF check compares the metal layers only. Vias and the layers below
+  Metal1 have no counterpart in the abstract.
 - The models carry no ``shift`` arcs. Shift timing at the chip stands on the
   block's own ``shift`` sign-off and the scan port budgets above.
-- The models list ``VDD`` and ``VSS`` as plain input pins with no
-  capacitance, as OpenSTA writes them, and give the block's area on a line
-  without its closing semicolon. The Liberty check's reader accepts both;
-  another reader may not.
+- No commercial Liberty compiler was run on the models. The strict read
+  covers the syntax, the area and the supplies, not the meaning of the other
+  attributes.
 - Fill: the block's timing holds no fill capacitance, and the kit's density
   rules were not run on the block.
 - Current density on the supply grid was not checked.

@@ -1,0 +1,281 @@
+source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] .. flow backend.tcl]
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $release_dir/final.odb
+set block [ord::get_db_block]
+set released [llength [$block getInsts]]
+write_list $build_dir/released_cells.txt [lmap inst [$block getInsts] { $inst getName }]
+write_list $build_dir/released_nets.txt [lmap net [$block getNets] { $net getName }]
+load_released
+
+# FILL
+
+# The fill cells go, so that the new cells find room; the route stage fills the rows again.
+set fill_names {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} { lappend fill_names [$inst getName] }
+}
+remove_fillers
+puts "ECO: [llength $fill_names] fill cells removed"
+
+# REGISTERS OF THE RELEASE
+
+# Register names are kept from synthesis, so each register the patch reads is found by its name before the '$'.
+set registers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set mark [string first {$} $name]
+    if {$mark > 0 && [[$inst getMaster] findMTerm Q] ne "NULL"} { dict set registers [plain [string range $name 0 $mark-1]] $inst }
+}
+
+proc register_output {name} {
+    if {![dict exists $::registers $name]} { fail "no released register $name" }
+    set net [[[dict get $::registers $name] findITerm Q] getNet]
+    if {$net eq "NULL"} { fail "register $name drives nothing" }
+    return $net
+}
+
+# PATCH INPUTS
+
+# Inputs of the test module and the released registers that drive them.
+set sources [dict create perform u_reg_file.perform access_write u_reg_file.access_write pass_busy u_banks.pass_busy \
+    read_request u_records.read_request flight_macro u_records.flight_macro flight_capture u_records.flight_capture]
+for {set bit 0} {$bit < 8} {incr bit} { dict set sources "access_address\[$bit\]" "u_reg_file.access_address\[$bit\]" }
+for {set bit 0} {$bit < 16} {incr bit} { dict set sources "access_data\[$bit\]" "u_reg_file.access_data\[$bit\]" }
+for {set bit 0} {$bit < 9} {incr bit} {
+    dict set sources "fetch_pointer\[$bit\]" "u_records.fetch_pointer\[$bit\]"
+    dict set sources "commit_pointer\[$bit\]" "u_records.commit_pointer\[$bit\]"
+}
+for {set bit 0} {$bit < 48} {incr bit} {
+    dict set sources "bank_a_read\[$bit\]" "u_banks.capture_a\[$bit\]"
+    dict set sources "bank_b_read\[$bit\]" "u_banks.capture_b\[$bit\]"
+}
+for {set bit 0} {$bit < 64} {incr bit} { dict set sources "queue_read\[$bit\]" "u_records.capture\[$bit\]" }
+
+# The clock, reset and scan enable pins of new registers stay open here; the place stage joins them to the trees
+# nearby once the registers have their places.
+
+# Nets whose pins change lose their wires; the route stage routes them again.
+set touched {}
+proc touch {net} {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    dict set ::touched [$net getName] 1
+}
+
+# READ REGISTERS
+
+set new_registers {}
+
+# Synthesis dropped the read registers of bank bits that no unit of the release reads (bits 32 to 45 and 47). The
+# test reads every bit, so they come back beside their macros, as scan flops without reset like the others.
+set added 0
+foreach bank {a b} {
+    set macro [$block findInst u_banks.u_bank_$bank.u_macro]
+    for {set bit 0} {$bit < 48} {incr bit} {
+        set register "u_banks.capture_$bank\[$bit\]"
+        if {[dict exists $registers $register]} continue
+        set output [$macro findITerm "A_DOUT\[$bit\]"]
+        if {[$output getNet] eq "NULL"} { $output connect [odb::dbNet_create $block [escaped "u_banks.bank_${bank}_data\[$bit\]"]] }
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_sdfrbpq_1] [escaped "$register\$_DFF_P_"]]
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] [escaped "$register\$_DFF_P__tie"]]
+        set tie_net [odb::dbNet_create $block [escaped "$register\$_DFF_P__tie_net"]]
+        [$tie findITerm L_HI] connect $tie_net
+        [$inst findITerm RESET_B] connect $tie_net
+        [$inst findITerm D] connect [$output getNet]
+        [$inst findITerm Q] connect [odb::dbNet_create $block [escaped $register]]
+        dict set registers $register $inst
+        lappend new_registers $inst
+        incr added 2
+    }
+}
+puts "ECO: [expr {$added / 2}] read registers of the banks restored"
+
+# PATCH CELLS
+
+source $patch_cells
+set inputs {}
+set outputs {}
+foreach {direction port} $patch_ports {
+    if {$direction eq "input"} { lappend inputs $port } else { lappend outputs $port }
+}
+
+# ABC's buffers are dropped as in the released flow (REMOVE_ABC_BUFFERS); repair buffers the nets again.
+set alias {}
+foreach {name master pins} $patch_cells {
+    if {[string match sg13g2_buf_* $master]} { dict set alias [dict get $pins X] [dict get $pins A] }
+}
+# A released register that the patch reads gets one buffer beside it, which drives every new load. The released
+# net then changes by one short branch, and repair acts on the new nets alone.
+proc tap {name} {
+    if {[dict exists $::taps $name]} { return [dict get $::taps $name] }
+    set register [dict get $::registers [dict get $::sources $name]]
+    set source [register_output [dict get $::sources $name]]
+    if {$register in $::new_registers} { return $source }
+    set room ""
+    foreach net [tree_nets $source] {
+        if {[loads $net] < 8} {
+            set room $net
+            break
+        }
+    }
+    # A register already at the fanout limit hands one of its loads to the tap.
+    set moved ""
+    if {$room eq ""} {
+        set room $source
+        foreach iterm [$source getITerms] {
+            if {[$iterm isInputSignal]} { set moved $iterm }
+        }
+    }
+    set index [dict size $::taps]
+    if {$moved ne ""} {
+        touch $source
+        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_2] "eco_tap_${index}_released"]
+        set shared [odb::dbNet_create $::block "eco_tap_${index}_released_net"]
+        $moved disconnect
+        $moved connect $shared
+        [$buffer findITerm A] connect $room
+        [$buffer findITerm X] connect $shared
+        set room $shared
+        incr ::added
+    }
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_2] "eco_tap_$index"]
+    set output [odb::dbNet_create $::block "eco_tap_${index}_net"]
+    [$buffer findITerm A] connect $room
+    [$buffer findITerm X] connect $output
+    touch $room
+    incr ::added
+    dict set ::taps $name $output
+    return $output
+}
+set taps {}
+
+proc patch_net {name} {
+    while {[dict exists $::alias $name]} { set name [dict get $::alias $name] }
+    if {$name in {clk rst_n}} { return "" }
+    if {$name in $::inputs} { return [tap $name] }
+    if {[string match CONSTANT* $name]} { fail "the patch has a constant input, which it should not" }
+    set net [$::block findNet [escaped "$::patch_prefix$name"]]
+    if {$net eq "NULL"} { set net [odb::dbNet_create $::block [escaped "$::patch_prefix$name"]] }
+    return $net
+}
+
+foreach {name master pins} $patch_cells {
+    if {[string match sg13g2_buf_* $master]} continue
+    if {[dict exists $scan_twins $master]} { set master [dict get $scan_twins $master] }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [escaped "$patch_prefix$name"]]
+    if {$inst eq "NULL"} { fail "could not create $patch_prefix$name ($master)" }
+    foreach {pin net} $pins {
+        set net [patch_net $net]
+        if {$net ne ""} { [$inst findITerm $pin] connect $net }
+    }
+    incr added
+}
+puts "ECO: $added cells of the test module added, [dict size $alias] synthesis buffers dropped"
+
+
+# PIXEL PORT GATE
+
+# One gate behind the pix_abort port buffer feeds every former load of that buffer, the lanes, their clock gate
+# enables and the frame-start strobe, with pix_abort or the test module's hold.
+set port_buffer [[lindex [[[$block findBTerm pix_abort] getNet] getITerms] 0] getInst]
+set abort_net [[$port_buffer findITerm X] getNet]
+set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_or2_2] eco_pixel_abort]
+set gated_net [odb::dbNet_create $block eco_pixel_abort_net]
+foreach iterm [$abort_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $gated_net
+    }
+}
+[$gate findITerm A] connect $abort_net
+[$gate findITerm B] connect [patch_net hold_pixels]
+[$gate findITerm X] connect $gated_net
+touch $abort_net
+touch $gated_net
+incr added
+
+# READ DATA
+
+# The released read register loads read_value on a read and holds otherwise. The test module's read data is zero
+# outside a read of its own addresses, so an OR in front of each D pin gives read_value | read_extra.
+for {set bit 0} {$bit < 32} {incr bit} {
+    set register [dict get $registers "u_reg_file.core_rdata\[$bit\]"]
+    set data [$register findITerm D]
+    set old_net [$data getNet]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_or2_1] "eco_read_data_$bit"]
+    set new_net [odb::dbNet_create $block "eco_read_data_${bit}_net"]
+    $data disconnect
+    $data connect $new_net
+    [$gate findITerm A] connect $old_net
+    [$gate findITerm B] connect [patch_net "read_extra\[$bit\]"]
+    [$gate findITerm X] connect $new_net
+    touch $old_net
+    touch $new_net
+    incr added
+}
+
+# BIST PORTS
+
+# Each BIST pin was tied low by a tie cell of its own. The tie cells go, the mask pins join the functional mask's
+# tie-high nets, the clock joins A_CLK and the rest take the test module's outputs.
+set removed {}
+proc untie {iterm} {
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ne "sg13g2_tielo" || [llength [$net getITerms]] != 2} {
+        fail "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on a tie cell of its own"
+    }
+    lappend ::removed [$driver getName]
+    $iterm disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+}
+
+set macro_order {u_banks.u_bank_a.u_macro u_banks.u_bank_b.u_macro u_records.u_queue_low.u_macro u_records.u_queue_high.u_macro}
+foreach name $macro_order index {0 1 2 3} {
+    set macro [$block findInst $name]
+    set width [expr {[string match *256x48* [[$macro getMaster] getName]] ? 48 : 32}]
+    set connections [list A_BIST_EN test_active A_BIST_MEN "test_enable\[$index\]" A_BIST_WEN test_write A_BIST_REN test_read]
+    for {set bit 0} {$bit < 8} {incr bit} { lappend connections "A_BIST_ADDR\[$bit\]" "test_address\[$bit\]" }
+    for {set bit 0} {$bit < $width} {incr bit} { lappend connections "A_BIST_DIN\[$bit\]" "test_data\[$bit\]" }
+    foreach {pin port} $connections {
+        set iterm [$macro findITerm $pin]
+        untie $iterm
+        $iterm connect [patch_net $port]
+    }
+    set clock [[$macro findITerm A_CLK] getNet]
+    untie [$macro findITerm A_BIST_CLK]
+    [$macro findITerm A_BIST_CLK] connect $clock
+    touch $clock
+    for {set bit 0} {$bit < $width} {incr bit} {
+        set iterm [$macro findITerm "A_BIST_BM\[$bit\]"]
+        untie $iterm
+        set mask [[$macro findITerm "A_BM\[$bit\]"] getNet]
+        $iterm connect $mask
+        touch $mask
+    }
+}
+puts "ECO: [llength $removed] tie cells of the BIST pins removed"
+
+# Every output of the test module must now drive something, and every new net must have a driver.
+foreach port $outputs {
+    set net [patch_net $port]
+    if {[llength [$net getITerms]] < 2} { fail "test module output $port drives nothing" }
+}
+foreach net [$block getNets] {
+    if {![eco_net $net]} continue
+    set drivers 0
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { incr drivers } }
+    if {$drivers != 1} { fail "net [$net getName] has $drivers drivers" }
+    touch $net
+}
+
+write_list $build_dir/fill_removed.txt $fill_names
+write_list $build_dir/cells_removed.txt $removed
+write_list $build_dir/nets_touched.txt [dict keys $touched]
+puts "ECO: $added cells added, [llength $removed] removed, [dict size $touched] nets to route, $released cells before"
+save_stage netlist

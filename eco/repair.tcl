@@ -1,0 +1,119 @@
+source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] .. flow backend.tcl]
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+load_stage routed
+read_sdc $project_root/eco/memtest.sdc
+scale_estimates
+set block [ord::get_db_block]
+load_released
+
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/routed_$corner.spef }
+
+# REPAIR
+
+# The new long nets read slower extracted than on their global routes. The repair here only sizes up the new
+# gates on failing paths, with the extracted parasitics of the routed nets, so that no net gains a pin; the nets
+# of the resized gates are then routed again and every other net keeps its routing.
+proc stronger {master} {
+    if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> family size]} { return "" }
+    foreach next {2 4 8} {
+        if {$next <= $size} continue
+        set found [[ord::get_db] findMaster ${family}_$next]
+        if {$found ne "NULL"} { return $found }
+    }
+    return ""
+}
+
+set resized {}
+for {set round 1} {$round <= 6} {incr round} {
+    set changed 0
+    set sized_this_round {}
+    foreach path [find_timing_paths -scenes slow -path_delay max -slack_max 0.05 -group_path_count 400 -endpoint_path_count 1] {
+        foreach point [[$path path] pins] {
+            set pin [sta::sta_to_db_pin $point]
+            if {$pin eq "NULL" || ![$pin isOutputSignal]} continue
+            set inst [$pin getInst]
+            if {![eco_cell $inst] || [dict exists $sized_this_round $inst]} continue
+            set master [stronger [[$inst getMaster] getName]]
+            if {$master eq ""} continue
+            $inst swapMaster $master
+            dict set resized $inst 1
+            dict set sized_this_round $inst 1
+            incr changed
+        }
+    }
+    set worst [lindex [find_timing_paths -scenes slow -path_delay max -sort_by_slack] 0]
+    puts [format "ECO: sizing round %d: %d gates sized up, worst setup %.3f ns" $round $changed [slack_ns $worst]]
+    if {!$changed} break
+    # A sized gate may be wider; the next round's report then refers to the legal places.
+    legalize
+}
+set_layer_adjustments
+set rerouted {}
+foreach inst [dict keys $resized] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        dict set rerouted [$net getName] 1
+    }
+}
+puts "ECO: [dict size $resized] gates sized up, [dict size $rerouted] nets to route again"
+set hold_buffers 0
+global_route -congestion_report_file $build_dir/repair_congestion.rpt -allow_congestion
+
+# DETAILED ROUTE
+
+set drc_report $build_dir/repair_drc.rpt
+set start [clock seconds]
+set antenna_nets [route_detailed $drc_report $build_dir/repair_antennas.txt]
+puts "ECO: detailed route after the repair took [expr {[clock seconds] - $start}] s"
+
+# FILL
+
+# Plain fill cells only, as in the released flow.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# CHECKS
+
+check_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_macros
+check_constrained
+if {![design_is_routed]} { fail "nets are left unrouted" }
+save_stage final
+write_def $build_dir/final.def
+
+# EXTRACTED TIMING
+
+read_extracted $build_dir/final {slow fast}
+report_stage_timing eco_final
+report_clock_tree eco_final
+
+# The bound on A_BIST_EN has no hold side, so the pin report leaves it out.
+unset_path_exceptions -to [get_pins */A_BIST_EN]
+report_macro_pins eco_final $hold_buffers
+
+set channel [open $drc_report]
+set markers [llength [regexp -all -inline -line {^\s*violation type:} [read $channel]]]
+close $channel
+set added 0
+set fill 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        incr fill
+    } elseif {[eco_cell $inst]} {
+        incr added
+    }
+}
+write_report eco_summary.txt [list \
+    "ECO layout" \
+    "  router markers after the last detailed route: $markers" \
+    "  nets with antenna violations: $antenna_nets" \
+    "  hold buffers inserted on the routed layout: $hold_buffers" \
+    "  cells added, fill aside: $added; fill cells: $fill"]

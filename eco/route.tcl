@@ -1,0 +1,56 @@
+source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] .. flow backend.tcl]
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+load_stage place
+read_sdc $project_root/eco/memtest.sdc
+scale_estimates
+set block [ord::get_db_block]
+load_released
+free_released
+
+# GLOBAL ROUTE
+
+# The same layer adjustments as the released route stage, on the tracks of its floorplan.
+set_layer_adjustments
+# Global routing leaves the detailed wires of the released nets alone; it gives every net its guides and the
+# estimates for repair. A whole global route takes seconds here.
+global_route -congestion_report_file $build_dir/route_congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_stage_timing eco_global_route
+
+# REPAIR ON GLOBAL ROUTES
+
+hold_released
+
+# Setup first, then hold, which the new long nets to the macros and the read registers may need. The margins are
+# the released ones: extracted long nets read up to 0.4 ns slower than their global routes.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.4 -max_passes 10
+set hold_before [rsz::hold_buffer_count]
+repair_hold
+set hold_buffers [expr {[rsz::hold_buffer_count] - $hold_before}]
+puts "ECO: hold buffers inserted at global route: $hold_buffers"
+legalize
+free_released
+global_route -end_incremental
+global_connect
+estimate_parasitics -global_routing
+report_stage_timing eco_global_route_repaired
+save_stage groute
+
+# DETAILED ROUTE
+
+# Long new nets can break the antenna rules; each repair reroutes the nets that got a diode.
+set start [clock seconds]
+route_detailed $build_dir/route_drc.rpt $build_dir/route_antennas.txt
+puts "ECO: detailed route took [expr {[clock seconds] - $start}] s"
+
+if {![design_is_routed]} { fail "nets are left unrouted" }
+save_stage routed
+
+# Extraction drops the router's patches from the database in memory, so it follows the save. The repair stage
+# reads these parasitics.
+read_extracted $build_dir/routed {slow fast}
+report_stage_timing eco_routed
