@@ -143,12 +143,15 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["FILLER_*", "u_banks.u_bank_a.u_macro_*", "u_banks.u_bank_b.u_macro_*", "u_records.u_queue_low.u_macro_*", "u_records.u_queue_high.u_macro_*"]
 reason = "the fill cells are removed for the new cells and placed again after routing; the tie cells named after the macros held the BIST pins low and go where the memory test drives them"
 
-# The patched design synthesizes to 36,438 cells against release 1.0's 35,518, so the patch is estimated at 920
-# cells: the test module, the restored read registers of the bank bits that release 1.0 never read, and the
-# gates at the pixel abort and the read data. The ceiling is twice that.
+# The patch brings in the test module as synthesized alone with the frozen settings (742 cells, less its 61
+# ABC buffers), the 30 bank read registers that release 1.0's synthesis dropped with a tie cell each, 33 gates at
+# the pixel abort and the read data, and a buffer beside each of the 179 released registers that the module
+# reads: an estimate of 953 cells. The ceiling is twice that; the rest is left for repair buffers on the long new
+# nets. (The patched design synthesized flat has 564 cells more than release 1.0, because flat synthesis shares
+# logic across the module's boundary.)
 [[goal]]
 figure = "cells_added"
-max = 1840
+max = 1906
 
 [[goal]]
 figure = "cells_moved"
