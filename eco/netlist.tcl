@@ -203,7 +203,7 @@ for {set bit 0} {$bit < 32} {incr bit} {
     set register [dict get $registers "u_reg_file.core_rdata\[$bit\]"]
     set data [$register findITerm D]
     set old_net [$data getNet]
-    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_or2_1] "eco_read_data_$bit"]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_or2_2] "eco_read_data_$bit"]
     set new_net [odb::dbNet_create $block "eco_read_data_${bit}_net"]
     $data disconnect
     $data connect $new_net

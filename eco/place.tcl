@@ -68,6 +68,27 @@ foreach inst $new_cells {
     $inst setLocation [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}] [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
     incr taps
 }
+# The OR gates in front of the read data registers go beside those registers, and the pixel abort gate beside
+# the port buffer, so that the released paths through them gain no wire.
+set gates 0
+foreach inst $new_cells {
+    set name [$inst getName]
+    if {[string match eco_read_data_* $name]} {
+        set target ""
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { set target [$iterm getInst] }
+        }
+    } elseif {$name eq "eco_pixel_abort"} {
+        set target [clock_driver [[$inst findITerm A] getNet]]
+    } else {
+        continue
+    }
+    set box [$target getBBox]
+    set master [$inst getMaster]
+    $inst setLocation [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}] [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
+    incr gates
+}
+
 # The restored read registers go beside the macro pins they capture, with their tie cells, since a read data
 # pin drives its register alone.
 set captures 0
@@ -84,7 +105,7 @@ foreach inst $new_cells {
     }
     incr captures
 }
-puts "ECO: [llength $new_cells] new cells placed at a density of $placed, $taps taps moved beside their registers, $captures read registers beside their pins"
+puts "ECO: [llength $new_cells] new cells placed at a density of $placed; $taps taps, $gates gates and $captures read registers moved beside the cells they serve"
 
 legalize
 

@@ -127,17 +127,33 @@ the flow from synthesis through placement with its constraint, macro and
 supply checks and the floorplan check, and `signoff run --early` on the placed
 database. `.ci/run` installs what it needs and calls it.
 
-`make signoff` rebuilds everything from a clean checkout to GDS and the
-hand-off views in build/views (GDS, LEF, Liberty at both corners, netlist,
-SPEF at both corners, SDC of both modes), runs the whole `signoff` run and
-then the project's own checks (`make scan-shift`, `make xprop`,
-`make check-final`, `make liberty-check`) and the routed timing reports
-(`make reports`, into build/reports). It takes about 50 minutes at the
-pinned 8 threads and runs outside CI. `SIGNOFF_ARGS=--record` records the
-run's figures in runs/signoff.csv.
+`make ci` also applies the ECO's patches to copies in build/eco/src
+(`make eco-sources`), runs the same function checks on the design of release
+1.1 (`make verify-eco`, with its design file eco/design.json and its
+configuration signoff/lenoir_boa_memtest.toml), and the memory test at six
+lanes (`make lanes-eco`).
+
+`make signoff` rebuilds everything from a clean checkout. For release 1.0 it
+builds the layout to GDS and the hand-off views in build/views (GDS, LEF,
+Liberty at both corners, netlist, SPEF at both corners, SDC of both modes),
+runs the whole `signoff` run and then the project's own checks
+(`make scan-shift`, `make xprop`, `make check-final`, `make liberty-check`,
+`make lef-check`) and the routed timing reports (`make reports`, into
+build/reports). Beside that, once release 1.0 is routed, it runs the ECO
+stages of eco/ on that routed database, writes release 1.1's views into
+build/eco/views, runs the `signoff` run of signoff/lenoir_boa_memtest.toml
+and the same own checks on release 1.1 (`make signoff-eco`). The ECO's
+layout stages need the released routed database, so they run only in
+`make signoff`, never in CI. It runs outside CI, at the pinned 8 threads for
+release 1.0 and 6 for the ECO. `SIGNOFF_ARGS=--record` records the runs'
+figures in runs/signoff.csv.
 
 Other targets: `make bench` (the testbench runs), `make cases` (writes the
 test cases again from the model), `make place` (the flow through placement),
 `make check-floorplan BREAK=macro` (the floorplan check on a broken copy,
 which must fail), `make liberty-check MODEL=build/views/lenoir_boa_slow.lib
-CORNER=fast` (a model against the wrong corner, which must fail).
+CORNER=fast` (a model against the wrong corner, which must fail),
+`make liberty-check MODEL=FILE` (the strict Liberty read of another model,
+which fails on release 1.0's first models), `make lef-check BREAK=pin` or
+`BREAK=obstruction` (the LEF-against-GDS check on a broken copy, which must
+fail).
