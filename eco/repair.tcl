@@ -27,6 +27,10 @@ proc stronger {master} {
 }
 
 set resized {}
+set places {}
+foreach inst [$block getInsts] {
+    if {[eco_cell $inst]} { dict set places $inst [$inst getLocation] }
+}
 for {set round 1} {$round <= 6} {incr round} {
     set changed 0
     set sized_this_round {}
@@ -51,6 +55,10 @@ for {set round 1} {$round <= 6} {incr round} {
     legalize
 }
 set_layer_adjustments
+# The legaliser may have moved neighbours of a sized gate; their nets are routed again too.
+dict for {inst place} $places {
+    if {[$inst getLocation] ne $place} { dict set resized $inst 1 }
+}
 set rerouted {}
 foreach inst [dict keys $resized] {
     foreach iterm [$inst getITerms] {
@@ -60,7 +68,7 @@ foreach inst [dict keys $resized] {
         dict set rerouted [$net getName] 1
     }
 }
-puts "ECO: [dict size $resized] gates sized up, [dict size $rerouted] nets to route again"
+puts "ECO: [dict size $resized] gates sized up or moved, [dict size $rerouted] nets to route again"
 set hold_buffers 0
 global_route -congestion_report_file $build_dir/repair_congestion.rpt -allow_congestion
 
