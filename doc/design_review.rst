@@ -158,10 +158,10 @@ committed design.
      - high
      - ACTIVE waits for ENABLE to be set for 32 cycles, above the N + 12 of
        the swap for every supported N.
-     - ``memtest_modes`` run: ENABLE written while the last rows of a frame
-       are in the lanes; the frame's pass, records and drive update are
-       checked against the model.
-     - open
+     - ``memtest_modes`` run: ENABLE written with the last pixel of a frame;
+       its last rows, pass and drive update are checked against the model;
+       the same run at six lanes (``make lanes-eco``).
+     - passes
    * - DR-17
      - ACTIVE, formed from the ENABLE register, would fall one cycle after
        the pixel port reopens.
@@ -169,7 +169,7 @@ committed design.
      - ACTIVE is formed from the next value of ENABLE, so both change from
        the cycle after the write.
      - ``memtest_modes`` run: leaving the mode, the next frame is processed.
-     - open
+     - passes
    * - DR-18
      - A core reset in the cycle of a test write clears SELECT, the address
        and the strobe over reset branches up to 2 mm apart, so an enable
@@ -180,15 +180,18 @@ committed design.
        macro being written can be left undefined.
      - ``memtest_modes`` run: core reset of 60 ns during a memory access;
        the other macros are read back unchanged.
-     - open
+     - passes
    * - DR-19
      - A_BIST_EN has no timing check in the macro's Liberty view, yet it
        switches the macro's port and clock mux while the clocks run.
      - medium
      - The specification states the rule that A_MEN and A_BIST_MEN are low
-       whenever ACTIVE changes.
-     - Testbench assertion in the ``march`` and ``memtest_modes`` runs.
-     - open
+       in the cycles before and after ACTIVE changes, and the ECO's
+       constraints bound the A_BIST_EN paths to one period.
+     - Assertion in the bank and queue units of the RTL patch, judged in
+       every run of the ECO bench; it fails the ``memtest_modes`` run when
+       ACTIVE may rise during a pass.
+     - passes
    * - DR-20
      - The table of what changes while ENABLE is set said that results,
        counters and queue pointers are unchanged, while a pass under way and
@@ -198,14 +201,14 @@ committed design.
        it is high.
      - ``memtest_modes`` run: ENABLE written while a pass runs and records
        are taken.
-     - open
+     - passes
    * - DR-21
      - The port's view of entry was stated by a frame's first pixel, so a
        frame that had ended before the write was said to be discarded.
      - low
      - The outcome is stated by the frame's last pixel.
      - ``memtest_modes`` run: ENABLE written while a frame is open.
-     - open
+     - passes
    * - DR-22
      - Release 1.1 cannot be told from release 1.0 by its ID register.
      - low
@@ -213,4 +216,4 @@ committed design.
        specification gives the check: write MEMTEST with only SELECT set and
        read it back; release 1.0 returns zero.
      - ``memtest_modes`` run: the read-back of MEMTEST.
-     - open
+     - passes

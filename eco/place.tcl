@@ -42,6 +42,27 @@ foreach inst [$block getInsts] {
     dict set point $inst [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The restored read registers are placed first, beside the macro pins they capture, with their tie cells,
+# since a read data pin drives its register alone and the rows above the macros are nearly full. They stay
+# locked while the placer spreads the rest.
+set captures {}
+foreach inst $new_cells {
+    if {![string match {u_banks.capture_*$_DFF_P_} [$inst getName]]} continue
+    set pin ""
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set pin $iterm }
+    }
+    lassign [pin_point $pin] x y
+    foreach cell [list $inst [clock_driver [[$inst findITerm RESET_B] getNet]]] {
+        set master [$cell getMaster]
+        $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y + 8000}]
+        $cell setPlacementStatus PLACED
+        lappend captures $cell
+    }
+}
+legalize
+foreach cell $captures { $cell setPlacementStatus LOCKED }
+
 foreach inst $released {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
@@ -53,10 +74,12 @@ foreach density {0.75 0.7 0.8 0.65} {
         break
     }
     puts "ECO: global placement at a density of $density stopped: $message"
-    foreach inst $new_cells { $inst setPlacementStatus NONE }
+    foreach inst $new_cells {
+        if {$inst ni $captures} { $inst setPlacementStatus NONE }
+    }
 }
 if {$placed eq ""} { fail "global placement of the new cells diverged at every density" }
-foreach inst $released {
+foreach inst [concat $released $captures] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 set taps 0
@@ -89,23 +112,7 @@ foreach inst $new_cells {
     incr gates
 }
 
-# The restored read registers go beside the macro pins they capture, with their tie cells, since a read data
-# pin drives its register alone.
-set captures 0
-foreach inst $new_cells {
-    if {![string match {u_banks.capture_*$_DFF_P_} [$inst getName]]} continue
-    set pin ""
-    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { set pin $iterm }
-    }
-    lassign [pin_point $pin] x y
-    foreach cell [list $inst [clock_driver [[$inst findITerm RESET_B] getNet]]] {
-        set master [$cell getMaster]
-        $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y + 8000}]
-    }
-    incr captures
-}
-puts "ECO: [llength $new_cells] new cells placed at a density of $placed; $taps taps, $gates gates and $captures read registers moved beside the cells they serve"
+puts "ECO: [llength $new_cells] new cells placed at a density of $placed; [expr {[llength $captures] / 2}] read registers beside their pins, $taps taps and $gates gates moved beside the cells they serve"
 
 legalize
 
@@ -169,11 +176,19 @@ puts "ECO: [llength $clock_pins] new registers clocked from [llength $leaves] un
 
 # The reset and scan enable trees were buffered to the fanout limit, so the new pins come in groups of eight
 # along the strip, each behind a buffer of its own on the nearest net that has room.
+# The core reset tree starts behind the synchronizer's scan bypass; its root is found from a released core
+# register's reset pin, up through the tree's buffers.
 set reset_net ""
 foreach inst $released {
-    if {[string match {u_core_reset.stage2_q$*} [$inst getName]]} { set reset_net [[$inst findITerm Q] getNet] }
+    if {[string match {u_reg_file.perform$*} [$inst getName]]} { set reset_net [[$inst findITerm RESET_B] getNet] }
 }
-if {$reset_net eq ""} { fail "the core reset synchronizer is missing" }
+if {$reset_net eq ""} { fail "the register file's perform register is missing" }
+while {1} {
+    set driver [clock_driver $reset_net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} break
+    set reset_net [[$driver findITerm A] getNet]
+}
+puts "ECO: core reset tree rooted at [$reset_net getName], driven by [[clock_driver $reset_net] getName]"
 foreach {label root pin} [list reset $reset_net RESET_B scan_enable [$block findNet scan_en] SCE] {
     set pins {}
     foreach inst $new_cells {

@@ -13,9 +13,10 @@ foreach corner {slow fast} { read_spef -corner $corner $build_dir/routed_$corner
 
 # REPAIR
 
-# The new long nets read slower extracted than on their global routes. The repair here only sizes up the new
-# gates on failing paths, with the extracted parasitics of the routed nets, so that no net gains a pin; the nets
-# of the resized gates are then routed again and every other net keeps its routing.
+# The new long nets read slower extracted than on their global routes. The repair here only sizes new gates on
+# failing paths, with the extracted parasitics of the routed nets, so that no net gains a pin: new gates go up,
+# taps on a released gate's net go down to the smallest buffer. The nets of the sized gates are then routed
+# again and every other net keeps its routing.
 proc stronger {master} {
     if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> family size]} { return "" }
     foreach next {2 4 8} {
@@ -39,7 +40,19 @@ for {set round 1} {$round <= 6} {incr round} {
             set pin [sta::sta_to_db_pin $point]
             if {$pin eq "NULL" || ![$pin isOutputSignal]} continue
             set inst [$pin getInst]
-            if {![eco_cell $inst] || [dict exists $sized_this_round $inst]} continue
+            if {![eco_cell $inst]} {
+                # A released gate on the path keeps its size, but a tap that the global-route repair sized up
+                # loads it; the tap goes back to the smallest buffer.
+                foreach iterm [[$pin getNet] getITerms] {
+                    set tap [$iterm getInst]
+                    if {![string match eco_tap_* [$tap getName]] || [[$tap getMaster] getName] eq "sg13g2_buf_1"} continue
+                    $tap swapMaster [[ord::get_db] findMaster sg13g2_buf_1]
+                    dict set resized $tap 1
+                    incr changed
+                }
+                continue
+            }
+            if {[dict exists $sized_this_round $inst]} continue
             set master [stronger [[$inst getMaster] getName]]
             if {$master eq ""} continue
             $inst swapMaster $master
@@ -49,7 +62,7 @@ for {set round 1} {$round <= 6} {incr round} {
         }
     }
     set worst [lindex [find_timing_paths -scenes slow -path_delay max -sort_by_slack] 0]
-    puts [format "ECO: sizing round %d: %d gates sized up, worst setup %.3f ns" $round $changed [slack_ns $worst]]
+    puts [format "ECO: sizing round %d: %d gates sized, worst setup %.3f ns" $round $changed [slack_ns $worst]]
     if {!$changed} break
     # A sized gate may be wider; the next round's report then refers to the legal places.
     legalize
@@ -68,7 +81,7 @@ foreach inst [dict keys $resized] {
         dict set rerouted [$net getName] 1
     }
 }
-puts "ECO: [dict size $resized] gates sized up or moved, [dict size $rerouted] nets to route again"
+puts "ECO: [dict size $resized] gates sized or moved, [dict size $rerouted] nets to route again"
 set hold_buffers 0
 global_route -congestion_report_file $build_dir/repair_congestion.rpt -allow_congestion
 

@@ -140,8 +140,8 @@ sources.VSS = [
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*", "u_banks.u_bank_a.u_macro_*", "u_banks.u_bank_b.u_macro_*", "u_records.u_queue_low.u_macro_*", "u_records.u_queue_high.u_macro_*"]
-reason = "the fill cells are removed for the new cells and placed again after routing; the tie cells named after the macros held the BIST pins low and go where the memory test drives them"
+except = ["u_banks.u_bank_a.u_macro_*", "u_banks.u_bank_b.u_macro_*", "u_records.u_queue_low.u_macro_*", "u_records.u_queue_high.u_macro_*"]
+reason = "the tie cells named after the macros held the BIST pins low and go where the memory test drives them"
 
 # The patch brings in the test module as synthesized alone with the frozen settings (742 cells, less its 61
 # ABC buffers), the 30 bank read registers that release 1.0's synthesis dropped with a tie cell each, 33 gates at
