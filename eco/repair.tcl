@@ -32,9 +32,10 @@ set resized {}
 
 # A register-file read path of release 1.0 that still fails carries the OR gate of the memory test's read data
 # and its new neighbours' wiring, and no new gate on it can be sized. Its read data register, which only the
-# register port reads, then takes its clock through two small buffers (about 0.2 ns at slow, 0.09 ns at fast),
-# where its data and scan inputs keep 0.12 ns of hold at the fast corner before the buffers go in. This comes
-# first, while the timing graph of both corners is fresh.
+# register port reads, then takes its clock through one small buffer (about 0.1 ns at slow, 0.05 ns at fast),
+# where its data and scan inputs keep 0.1 ns of hold at the fast corner before the buffer goes in. This comes
+# first, while the timing graph of both corners is fresh. Two buffers in series gave more setup slack, but their
+# clock wiring beside the register file left seven router markers that thirty passes did not clear.
 set candidates {}
 foreach path [find_timing_paths -scenes slow -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
     set register [[sta::sta_to_db_pin [$path pin]] getInst]
@@ -48,7 +49,7 @@ foreach register $candidates {
         set paths [find_timing_paths -scenes fast -path_delay min -to [sta::find_pin "[$register getName]/$pin"] -sort_by_slack]
         if {[llength $paths]} { set hold [expr {min($hold, [slack_ns [lindex $paths 0]])}] }
     }
-    if {$hold < 0.12} {
+    if {$hold < 0.1} {
         puts [format "ECO: no clock buffer for %s, its hold is %.3f ns" [$register getName] $hold]
         continue
     }
@@ -58,25 +59,21 @@ set skewed 0
 foreach register $failing {
     set clock [$register findITerm CLK]
     set leaf [$clock getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "eco_skew_$skewed"]
+    set delayed [odb::dbNet_create $block "eco_skew_${skewed}_net"]
+    $delayed setSigType CLOCK
     set box [$register getBBox]
-    set input $leaf
-    foreach stage {a b} {
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "eco_skew_${skewed}_$stage"]
-        set delayed [odb::dbNet_create $block "eco_skew_${skewed}_${stage}_net"]
-        $delayed setSigType CLOCK
-        $buffer setLocation [$box xMin] [$box yMax]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $input
-        [$buffer findITerm X] connect $delayed
-        dict set resized $buffer 1
-        set input $delayed
-    }
+    $buffer setLocation [$box xMin] [$box yMax]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm X] connect $delayed
     $clock disconnect
-    $clock connect $input
+    $clock connect $delayed
+    dict set resized $buffer 1
     dict set resized $register 1
     incr skewed
 }
-puts "ECO: $skewed read data registers clocked through two buffers"
+puts "ECO: $skewed read data registers clocked through a buffer"
 
 set places {}
 foreach inst [$block getInsts] {
