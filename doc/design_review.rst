@@ -186,8 +186,9 @@ committed design.
        switches the macro's port and clock mux while the clocks run.
      - medium
      - The specification states the rule that A_MEN and A_BIST_MEN are low
-       in the cycles before and after ACTIVE changes, and the ECO's
-       constraints bound the A_BIST_EN paths to one period.
+       in the cycles before and after ACTIVE changes. The bound on the
+       A_BIST_EN paths in the ECO's constraints has no effect (STA-1551),
+       so the pin stays untimed.
      - Assertion in the bank and queue units of the RTL patch, judged in
        every run of the ECO bench; it fails the ``memtest_modes`` run when
        ACTIVE may rise during a pass.

@@ -243,14 +243,18 @@ What stays uncovered:
   show only at back-to-back accesses at 137 MHz (write recovery, read after
   write on the same column) are not covered;
 - the write mask is tied high, so the mask inputs are not tested;
-- A_BIST_EN has no timing check in the macro's Liberty view; the mode
-  changes only while no access is under way, which the testbench asserts.
+- A_BIST_EN has no timing check in the macro's Liberty view and is not
+  timed; the mode changes only while no access is under way, which an RTL
+  assertion holds in simulation.
 
 Views
 -----
 
-``make views`` writes every view into build/views from the routed database of
-the run.
+``make views`` writes every view of release 1.0 into build/views from the
+routed database of the run. Release 1.1's views are written the same way,
+one session each, from the ECO's routed database into build/eco/views, with
+the ECO's constraints (eco/memtest.sdc) added to each mode's SDC; the table
+gives release 1.0's sizes.
 
 .. list-table::
    :header-rows: 1

@@ -478,10 +478,13 @@ refer to the newly selected macro.
 
 ACTIVE switches each macro between its two ports through A_BIST_EN, which the
 macro's Liberty view gives no timing check. The switch is safe because both
-A_MEN and A_BIST_MEN are low in every cycle in which ACTIVE changes: no
-functional access can be under way when it rises or after it falls, and a test
-access is started only while it is high. The testbench asserts this, and the
-ECO's constraints bound the A_BIST_EN paths to one clock period.
+A_MEN and A_BIST_MEN are low in the cycles before and after ACTIVE changes:
+no functional access can be under way when it rises or after it falls, and a
+test access is started only while it is high. An assertion in the bank and
+queue units holds this rule in every simulation. The path to A_BIST_EN stays
+untimed: the ECO's constraints set a bound of one period on it, but OpenSTA
+does not take a pin without a check as an endpoint (STA-1551), so the bound
+has no effect.
 
 The ID register keeps its release 1.0 value, because the released registers
 are unchanged. A controller tells release 1.1 by writing MEMTEST with only

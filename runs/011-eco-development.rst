@@ -7,7 +7,7 @@ by the stages in eco/, in five rounds on the development build. Each round
 started from the released database; none changed a released cell's place or
 size. This record gives what each round showed and what the next one changed.
 The figures are from the stages' own reports; the sign-off figures of the
-final flow are in run 012.
+final flow are in runs 012 and 013.
 
 Patch
 -----
@@ -63,8 +63,17 @@ Rounds
        routes; round 4 would have passed the cell ceiling, so round 5's
        settings were kept
    * - 6
-     - round 5's settings with the fixes below
-     - see run 012
+     - round 5's settings with the first three fixes below
+     - setup -0.635 ns extracted, on release 1.0's own read path of the
+       register file: the OR gate in front of ``core_rdata[2]`` had been
+       placed by its connections, away from the register, which added
+       0.43 ns of wire (+0.861 ns at that endpoint in release 1.0)
+   * - 7
+     - the gates on released paths placed beside the cells they serve;
+       setup repaired on global routes to a margin of 0.8 ns
+     - -0.055 ns at ``u_memtest.test_address[5]`` with a margin of 0.4 ns;
+       -0.011 ns at ``core_rdata[4]`` with 0.8 ns, which sizing could not
+       mend; the layout of run 012
 
 A partial sign-off run on round 3's layout (``--only`` the logic, layout and
 timing checks) found the faults that round 6 fixes:

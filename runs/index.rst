@@ -106,3 +106,30 @@ slack at the slow corner; hold is not timed before the clock tree.
      - 0
      - 0
      - 633,057
+   * - :doc:`011 <011-eco-development>`
+     - 9087e1b to 05f52d2
+     - release 1.1: ECO on release 1.0's routed database, development rounds
+     - -1.178 to -0.011
+     - -8.737 to -0.011
+     - 0.019
+     - up to 2 in a few gcells (allowed; detailed routing clean)
+     - 0
+     - about 658,000
+   * - :doc:`012 <012-both-releases-first>`
+     - ca8cfc7
+     - GDS, whole sign-off runs of release 1.0 (PASS) and 1.1 (FAIL)
+     - -0.011 (1.1)
+     - -0.011
+     - 0.023
+     - 0
+     - 0
+     - 658,046 (1.1)
+   * - :doc:`013 <013-release-1.1>`
+     - ae78a3a
+     - GDS, whole sign-off runs of release 1.0 (PASS) and 1.1 (FAIL: electrical)
+     - 0.006 (1.1)
+     - 0
+     - 0.023
+     - 0
+     - 0
+     - 658,047 (1.1)

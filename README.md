@@ -54,14 +54,19 @@ each mode and the list of cloned registers are in the record of
 ## State
 
 Closed: the specification, interface, integration notes and review table;
-the reference model and its ten test runs; the full RTL, frozen at commit
+the reference model and its test runs; the full RTL, frozen at commit
 8d2cff4; the testbench, bit-exact on every run and on both netlists, with
 mutants and coverage in CI; the lane-count test at three and six lanes; the
 mode constraints; the flow from synthesis to GDS with register cloning that
 keeps only clones that help, the clock trunk with its early SRAM branch,
 routing with no marker; the hand-off views with a check of the Liberty models
-against the layout; a whole sign-off run that passes, recorded, with the
-project's scan shift, four-state and final layout checks.
+against the layout, a strict read of the models and a check of the LEF
+abstract against the GDS; a whole sign-off run that passes, recorded, with
+the project's scan shift, four-state and final layout checks.
+
+Release 1.1 adds the memory test (RTL and testbench patches in eco/, the
+model, the `march` and `memtest_modes` runs, the run at six lanes) and the
+ECO flow that brings it into release 1.0's routed database.
 
 Open items and known weaknesses:
 
@@ -82,13 +87,77 @@ Open items and known weaknesses:
   density").
 - The static IR figure rests on the chip feeding every TopMetal1 strap as the
   integration notes require. Current density was not checked.
-- The four SRAMs have no structural test; their BIST ports are tied off
-  (integration notes, "SRAM test").
-- The LEF abstract was not compared with the GDS.
+- Release 1.0's SRAMs have no structural test; its BIST ports are tied off.
+  Release 1.1's memory test reaches every word through the BIST ports at
+  register-port speed; the functional SRAM pins, the write mask and
+  back-to-back accesses at 137 MHz stay untested (integration notes, "SRAM
+  test").
+- The LEF's obstructions end at x = 2,530.08 um, where the block's shapes
+  end, so a strip 17.22 um wide along the east edge is open on Metal1 to
+  TopMetal1; the GDS has nothing there, and the LEF check passes.
+- The kit's SRAM Liberty views themselves fail the strict read (`when` and
+  `sdf_cond` lines without semicolons); the strict parser is run only on
+  the block's own models.
+- A_BIST_EN has no timing check in the SRAM's Liberty view and stays
+  untimed: the bound that eco/memtest.sdc sets on it has no effect, because
+  OpenSTA does not take such a pin as an endpoint (STA-1551), which the
+  sign-off's sdc and exceptions checks did not flag. An RTL assertion holds
+  the change-over rule in simulation only.
+- Release 1.1 is not signed off: 14 of bank A's `A_DOUT` pins are over
+  their 64 fF limit (worst 157 fF), and its final floorplan check misses the
+  plan's 70% utilisation and 200 ps skew bars (71.1%, 224 ps). The cause and
+  the fix of the first are in the record of run 013; the second follows from
+  adding 1,593 cells to a frozen outline.
+- The ECO's new nets span the strip; its timing closed only after a
+  post-route sizing stage and a clock buffer on three read data registers
+  (runs 011 to 013), with 6 ps of setup margin at the slow corner.
 - The record port gives three records in five cycles and can dip below one
   in two briefly while the labeler writes; the specification says so.
 - `duplicates` reports shape-alike runs in the divider digits, the clock-gate
   instances and port lists; left as they are, since the RTL is frozen.
+
+## Release 1.1
+
+Release 1.1 adds the memory test: the chip's test controller writes and
+reads every word of the four SRAMs through the register port (registers 0x18
+to 0x1E; specification, "Memory test"; integration notes, "SRAM test"). It
+is an ECO on release 1.0's routed database. The released RTL, testbench and
+flow are unchanged, and `make signoff` still rebuilds release 1.0 with run
+008's routed DEF. eco/ holds the RTL and testbench patches, which make applies
+to copies in build/eco/src, and the ECO's stages (netlist, place, route,
+repair); signoff/lenoir_boa_memtest.toml is its sign-off configuration, with
+release 1.0's limits, a `[frozen]` table against release 1.0's database and
+its own goals. Its hand-off views go to build/eco/views.
+
+Release 1.1 is commit ae78a3a and is **not signed off**. Run 013, `make
+signoff THREADS=8` from an empty build (record of [run 013](runs/013-release-1.1.rst)),
+gave:
+
+    SIGNOFF PASS lenoir_boa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL lenoir_boa-memtest (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+
+Release 1.0 is rebuilt with run 008's routed DEF and passes every own check.
+Release 1.1 misses the SRAM read data pins' capacitance limit on 14 of bank
+A's `A_DOUT` pins (worst 157 fF against 64 fF), because the place stage lets
+the restored read registers of bank bits 32 to 45 drift from their pins, and
+two of the plan's bars in the final floorplan check (signoff's utilisation
+71.1% against 70%, `clk_core` skew 224 ps against 200 ps); signoff/pending
+lists them. Figures of run 013:
+
+| Target | Required | Release 1.1 (run 013) |
+|---|---|---|
+| Setup, slow corner, func / shift | slack >= 0 | +0.006 / +2.076 ns |
+| Hold, fast corner, func / shift | slack >= 0 | +0.023 / +0.069 ns |
+| Every other target of release 1.0 | as above | met; 29 checks pass, electrical fails |
+| Cells added (goal) | at most 1,906, twice the 953 that the patch brings | 1,593; 372 removed, 0 resized, 0 moved; 3,276 nets rerouted |
+| Released cells moved | none | none (frozen placement passes) |
+| March C-, two backgrounds, every word of the four macros | every read as the model's | 1,066,368 core cycles, 48,653 accesses, passes on RTL and both netlists |
+| Mutants, coverage | 85% and 70%; 90% | 29 of 30, 18 of 20; 100% lines, 98.7% branches |
+
+![Routed layout of release 1.1](runs/img/routed-013.png)
+
+Routed layout of release 1.1, run 013 (commit ae78a3a); the memory test's
+cells are grey.
 
 ## Release 1.0
 
