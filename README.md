@@ -165,8 +165,9 @@ Release 1.0 is commit d715fd7. Run 010, `make signoff THREADS=8` from an
 empty build of that commit, signed it off: `SIGNOFF PASS lenoir_boa: 30
 passed`, every own check passed, signoff/pending empty, and the views in
 build/views (record of [run 010](runs/010-release.rst)). The outline and the
-pins are frozen for chip integration from that commit on. Later commits add
-only run records and this section.
+pins are frozen for chip integration from that commit on. The commits up to
+c8517f2 add only run records and this section; release 1.1 follows, and
+`make signoff` still rebuilds release 1.0 exactly (runs 012 and 013).
 
 ## Documents
 
