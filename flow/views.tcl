@@ -9,7 +9,8 @@ set views_dir [file normalize [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIE
 file mkdir $views_dir
 set stem $views_dir/lenoir_boa
 set ::clock_tree_built 1
-set layout [file normalize [expr {[info exists ::env(VIEWS_ODB)] ? $::env(VIEWS_ODB) : "$build_dir/final.odb"}]]
+set layout_name [expr {[info exists ::env(VIEWS_ODB)] ? $::env(VIEWS_ODB) : "build/flow/final.odb"}]
+set layout [file normalize [file join $project_root $layout_name]]
 read_db $layout
 
 # The tools write no line naming the script, so one is added in each format's own comment syntax.
@@ -17,7 +18,7 @@ proc label {path format} {
     set channel [open $path]
     set text [read $channel]
     close $channel
-    set note "Written by flow/views.tcl from [string range $::layout [string length $::project_root/] end]"
+    set note "Written by flow/views.tcl from $::layout_name"
     switch $format {
         hash { set text "# $note\n$text" }
         slash { set text "// $note\n$text" }
@@ -48,6 +49,42 @@ proc read_corner_libraries {corner} {
 
 if {$view eq "abstract"} {
     write_abstract_lef -bloat_occupied_layers $stem.lef
+
+    # write_abstract_lef blocks each occupied layer only as far as the block's shapes reach, which leaves a strip
+    # along the east edge open to the chip's router. Its obstructions are written again over the whole die on the same
+    # layers, with the pin shapes cut out.
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set microns [expr {double([$block getDbUnitsPerMicron])}]
+    set channel [open $stem.lef]
+    set text [read $channel]
+    close $channel
+    if {![regexp {\n  OBS\n.*?\n  END\n} $text written]} { fail "$stem.lef holds no obstructions" }
+
+    set obstructions "\n  OBS\n"
+    foreach {line layer} [regexp -all -inline -line {^\s*LAYER (\S+) ;} $written] {
+        set cover [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+        foreach bterm [$block getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[[$box getTechLayer] getName] ne $layer} { continue }
+                    set pin [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    set cover [odb::subtractSet $cover $pin]
+                }
+            }
+        }
+        append obstructions "    LAYER $layer ;\n"
+        foreach rect [odb::getRectangles $cover] {
+            set corners [lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] { expr {$value / $microns} }]
+            append obstructions "      RECT  [join $corners] ;\n"
+        }
+    }
+    append obstructions "  END\n"
+
+    set channel [open $stem.lef.tmp w]
+    puts -nonewline $channel [string map [list $written $obstructions] $text]
+    close $channel
+    file rename -force $stem.lef.tmp $stem.lef
     label $stem.lef hash
     write_verilog $stem.v
     label $stem.v slash

@@ -121,8 +121,18 @@ def break_copy(lef, kind, folder):
         end = start + 2
         while lines[end].split()[:1] == ["RECT"]:
             end += 1
-        note = f"the {lines[start + 1].split()[1]} obstruction removed"
-        del lines[start + 1:end]
+        layer = lines[start + 1].split()[1]
+        if kind == "obstruction":
+            note = f"the {layer} obstruction removed"
+            del lines[start + 1:end]
+        else:
+            east = max(float(lines[index].split()[3]) for index in range(start + 2, end))
+            for index in range(start + 2, end):
+                words = lines[index].split()
+                if float(words[3]) == east:
+                    words[3] = f"{east - BREAK_SHIFT_MICRONS:.10g}"
+                    lines[index] = f"      {' '.join(words)}\n"
+            note = f"the {layer} obstruction pulled back by {BREAK_SHIFT_MICRONS:g} um from x = {east:g} um"
     path = Path(folder) / f"lenoir_boa_break_{kind}.lef"
     path.parent.mkdir(parents=True, exist_ok=True)
     path.write_text("".join(lines))
@@ -176,8 +186,9 @@ def main():
     parser = argparse.ArgumentParser(description="Compares a LEF abstract with the GDS of the same block.")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--gds", required=True)
-    parser.add_argument("--break", dest="break_kind", choices=["pin", "obstruction"],
-                        help="check a copy of the LEF with one pin moved or one obstruction removed, which must fail")
+    parser.add_argument("--break", dest="break_kind", choices=["pin", "obstruction", "cover"],
+                        help="check a copy of the LEF with one pin moved, one obstruction removed or one obstruction "
+                             "pulled back from its east end, which must fail")
     parser.add_argument("--work-dir", default="build/lef_check")
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
@@ -262,6 +273,7 @@ def main():
           f"labels {', '.join(f'{metal} {sum(map(len, labels[metal].values()))}' for metal in METALS if labels[metal])}")
 
     # SHAPES UNDER OBSTRUCTIONS
+    used = set()
     for layer in macro["obstructions"]:
         if layer not in METALS:
             problems.append(f"obstruction on {layer}, which is no metal layer of the kit")
@@ -269,6 +281,8 @@ def main():
         number = layers[f"{metal}.drawing"][0]
         indexes = [index for index in layout.layer_indexes() if layout.get_info(index).layer == number]
         shapes = sum(flat_count(layout, top.cell_index(), index, {}) for index in indexes)
+        if shapes:
+            used.add(metal)
         cover = boxes(macro["obstructions"].get(metal, []) + [box for _, box in pin_rects.get(metal, [])])
         outside = uncovered(layout, top, indexes, cover, arguments.threads) if shapes else db.Region()
         sources = ", ".join(str(layout.get_info(index)) for index in indexes) or f"{number}/*"
@@ -281,12 +295,33 @@ def main():
                             f"no obstruction or pin of the LEF, the first at {microns(first.bbox(), dbu)}, all within "
                             f"{microns(outside.bbox(), dbu)}")
 
+    # DIE COVERAGE
+    # The chip's router may use a layer of the block only to reach its pins, so every layer that the LEF or the
+    # GDS uses must be closed over the whole die by obstructions and pins together.
+    ports = {}
+    for pin in macro["pins"].values():
+        for layer, box in pin["rects"]:
+            ports.setdefault(layer, []).append(box)
+    rank = {metal: index for index, metal in enumerate(METALS)}
+    for layer in sorted(set(macro["obstructions"]) | set(ports) | used, key=lambda name: (rank.get(name, 99), name)):
+        obstructions = macro["obstructions"].get(layer, [])
+        blocked = boxes(obstructions)
+        gap = db.Region(die) - blocked - boxes(ports.get(layer, []))
+        gap.merge()
+        print(f"{layer} cover: {len(obstructions)} obstruction rects of {blocked.area() * dbu * dbu:.3f} um2 and "
+              f"{len(ports.get(layer, []))} pin rects leave {gap.area() * dbu * dbu:.3f} um2 of the die open")
+        if not gap.is_empty():
+            largest = max(gap.each(), key=lambda polygon: polygon.area())
+            problems.append(f"{layer}: {gap.area() * dbu * dbu:.3f} um2 of the die lie under no obstruction or pin "
+                            f"of the LEF, {gap.count()} pieces within {microns(gap.bbox(), dbu)}, the largest at "
+                            f"{microns(largest.bbox(), dbu)}")
+
     for problem in problems[:MAX_REPORTED]:
         print(f"LEF-GDS-ERROR: {problem}")
     if len(problems) > MAX_REPORTED:
         print(f"LEF-GDS-ERROR: {len(problems) - MAX_REPORTED} more")
     if problems:
-        print(f"LEF check FAIL: {len(problems)} mismatches between {Path(lef_path).name} and {Path(arguments.gds).name}")
+        print(f"LEF check FAIL: {len(problems)} problems with {Path(lef_path).name} against {Path(arguments.gds).name}")
         return 1
     print(f"LEF check PASS: {Path(lef_path).name} matches {Path(arguments.gds).name}")
     return 0
