@@ -6,7 +6,9 @@ working concrete cases through it. Each finding below holds a failing case,
 its severity, the fix taken into the specification, and the test or run that
 covers it. A second reading of the plan added the findings DR-12 to DR-15,
 and the review of the memory test (release 1.1), before its RTL was written,
-added DR-16 to DR-22.
+added DR-16 to DR-22. Two reviews of the revised memory test patch of
+release 1.2, before its layout, added DR-23 to DR-26, each shown by a
+failing simulation.
 The state column gives the outcome of the last run of that test on the
 committed design.
 
@@ -217,4 +219,56 @@ committed design.
        specification gives the check: write MEMTEST with only SELECT set and
        read it back; release 1.0 returns zero.
      - ``memtest_modes`` run: the read-back of MEMTEST.
+     - passes
+   * - DR-23
+     - With the test registers behind their clock gate, the drain count keeps
+       its end value while ENABLE is clear. When ENABLE is cleared and set
+       again, ACTIVE rises in the next cycle, and a pass whose frame ended
+       with the write then reads the banks while they are on their BIST pins.
+     - high
+     - ACTIVE waits for ENABLE to be set before it looks at the drain count,
+       which the write that sets ENABLE clears.
+     - ``memtest_modes`` run: ENABLE cleared and set again at once, and set,
+       cleared during the drain and set; MEMTEST and MEM_READ read inside the
+       32 cycles must show ACTIVE low and zero. The run failed on the patch
+       before the fix (MEMTEST read 0x105 within 32 cycles of the write).
+     - passes
+   * - DR-24
+     - The test registers' read data joins the holding register one cycle
+       after the acknowledge rises. A core reset in that cycle clears the
+       merge, so a read of a test register acknowledged across the reset
+       returns zero where release 1.1 returned the value before the reset.
+     - low
+     - The specification states it: such a read returns zero, the value of
+       every test register after the reset, and the controller restarts the
+       march after a core reset. The review's sweep of reset times at
+       137 MHz and 50 MHz never placed a reset in that cycle; it was reached
+       with a core clock of 8.5 ns and 10 ns.
+     - Review simulation with a 10 ns core clock, run outside the bench; no
+       bench case.
+     - specified
+   * - DR-25
+     - The selects follow ACTIVE's next value, so the selected word changes
+       when ACTIVE rises at the end of the drain, with no register access. A
+       read of MEM_READ performed in the cycle before returned part of the
+       newly selected word, not zero, and a read in ACTIVE's first cycle met
+       bits 47 and 45:32 still holding an earlier session's values; in both
+       the word changed within the two cycles that the constraints allow.
+     - high
+     - A read of MEM_READ returns the word only if ACTIVE was high when it
+       was performed, and the gate of the bits that only the test reads opens
+       on ACTIVE's next value, so the word is settled on the edge on which
+       ACTIVE rises.
+     - ``memtest_modes`` run: MEM_READ reads swept over the rise of ACTIVE,
+       each zero or the macro's last word; ``read_word_held`` assertion.
+     - passes
+   * - DR-26
+     - The ``read_word_held`` assertion judged every read of a test register,
+       so a MEMTEST poll that joined in ACTIVE's first cycle, or one before
+       the selected macro was ever read, made it fire with nothing wrong.
+     - low
+     - The assertion judges reads of MEM_READ performed while ACTIVE is high
+       and compares four-state values.
+     - ``memtest_modes`` and ``march`` runs, and ``make assertions``, which
+       shows the assertion fire on a copy whose selects toggle.
      - passes

@@ -210,10 +210,12 @@ SRAM test
 
 Release 1.0 gives the chip no access to the four SRAMs: scan does not reach
 them and their BIST ports are tied off, so they are exercised only through
-normal operation. Release 1.1 adds the memory test of the specification
+normal operation. Release 1.2 adds the memory test of the specification
 ("Memory test"), which drives each macro's BIST port from registers and reads
-every word back through the register port. Scan still does not reach the
-macros.
+every word back through the register port. Release 1.1 had the same register
+interface and was not signed off. Scan still does not reach the macros. With
+the mode never entered, the test registers' clock gate stays closed and the
+read registers' select gates hold the long read wires at zero.
 
 The chip's test controller runs it through the register port alone:
 
@@ -243,18 +245,20 @@ What stays uncovered:
   show only at back-to-back accesses at 137 MHz (write recovery, read after
   write on the same column) are not covered;
 - the write mask is tied high, so the mask inputs are not tested;
-- A_BIST_EN has no timing check in the macro's Liberty view and is not
-  timed; the mode changes only while no access is under way, which an RTL
-  assertion holds in simulation.
+- A_BIST_EN is a quasi-static mode select with no timing check in the
+  macro's Liberty view, so it is untimed and the ECO's constraints set
+  nothing on it; the mode changes only while neither port of a macro is
+  enabled, which the ``change_over`` assertions of the bank and queue units
+  hold in every simulation (``make assertions`` shows them fail on an RTL
+  copy that breaks the rule).
 
 Views
 -----
 
 ``make views`` writes every view of release 1.0 into build/views from the
-routed database of the run. Release 1.1's views are written the same way,
-one session each, from the ECO's routed database into build/eco/views, with
-the ECO's constraints (eco/memtest.sdc) added to each mode's SDC; the table
-gives release 1.0's sizes.
+routed database of the run. The views of the memory test ECO are written
+the same way, one session each, from the ECO's routed database into
+build/eco/views; the table gives release 1.0's sizes.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +271,8 @@ gives release 1.0's sizes.
        layouts, copied
      - 39.3 MB
    * - ``lenoir_boa.lef``
-     - OpenROAD ``write_abstract_lef -bloat_occupied_layers``
+     - OpenROAD ``write_abstract_lef``, its obstructions then replaced by the
+       whole die on each layer from Metal1 to TopMetal1 less that layer's pins
      - 51 kB
    * - ``lenoir_boa.v``
      - OpenROAD ``write_verilog``, the routed netlist with fill left out
@@ -327,10 +332,13 @@ and datatype numbers from the kit's KLayout layer properties. The macro's
 size must equal the die (the GDS ``prBoundary`` shape), every LEF pin
 rectangle must be covered by GDS pin shapes of its layer and hold the pin's
 text label, and every shape on Metal1 to TopMetal2 of the flattened GDS must
-lie under an obstruction or a pin of its own layer. The current views pass
-with 310 pins and 6.8 million shapes compared. The obstructions end at
-x = 2,530.08 um, where the block's shapes end, so a strip 17.22 um wide along
-the east edge is open to the chip's routing on every layer.
+lie under an obstruction or a pin of its own layer. On every layer that
+carries obstructions or pins, these must also cover the whole die, so that
+the chip can reach the block on those layers only at its pins. Release 1.1's
+LEF fails that part: its obstructions ended at x = 2,530.08 um, where the
+block's shapes end, and left a strip 17.22 um wide along the east edge open
+on Metal1 to TopMetal1. ``make lef-check BREAK=cover`` checks a copy with one
+layer's obstructions pulled back from the east edge, which must fail.
 
 What was not checked
 --------------------

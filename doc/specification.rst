@@ -435,12 +435,21 @@ ignore writes, and its BIST inputs are tied off.
 We use each macro's BIST port for the test. While A_BIST_EN is high the macro
 takes its address, data, enables and clock from the BIST pins in place of the
 functional ones, so the functional pins and the logic ahead of them stay as
-in release 1.0. A_BIST_CLK is joined to the macro's A_CLK net, which keeps the
-early SRAM clock branch for both ports, and A_BIST_BM is tied high, so a test
-write sets the whole word. A test read, like a functional read, lands in the
-read register beside the macro. The BIST pins have the same setup and hold
+in release 1.0. A_BIST_CLK comes from the macro's A_CLK net, the early SRAM
+clock branch, through a clock gate that is open while ENABLE is set, so the
+BIST clock runs from before ACTIVE rises until after it falls and both clocks
+run when the port changes over. A_BIST_BM is tied high, so a test write sets
+the whole word. A test read, like a functional read, lands in the read
+register beside the macro. The BIST pins have the same setup and hold
 constraints as the functional pins, about 1.0 ns of hold on data and 0.85 ns
-on the address at the slow corner, which the early branch again provides.
+on the address at the slow corner, which the early branch again provides; the
+test registers that drive them are clocked through their own gate, which
+delays them about as much as the BIST clock's gate delays the macro.
+
+The tracker reads only bits 46, 31:16 and 15:0 of a bank entry. The read
+registers of the other bits (47 and 45:32) serve the memory test alone and
+take their clock through a gate that is open from the edge on which ACTIVE
+rises to the edge on which it falls.
 
 Normal use
 ~~~~~~~~~~
@@ -468,23 +477,50 @@ cycle. The word read is in the macro's read register three cycles after the
 write is performed, well before the next access can be performed.
 MEM_READ_LOW and MEM_READ_HIGH show the read register of the selected macro,
 that is, the word of that macro's last read; a test write leaves it unchanged.
-The read registers lie along the whole macro row and the register file at its
-west end, so the test module registers the selected word once more on its
-way, a cycle that the time between two accesses covers many times over.
 While ACTIVE is low, writes of MEM_ACCESS and MEM_DATA0 to MEM_DATA2 are stored
-and start nothing, and MEM_READ_LOW and MEM_READ_HIGH read zero. SELECT may be
+and start nothing, and reads of MEM_READ_LOW and MEM_READ_HIGH return zero;
+what counts is the value of ACTIVE in the cycle that the read is performed. SELECT may be
 changed while ACTIVE is high; the next access and the read registers then
 refer to the newly selected macro.
 
+Each read register bit is ANDed with its macro's select (ACTIVE and SELECT
+naming that macro, from a register) beside the macro, and the four gated
+words are ORed, so only the selected word crosses the macro row towards the
+register file at its west end, and the long wires stay still outside the
+mode. The register file
+loads its read data register as in release 1.0 when a read is performed, with
+zero for the test addresses, and the test module's read data joins in the
+next cycle through the register's hold term. The released load path keeps its
+gates. The acknowledge rises with the load, so the test data lands one
+``clk_core`` period (7.3 ns) after it and reaches ``reg_port`` within the
+crossing bound of another period. ``reg_port`` reads the register on the
+``clk_reg`` edge after the acknowledge has passed both stages of its
+synchronizer, at least two ``clk_reg`` periods (40 ns) after it rises, so the
+word is stable by then. This holds while ``clk_reg`` is slower than
+``clk_core``. The selects and the gated read registers take their values on the
+edge on which ACTIVE rises, and while ACTIVE is high the selected word changes
+only with a test read or a write of MEMTEST, each at least one register access
+(about 55 core cycles) before the next read. A read of MEM_READ_LOW or
+MEM_READ_HIGH performed while ACTIVE is high therefore finds the word stable
+for two cycles before it joins, and the paths from the read registers and the
+selects to the register file are constrained over two cycles. The
+``read_word_held`` assertion of the test module holds this in every
+simulation.
+
+The test registers take their clock through a clock gate of their own. It is
+open while ENABLE is set, and in the cycle of a register access to 0x18 to
+0x1E and the cycle after a read of one of them. The drain count keeps its
+value while the gate is closed, and the write that sets ENABLE clears it.
+
 ACTIVE switches each macro between its two ports through A_BIST_EN, which the
-macro's Liberty view gives no timing check. The switch is safe because both
-A_MEN and A_BIST_MEN are low in the cycles before and after ACTIVE changes:
-no functional access can be under way when it rises or after it falls, and a
-test access is started only while it is high. An assertion in the bank and
-queue units holds this rule in every simulation. The path to A_BIST_EN stays
-untimed: the ECO's constraints set a bound of one period on it, but OpenSTA
-does not take a pin without a check as an endpoint (STA-1551), so the bound
-has no effect.
+macro's Liberty view gives no timing check. A_BIST_EN is a quasi-static mode
+select and is untimed; no delay constraint can apply at a pin without a check.
+The switch is safe because both A_MEN and A_BIST_MEN are low in the cycles
+before and after ACTIVE changes: no functional access can be under way when it
+rises or after it falls, and a test access is started only while it is high.
+The ``change_over`` assertions in the bank and queue units hold this rule in
+every simulation, and ``make assertions`` shows them fail on an RTL copy in
+which ACTIVE may rise while a pass reads the banks.
 
 The ID register keeps its release 1.0 value, because the released registers
 are unchanged. A controller tells release 1.1 by writing MEMTEST with only
@@ -602,15 +638,20 @@ the macro being written undefined, because its address and data registers
 clear at the same time; every other macro keeps every word. The controller
 restarts the march after a core reset. A register access meeting a
 core reset lands exactly once, as for any register; a MEM_ACCESS write
-performed after the reset finds ACTIVE low and starts nothing.
+performed after the reset finds ACTIVE low and starts nothing. A read of a
+test register whose acknowledge is followed at once by a core reset, in the
+cycle before its data join the holding register, returns zero, the value of
+every test register after the reset.
 
 The register port reset leaves the core, and so the mode, as they are. A
 memory access under way when ``rst_reg_n`` falls may or may not have been
 performed; if it was, the word was read or written. The access after the
 reset is held until the synchronizer releases, and is then performed once.
 
-The new registers are scan flops on ``clk_core`` in a chain of their own
-domain, and their clock comes from the existing ``clk_core`` tree.
+The new registers are scan flops on ``clk_core``. They join the ends of the
+eight core chains, shared so that the chains stay within one flop of each
+other, and their clock comes from the existing ``clk_core`` tree, through the
+test module's clock gate for the test registers.
 
 Clocks, resets and modes
 ------------------------
@@ -761,6 +802,17 @@ The core height is a whole number of rows and its width five times that. The
 SRAM row uses 2,026 um of the core width; the rest is split among the three
 pin gaps in proportion to their pin counts. The macros have halos of 9.6 um
 at the sides and 7.56 um to the north.
+
+Release 1.0's final layout keeps signoff's utilisation at or below 70%, which
+leaves room for routing and for an ECO. The memory test is such an ECO: its
+cells go into the frozen outline, among release 1.0's placed and routed cells,
+so the bar cannot guard its routability any more, and the final floorplan
+check reports its utilisation without judging it. The ECO's layout is held
+instead to what the bar stands for: its global route of the new and changed
+nets leaves no overflow (the route stage stops otherwise), its detailed route
+ends with no marker and every net routed (signoff's drc and routing checks),
+and the densest 50 um bin that holds a new cell is reported beside the
+densest bin of release 1.0's cells.
 
 The lane count was set at the first synthesis (run 001): a lane costs about
 4,090 logic cells, and four lanes placed 33,658 cells, nearest the planned

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/lenoir_boa.sv b/rtl/lenoir_boa.sv
 --- rtl/lenoir_boa.sv
 +++ rtl/lenoir_boa.sv
-@@ -63,6 +63,31 @@
+@@ -63,6 +63,35 @@
      .rst_out_n (reg_rst_n)
    );
  
@@ -13,15 +13,19 @@ diff -ruN a/rtl/lenoir_boa.sv b/rtl/lenoir_boa.sv
 +  logic [7:0]  access_address;
 +  logic [15:0] access_data;
 +  logic [31:0] read_extra;
++  logic        bist_clock;
 +  logic        test_active;
 +  logic [3:0]  test_enable;
 +  logic        test_write;
 +  logic        test_read;
 +  logic [7:0]  test_address;
 +  logic [47:0] test_data;
++  logic [3:0]  read_select;
++  logic        capture_enable;
 +  logic [47:0] bank_a_read;
 +  logic [47:0] bank_b_read;
 +  logic [63:0] queue_read;
++  logic [47:0] macro_word;
 +  logic [8:0]  fetch_pointer;
 +  logic [8:0]  commit_pointer;
 +  logic        read_request;
@@ -33,7 +37,7 @@ diff -ruN a/rtl/lenoir_boa.sv b/rtl/lenoir_boa.sv
    // REGISTER PORT AND FILE
    logic        core_req;
    logic        core_ack;
-@@ -110,7 +135,7 @@
+@@ -110,7 +139,7 @@
      if (!core_rst_n) begin
        frame_start <= 1'b0;
      end else begin
@@ -42,7 +46,7 @@ diff -ruN a/rtl/lenoir_boa.sv b/rtl/lenoir_boa.sv
      end
    end
  
-@@ -138,7 +163,12 @@
+@@ -138,7 +167,12 @@
      .drv_amplitude    (drv_amplitude),
      .threshold        (threshold),
      .start_center     (start_center),
@@ -56,7 +60,7 @@ diff -ruN a/rtl/lenoir_boa.sv b/rtl/lenoir_boa.sv
    );
  
    // ROW LANES
-@@ -163,7 +193,7 @@
+@@ -163,7 +197,7 @@
  
      clock_gate u_lane_gate (
        .clk       (clk_core),
@@ -65,7 +69,7 @@ diff -ruN a/rtl/lenoir_boa.sv b/rtl/lenoir_boa.sv
        .scan_en   (scan_en),
        .gated_clk (lane_clk)
      );
-@@ -176,7 +206,7 @@
+@@ -176,7 +210,7 @@
        .pix_row_last    (pix_row_last),
        .pix_frame_first (pix_frame_first),
        .pix_frame_last  (pix_frame_last),
@@ -74,24 +78,28 @@ diff -ruN a/rtl/lenoir_boa.sv b/rtl/lenoir_boa.sv
        .threshold       (threshold),
        .start_center    (start_center),
        .center          (center),
-@@ -278,7 +308,15 @@
+@@ -278,7 +312,19 @@
      .result_breakoff  (result_breakoff),
      .result_drops     (result_drops),
      .result_necks     (result_necks),
 -    .result_neck_min  (result_neck_min)
 +    .result_neck_min  (result_neck_min),
++    .scan_en          (scan_en),
++    .bist_clock       (bist_clock),
 +    .test_active      (test_active),
++    .capture_enable   (capture_enable),
 +    .test_enable      (test_enable[1:0]),
 +    .test_write       (test_write),
 +    .test_read        (test_read),
 +    .test_address     (test_address),
 +    .test_data        (test_data),
++    .read_select      (read_select[1:0]),
 +    .bank_a_read      (bank_a_read),
 +    .bank_b_read      (bank_b_read)
    );
  
    clock_gate u_tracking_gate (
-@@ -333,8 +371,47 @@
+@@ -333,8 +379,55 @@
      .rec_valid    (rec_valid),
      .rec_data     (rec_data),
      .rec_ready    (rec_ready),
@@ -99,12 +107,14 @@ diff -ruN a/rtl/lenoir_boa.sv b/rtl/lenoir_boa.sv
 -    .rolled_back  (rolled_back)
 +    .queue_level    (queue_level),
 +    .rolled_back    (rolled_back),
++    .bist_clock     (bist_clock),
 +    .test_active    (test_active),
 +    .test_enable    (test_enable[3:2]),
 +    .test_write     (test_write),
 +    .test_read      (test_read),
 +    .test_address   (test_address),
 +    .test_data      (test_data[31:0]),
++    .read_select    (read_select[3:2]),
 +    .queue_read     (queue_read),
 +    .fetch_pointer  (fetch_pointer),
 +    .commit_pointer (commit_pointer),
@@ -114,9 +124,14 @@ diff -ruN a/rtl/lenoir_boa.sv b/rtl/lenoir_boa.sv
 +  );
 +
 +  // MEMORY TEST
++  // Each read register is gated with its select beside its macro, so only the selected word, or zero outside the
++  // mode, runs along the macro row to the register file.
++  assign macro_word = bank_a_read | bank_b_read | {16'd0, queue_read[31:0]} | {16'd0, queue_read[63:32]};
++
 +  memory_test u_memtest (
 +    .clk            (clk_core),
 +    .rst_n          (core_rst_n),
++    .scan_en        (scan_en),
 +    .perform        (perform),
 +    .access_write   (access_write),
 +    .access_address (access_address),
@@ -129,9 +144,10 @@ diff -ruN a/rtl/lenoir_boa.sv b/rtl/lenoir_boa.sv
 +    .flight_macro   (flight_macro),
 +    .flight_capture (flight_capture),
 +    .hold_pixels    (test_hold),
-+    .bank_a_read    (bank_a_read),
-+    .bank_b_read    (bank_b_read),
-+    .queue_read     (queue_read),
++    .read_select    (read_select),
++    .capture_enable (capture_enable),
++    .macro_word     (macro_word),
++    .bist_clock     (bist_clock),
 +    .test_active    (test_active),
 +    .test_enable    (test_enable),
 +    .test_write     (test_write),
@@ -144,18 +160,19 @@ diff -ruN a/rtl/lenoir_boa.sv b/rtl/lenoir_boa.sv
 diff -ruN a/rtl/memory_test.sv b/rtl/memory_test.sv
 --- rtl/memory_test.sv
 +++ rtl/memory_test.sv
-@@ -0,0 +1,156 @@
+@@ -0,0 +1,217 @@
 +// Memory test mode: register access to every word of the four macros through their BIST ports.
 +module memory_test (
 +  input  logic        clk,
 +  input  logic        rst_n,
++  input  logic        scan_en,
 +
 +  // REGISTER ACCESS
 +  input  logic        perform,
 +  input  logic        access_write,
 +  input  logic [7:0]  access_address,
 +  input  logic [15:0] access_data,
-+  output logic [31:0] read_extra,       // read data of the test registers, zero elsewhere
++  output logic [31:0] read_extra,       // zero outside the cycle after a read of a test register
 +
 +  // BLOCK STATE
 +  input  logic        pass_busy,
@@ -167,11 +184,12 @@ diff -ruN a/rtl/memory_test.sv b/rtl/memory_test.sv
 +  output logic        hold_pixels,
 +
 +  // READ REGISTERS BESIDE THE MACROS
-+  input  logic [47:0] bank_a_read,
-+  input  logic [47:0] bank_b_read,
-+  input  logic [63:0] queue_read,
++  output logic [3:0]  read_select,      // bank A, bank B, queue low, queue high
++  output logic        capture_enable,   // the gate of the read registers that only the test reads
++  input  logic [47:0] macro_word,       // the selected read register, zero outside the mode
 +
 +  // BIST PORTS
++  output logic        bist_clock,
 +  output logic        test_active,
 +  output logic [3:0]  test_enable,      // bank A, bank B, queue low, queue high
 +  output logic        test_write,
@@ -192,8 +210,34 @@ diff -ruN a/rtl/memory_test.sv b/rtl/memory_test.sv
 +  // A frame whose last pixel meets the ENABLE write swaps at most LANES + 12 cycles later.
 +  localparam logic [4:0] DRAIN_CYCLES = 5'd31;
 +
++  // CLOCK GATE
++  // The test registers take a clock only in the mode and for accesses to their own addresses. Outside the mode
++  // the drain count is left where it stopped; the write that sets ENABLE clears it, and ACTIVE waits for ENABLE
++  // to be set before it looks at the count.
++  logic enable;
++  logic merge;
++  logic own_access;
++  logic register_clock;
++
++  assign own_access = perform && access_address >= ADDR_MEMTEST && access_address <= ADDR_MEM_READ_HIGH;
++
++  clock_gate u_gate (
++    .clk       (clk),
++    .enable    (enable || own_access || merge),
++    .scan_en   (scan_en),
++    .gated_clk (register_clock)
++  );
++
++  // The macros' BIST clock runs while ENABLE is set, from before ACTIVE rises until it has fallen, so that the
++  // port change-over finds both clocks running.
++  clock_gate u_bist_gate (
++    .clk       (clk),
++    .enable    (enable),
++    .scan_en   (scan_en),
++    .gated_clk (bist_clock)
++  );
++
 +  // REGISTERS
-+  logic       enable;
 +  logic [1:0] select;
 +  logic [4:0] drain;
 +  logic       enable_next;
@@ -206,7 +250,7 @@ diff -ruN a/rtl/memory_test.sv b/rtl/memory_test.sv
 +  assign enable_next = (write_access && access_address == ADDR_MEMTEST) ? access_data[0] : enable;
 +  assign queue_idle = fetch_pointer == commit_pointer && !read_request && !flight_macro && !flight_capture;
 +
-+  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge register_clock or negedge rst_n) begin
 +    if (!rst_n) begin
 +      enable <= 1'b0;
 +      select <= '0;
@@ -235,7 +279,14 @@ diff -ruN a/rtl/memory_test.sv b/rtl/memory_test.sv
 +  // MODE
 +  // The pixel port is closed as soon as the mode is asked for. The macros change over only once the lanes have
 +  // drained, no pass runs and no committed record is left in the queue macros, so no functional access can follow.
-+  always_ff @(posedge clk or negedge rst_n) begin
++  logic       active_next;
++  logic [1:0] select_next;
++
++  assign active_next = enable_next && (test_active || (enable && drain == DRAIN_CYCLES && !pass_busy && queue_idle));
++  assign capture_enable = active_next;
++  assign select_next = (write_access && access_address == ADDR_MEMTEST) ? access_data[2:1] : select;
++
++  always_ff @(posedge register_clock or negedge rst_n) begin
 +    if (!rst_n) begin
 +      drain <= '0;
 +      test_active <= 1'b0;
@@ -246,7 +297,7 @@ diff -ruN a/rtl/memory_test.sv b/rtl/memory_test.sv
 +        drain <= drain + 5'd1;
 +      end
 +
-+      test_active <= enable_next && (test_active || (drain == DRAIN_CYCLES && !pass_busy && queue_idle));
++      test_active <= active_next;
 +    end
 +  end
 +
@@ -255,7 +306,7 @@ diff -ruN a/rtl/memory_test.sv b/rtl/memory_test.sv
 +
 +  // ACCESS STROBES
 +  // Each macro's enable has a register of its own, so a core reset can only end an access, never start one.
-+  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge register_clock or negedge rst_n) begin
 +    if (!rst_n) begin
 +      test_enable <= '0;
 +    end else begin
@@ -266,23 +317,36 @@ diff -ruN a/rtl/memory_test.sv b/rtl/memory_test.sv
 +  end
 +
 +  // READ DATA
-+  // The selected word is registered before the read decode, because the read registers lie along the whole
-+  // macro row and the register file sits at its west end. The register carries data only and has no reset.
-+  logic [47:0] macro_word;
-+  logic [47:0] read_word;
++  // The register file takes the test's read data one cycle after the read is performed, while the read
++  // registers hold the word of the last test read.
 +  logic [31:0] read_value;
 +
-+  always_comb begin
-+    case (select)
-+      2'd0:    macro_word = bank_a_read;
-+      2'd1:    macro_word = bank_b_read;
-+      2'd2:    macro_word = {16'd0, queue_read[31:0]};
-+      default: macro_word = {16'd0, queue_read[63:32]};
-+    endcase
++  // The selects are registered copies of ACTIVE and SELECT, decoded, so that each starts at a register beside
++  // its macro's read registers.
++  always_ff @(posedge register_clock or negedge rst_n) begin
++    if (!rst_n) begin
++      read_select <= '0;
++    end else begin
++      for (int macro = 0; macro < 4; macro++) begin
++        read_select[macro] <= active_next && select_next == 2'(macro);
++      end
++    end
 +  end
 +
-+  always_ff @(posedge clk) begin
-+    read_word <= test_active ? macro_word : '0;
++  // A read of MEM_READ_LOW or MEM_READ_HIGH returns the selected word only if ACTIVE was high when it was
++  // performed. The word is then stable from the edge on which ACTIVE rose, when the selects and the gated read
++  // registers took their values.
++  logic word_read;
++
++  always_ff @(posedge register_clock or negedge rst_n) begin
++    if (!rst_n) begin
++      merge <= 1'b0;
++      word_read <= 1'b0;
++    end else begin
++      merge <= own_access && !access_write;
++      word_read <= own_access && !access_write && test_active
++                   && (access_address == ADDR_MEM_READ_LOW || access_address == ADDR_MEM_READ_HIGH);
++    end
 +  end
 +
 +  always_comb begin
@@ -292,19 +356,32 @@ diff -ruN a/rtl/memory_test.sv b/rtl/memory_test.sv
 +      ADDR_MEM_DATA0:     read_value = {16'd0, test_data[15:0]};
 +      ADDR_MEM_DATA1:     read_value = {16'd0, test_data[31:16]};
 +      ADDR_MEM_DATA2:     read_value = {16'd0, test_data[47:32]};
-+      ADDR_MEM_READ_LOW:  read_value = read_word[31:0];
-+      ADDR_MEM_READ_HIGH: read_value = {16'd0, read_word[47:32]};
++      ADDR_MEM_READ_LOW:  read_value = word_read ? macro_word[31:0] : '0;
++      ADDR_MEM_READ_HIGH: read_value = word_read ? {16'd0, macro_word[47:32]} : '0;
 +      default:            read_value = '0;
 +    endcase
 +  end
 +
-+  assign read_extra = (perform && !access_write) ? read_value : '0;
++  assign read_extra = merge ? read_value : '0;
++
++  // READ WORD HOLD
++  // The constraints give the paths from the read registers and the selects to the register file two cycles, so
++  // the selected word must not change in the cycle before it joins a read. This register serves the assertion
++  // alone.
++  logic [47:0] word_before;
++
++  always_ff @(posedge clk) begin
++    word_before <= macro_word;
++    if (rst_n) begin
++      read_word_held : assert (!word_read || macro_word === word_before);
++    end
++  end
 +
 +endmodule
 diff -ruN a/rtl/profile_banks.sv b/rtl/profile_banks.sv
 --- rtl/profile_banks.sv
 +++ rtl/profile_banks.sv
-@@ -34,7 +34,17 @@
+@@ -34,7 +34,21 @@
    output logic [8:0]              result_breakoff,
    output logic [7:0]              result_drops,
    output logic [7:0]              result_necks,
@@ -312,23 +389,28 @@ diff -ruN a/rtl/profile_banks.sv b/rtl/profile_banks.sv
 +  output logic [15:0]             result_neck_min,
 +
 +  // MEMORY TEST
++  input  logic                    scan_en,
++  input  logic                    bist_clock,
 +  input  logic                    test_active,
++  input  logic                    capture_enable,
 +  input  logic [1:0]              test_enable,      // this unit's macros
 +  input  logic                    test_write,
 +  input  logic                    test_read,
 +  input  logic [7:0]              test_address,
 +  input  logic [47:0]             test_data,
++  input  logic [1:0]              read_select,      // bank A, bank B
 +  output logic [ENTRY_BITS-1:0]   bank_a_read,
 +  output logic [ENTRY_BITS-1:0]   bank_b_read
  );
  
    // BANK STATE
-@@ -150,7 +160,13 @@
+@@ -150,7 +164,14 @@
      .write      (bank_a_write),
      .address    (bank_a_address),
      .write_data (word[ENTRY_BITS-1:0]),
 -    .read_data  (bank_a_data)
 +    .read_data  (bank_a_data),
++    .bist_clock   (bist_clock),
 +    .test_active  (test_active),
 +    .test_enable  (test_enable[0]),
 +    .test_write   (test_write),
@@ -338,12 +420,13 @@ diff -ruN a/rtl/profile_banks.sv b/rtl/profile_banks.sv
    );
  
    sram_256x48 u_bank_b (
-@@ -159,7 +175,13 @@
+@@ -159,17 +180,66 @@
      .write      (bank_b_write),
      .address    (bank_b_address),
      .write_data (word[ENTRY_BITS-1:0]),
 -    .read_data  (bank_b_data)
 +    .read_data  (bank_b_data),
++    .bist_clock   (bist_clock),
 +    .test_active  (test_active),
 +    .test_enable  (test_enable[1]),
 +    .test_write   (test_write),
@@ -353,10 +436,37 @@ diff -ruN a/rtl/profile_banks.sv b/rtl/profile_banks.sv
    );
  
    // The read data lands in these registers with no gate in front, because the
-@@ -169,7 +191,27 @@
-     capture_b <= bank_b_data;
-   end
- 
+   // macro's clock-to-output leaves about 2 ns of the period.
+-  always_ff @(posedge clk) begin
+-    capture_a <= bank_a_data;
+-    capture_b <= bank_b_data;
++  // Only the memory test reads the strength and the found and start-center flags (bits 47 and 45:32), so
++  // their read registers take a clock in the mode alone, from the edge on which ACTIVE rises.
++  localparam logic [ENTRY_BITS-1:0] TEST_ONLY_BITS = 48'hBFFF_0000_0000;
++
++  logic capture_clk;
++
++  clock_gate u_capture_gate (
++    .clk       (clk),
++    .enable    (capture_enable),
++    .scan_en   (scan_en),
++    .gated_clk (capture_clk)
++  );
++
++  for (genvar bit_index = 0; bit_index < ENTRY_BITS; bit_index++) begin : g_capture
++    if (TEST_ONLY_BITS[bit_index]) begin : g_test
++      always_ff @(posedge capture_clk) begin
++        capture_a[bit_index] <= bank_a_data[bit_index];
++        capture_b[bit_index] <= bank_b_data[bit_index];
++      end
++    end else begin : g_used
++      always_ff @(posedge clk) begin
++        capture_a[bit_index] <= bank_a_data[bit_index];
++        capture_b[bit_index] <= bank_b_data[bit_index];
++      end
++    end
++  end
++
 +
 +  // MODE CHANGE-OVER
 +  // A_BIST_EN has no timing check in the macro's view, so neither port of a macro may be enabled in the cycle
@@ -371,20 +481,20 @@ diff -ruN a/rtl/profile_banks.sv b/rtl/profile_banks.sv
 +    end else begin
 +      active_before <= test_active;
 +      enabled_before <= {bank_b_enable | test_enable[1], bank_a_enable | test_enable[0]};
-+      assert (test_active == active_before || ({bank_b_enable | test_enable[1], bank_a_enable | test_enable[0]} == 2'b00 && enabled_before == 2'b00));
++      change_over : assert (test_active == active_before || ({bank_b_enable | test_enable[1], bank_a_enable | test_enable[0]} == 2'b00 && enabled_before == 2'b00));
 +    end
-+  end
-+
+   end
+ 
    assign row_entry = bank_a_filling ? capture_b : capture_a;
-+  assign bank_a_read = capture_a;
-+  assign bank_b_read = capture_b;
++  assign bank_a_read = capture_a & {ENTRY_BITS{read_select[0]}};
++  assign bank_b_read = capture_b & {ENTRY_BITS{read_select[1]}};
  
    // COUNTERS AND RESULTS
    always_ff @(posedge clk or negedge rst_n) begin
 diff -ruN a/rtl/record_queue.sv b/rtl/record_queue.sv
 --- rtl/record_queue.sv
 +++ rtl/record_queue.sv
-@@ -17,14 +17,26 @@
+@@ -17,14 +17,28 @@
  
    // STATUS
    output logic [8:0]             queue_level,
@@ -392,12 +502,14 @@ diff -ruN a/rtl/record_queue.sv b/rtl/record_queue.sv
 +  output logic [15:0]            rolled_back,
 +
 +  // MEMORY TEST
++  input  logic                   bist_clock,
 +  input  logic                   test_active,
 +  input  logic [1:0]             test_enable,       // queue low, queue high
 +  input  logic                   test_write,
 +  input  logic                   test_read,
 +  input  logic [7:0]             test_address,
 +  input  logic [31:0]            test_data,
++  input  logic [1:0]             read_select,       // queue low, queue high
 +  output logic [RECORD_BITS-1:0] queue_read,
 +  output logic [8:0]             fetch_pointer,
 +  output logic [8:0]             commit_pointer,
@@ -414,7 +526,7 @@ diff -ruN a/rtl/record_queue.sv b/rtl/record_queue.sv
    logic [8:0] taken_pointer;
    logic       overflow;           // a record of this frame found the queue full
    logic       write_space;
-@@ -77,7 +89,6 @@
+@@ -77,7 +91,6 @@
    // A read waits while the labeler writes, so the request stays up until it
    // finds the macros free. Slots are reserved at request time, so a record in
    // flight always finds room in the output buffer.
@@ -422,12 +534,13 @@ diff -ruN a/rtl/record_queue.sv b/rtl/record_queue.sv
    logic [7:0] read_address;
    logic       issue;
    logic [1:0] reserved;           // requested, in flight or buffered
-@@ -123,7 +134,13 @@
+@@ -123,7 +136,14 @@
      .write      (write_now),
      .address    (queue_address),
      .write_data (record[31:0]),
 -    .read_data  (queue_data[31:0])
 +    .read_data  (queue_data[31:0]),
++    .bist_clock   (bist_clock),
 +    .test_active  (test_active),
 +    .test_enable  (test_enable[0]),
 +    .test_write   (test_write),
@@ -437,12 +550,13 @@ diff -ruN a/rtl/record_queue.sv b/rtl/record_queue.sv
    );
  
    sram_256x32 u_queue_high (
-@@ -132,7 +149,13 @@
+@@ -132,7 +152,14 @@
      .write      (write_now),
      .address    (queue_address),
      .write_data (record[63:32]),
 -    .read_data  (queue_data[63:32])
 +    .read_data  (queue_data[63:32]),
++    .bist_clock   (bist_clock),
 +    .test_active  (test_active),
 +    .test_enable  (test_enable[1]),
 +    .test_write   (test_write),
@@ -452,11 +566,11 @@ diff -ruN a/rtl/record_queue.sv b/rtl/record_queue.sv
    );
  
    // The read data lands in this register with no gate in front, because the
-@@ -141,13 +164,31 @@
+@@ -141,13 +168,31 @@
      capture <= queue_data;
    end
  
-+  assign queue_read = capture;
++  assign queue_read = capture & {{32{read_select[1]}}, {32{read_select[0]}}};
 +
 +  // MODE CHANGE-OVER
 +  // A_BIST_EN has no timing check in the macro's view, so neither port of a macro may be enabled in the cycle
@@ -471,7 +585,7 @@ diff -ruN a/rtl/record_queue.sv b/rtl/record_queue.sv
 +    end else begin
 +      active_before <= test_active;
 +      enabled_before <= {queue_enable | test_enable[1], queue_enable | test_enable[0]};
-+      assert (test_active == active_before || ({queue_enable | test_enable[1], queue_enable | test_enable[0]} == 2'b00 && enabled_before == 2'b00));
++      change_over : assert (test_active == active_before || ({queue_enable | test_enable[1], queue_enable | test_enable[0]} == 2'b00 && enabled_before == 2'b00));
 +    end
 +  end
 +
@@ -524,24 +638,26 @@ diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
    always_ff @(posedge clk) begin
      if (capture) begin
        access_write <= hold_we;
-@@ -224,10 +226,11 @@
+@@ -224,10 +226,14 @@
      endcase
    end
  
 -  // The holding register has no reset. The port reads it only after the acknowledge rises.
-+  // The holding register has no reset. The port reads it only after the acknowledge rises. The memory test
-+  // gives zero outside its own addresses.
++  // The holding register has no reset. The port reads it only after the acknowledge rises. The memory test's
++  // read data joins one cycle after the load, on the hold term, and is zero in every other cycle, so the
++  // load path keeps its gates.
    always_ff @(posedge clk) begin
      if (perform && !access_write) begin
--      core_rdata <= read_value;
-+      core_rdata <= read_value | read_extra;
+       core_rdata <= read_value;
++    end else begin
++      core_rdata <= core_rdata | read_extra;
      end
    end
  
 diff -ruN a/rtl/sram_256x32.sv b/rtl/sram_256x32.sv
 --- rtl/sram_256x32.sv
 +++ rtl/sram_256x32.sv
-@@ -5,10 +5,18 @@
+@@ -5,10 +5,19 @@
    input  logic        write,
    input  logic [7:0]  address,
    input  logic [31:0] write_data,
@@ -549,6 +665,7 @@ diff -ruN a/rtl/sram_256x32.sv b/rtl/sram_256x32.sv
 +  output logic [31:0] read_data,
 +
 +  // MEMORY TEST
++  input  logic        bist_clock,
 +  input  logic        test_active,
 +  input  logic        test_enable,
 +  input  logic        test_write,
@@ -562,7 +679,7 @@ diff -ruN a/rtl/sram_256x32.sv b/rtl/sram_256x32.sv
    RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
      .A_CLK       (clk),
      .A_MEN       (enable),
-@@ -19,14 +27,14 @@
+@@ -19,14 +28,14 @@
      .A_DLY       (1'b1),
      .A_DOUT      (read_data),
      .A_BM        ({32{1'b1}}),
@@ -574,7 +691,7 @@ diff -ruN a/rtl/sram_256x32.sv b/rtl/sram_256x32.sv
 -    .A_BIST_ADDR (8'd0),
 -    .A_BIST_DIN  (32'd0),
 -    .A_BIST_BM   (32'd0)
-+    .A_BIST_CLK  (clk),
++    .A_BIST_CLK  (bist_clock),
 +    .A_BIST_EN   (test_active),
 +    .A_BIST_MEN  (test_enable),
 +    .A_BIST_WEN  (test_write),
@@ -588,7 +705,7 @@ diff -ruN a/rtl/sram_256x32.sv b/rtl/sram_256x32.sv
 diff -ruN a/rtl/sram_256x48.sv b/rtl/sram_256x48.sv
 --- rtl/sram_256x48.sv
 +++ rtl/sram_256x48.sv
-@@ -5,10 +5,18 @@
+@@ -5,10 +5,19 @@
    input  logic        write,
    input  logic [7:0]  address,
    input  logic [47:0] write_data,
@@ -596,6 +713,7 @@ diff -ruN a/rtl/sram_256x48.sv b/rtl/sram_256x48.sv
 +  output logic [47:0] read_data,
 +
 +  // MEMORY TEST
++  input  logic        bist_clock,
 +  input  logic        test_active,
 +  input  logic        test_enable,
 +  input  logic        test_write,
@@ -609,7 +727,7 @@ diff -ruN a/rtl/sram_256x48.sv b/rtl/sram_256x48.sv
    RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
      .A_CLK       (clk),
      .A_MEN       (enable),
-@@ -19,14 +27,14 @@
+@@ -19,14 +28,14 @@
      .A_DLY       (1'b1),
      .A_DOUT      (read_data),
      .A_BM        ({48{1'b1}}),
@@ -621,7 +739,7 @@ diff -ruN a/rtl/sram_256x48.sv b/rtl/sram_256x48.sv
 -    .A_BIST_ADDR (8'd0),
 -    .A_BIST_DIN  (48'd0),
 -    .A_BIST_BM   (48'd0)
-+    .A_BIST_CLK  (clk),
++    .A_BIST_CLK  (bist_clock),
 +    .A_BIST_EN   (test_active),
 +    .A_BIST_MEN  (test_enable),
 +    .A_BIST_WEN  (test_write),

@@ -1,6 +1,7 @@
+diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
 --- tb/lenoir_boa_tb.sv
 +++ tb/lenoir_boa_tb.sv
-@@ -19,6 +19,16 @@
+@@ -19,6 +19,19 @@
    localparam int OWN_PHASE_CYCLES = 150000;
    localparam logic [7:0] DELAY_INIT_ADDRESS = 8'h0C;
    localparam logic [7:0] AMP_INIT_ADDRESS = 8'h0D;
@@ -14,10 +15,13 @@
 +  localparam int MACROS = 4;                  // bank A, bank B, queue low, queue high
 +  localparam int WATCHED_WORDS = 2;
 +  localparam int ACTIVE_POLLS = 40;
++  localparam int DRAIN_CYCLES = 32;
++  localparam logic [7:0] ID_ADDRESS = 8'h00;
++  localparam int TEST_REGISTERS = 5;          // MEMTEST, MEM_ACCESS, MEM_DATA0 to MEM_DATA2
  
    typedef logic [127:0] expect_lines_t [EXPECT_LINES];
  
-@@ -27,6 +37,7 @@
+@@ -27,6 +40,7 @@
      logic [7:0]  address;
      logic [31:0] data;
      bit          own;
@@ -25,7 +29,7 @@
    } access_t;
  
    typedef enum int {RESET_CORE, RESET_REG, RESET_BOTH} reset_kind_t;
-@@ -108,6 +119,8 @@
+@@ -108,6 +122,8 @@
    int             record_count;
    int             drive_count;
    int             read_count;
@@ -34,15 +38,19 @@
  
    // BENCH STATE
    int             mismatches;
-@@ -150,6 +163,7 @@
+@@ -150,6 +166,11 @@
    int             writes_cleared;
    int             restarted_accesses;
    int             status_index;
 +  logic [31:0]    poll_value;
++  bit             log_acknowledges;
++  realtime        acknowledge_times [int];    // by access number
++  logic [31:0]    acknowledged_reads [int];
++  int             read_hold_acknowledges;     // counted by the read data hold check where it is bound
  
    assign reg_req = master_req && rst_reg_n;
  
-@@ -289,6 +303,31 @@
+@@ -289,6 +310,31 @@
      end
      $display("case %s: %0d cycles, %0d profile words, %0d records, %0d drive updates, %0d reads",
               test_name, stimulus_count, profile_count, record_count, drive_count, read_count);
@@ -74,7 +82,7 @@
    endtask
  
    // CLOCKS
-@@ -724,6 +763,7 @@
+@@ -724,6 +770,7 @@
      access.address = address;
      access.data = data;
      access.own = own;
@@ -82,7 +90,7 @@
      access_queue.push_back(access);
      if (own) begin
        own_accesses++;
-@@ -732,6 +772,20 @@
+@@ -732,6 +779,20 @@
      return accesses_queued - 1;
    endfunction
  
@@ -103,7 +111,15 @@
    function automatic bit master_idle();
      return access_queue.size() == 0 && accesses_done == accesses_queued;
    endfunction
-@@ -746,10 +800,11 @@
+@@ -742,14 +803,19 @@
+     logic [15:0] expected;
+     logic [67:0] line;
+ 
++    if (log_acknowledges) begin
++      acknowledge_times[accesses_done] = $realtime;
++      acknowledged_reads[accesses_done] = reg_rdata;
++    end
+     if (access.write) begin
        if (is_init_register(access.address) && rst_core_n) begin
          shadow[register_index(access.address)] = access.data[15:0];
        end
@@ -117,7 +133,7 @@
        end
      end else if (access.own) begin
        expected = rst_core_n ? shadow[register_index(access.address)] : shadow_before_reset[register_index(access.address)];
-@@ -1053,6 +1108,192 @@
+@@ -1053,6 +1119,449 @@
      end
    end
  
@@ -307,18 +323,277 @@
 +    $display("memory test transfers: %0d resets in mid-access, %0d watched words read back", memory_resets, words_checked);
 +  endtask
 +
++  // MEMORY TEST REGISTERS AND READ PATH
++  // These accesses are queued and left to run back to back, each read carrying its expected value,
++  // and the sequence waits only where a read decides what follows.
++  logic [47:0] last_read [MACROS];    // word of each macro's last test read
++  logic [47:0] data_word;             // MEM_DATA0 to MEM_DATA2 as written
++  int          drain_reads;
++
++  function automatic logic [31:0] memtest_word(bit enable, int macro, bit active);
++    return {23'd0, active, 5'd0, 2'(macro), enable};
++  endfunction
++
++  // A write is performed at most three clk_reg periods before its acknowledge is seen at the port,
++  // and a read at least two, so this bound holds for every placement of the clock edges.
++  function automatic bit within_drain(int write_id, int read_id);
++    realtime apart;
++
++    apart = acknowledge_times[read_id] - acknowledge_times[write_id] + 2.0 * REG_HALF_PERIOD;
++    return apart < DRAIN_CYCLES * core_period;
++  endfunction
++
++  function automatic void queue_own(logic write, logic [7:0] address, logic [31:0] data);
++    void'(queue_access(write, address, data, 1'b1));
++  endfunction
++
++  function automatic void queue_select(int macro, bit enable);
++    queue_own(1'b1, MEMTEST_ADDRESS, memtest_word(enable, macro, 1'b0));
++    test_selected = macro;
++  endfunction
++
++  function automatic void expect_read_registers(logic [47:0] word);
++    queue_own(1'b0, MEM_READ_LOW_ADDRESS, word[31:0]);
++    queue_own(1'b0, MEM_READ_HIGH_ADDRESS, 32'(word[47:32]));
++  endfunction
++
++  function automatic void test_write_word(logic [7:0] address, logic [47:0] word);
++    for (int part = 0; part < 3; part++) begin
++      queue_own(1'b1, MEM_DATA_ADDRESS + 8'(part), 32'(word[16 * part +: 16]));
++    end
++    queue_own(1'b1, MEM_ACCESS_ADDRESS, {23'd0, 1'b1, address});
++    data_word = word;
++  endfunction
++
++  function automatic void test_read_word(int macro, logic [7:0] address, logic [47:0] word);
++    if (test_selected != macro) queue_select(macro, 1'b1);
++    queue_own(1'b1, MEM_ACCESS_ADDRESS, {23'd0, 1'b0, address});
++    last_read[macro] = word & macro_mask(macro);
++    expect_read_registers(last_read[macro]);
++  endfunction
++
++  function automatic logic [31:0] register_pattern(int pattern, int index);
++    logic [31:0] value;
++
++    value = (pattern == 0 ? 32'hFFFF_5AA6 : 32'h0000_A559) ^ 32'(index * 32'h1111);
++    return index == 0 ? value & ~32'd1 : value;
++  endfunction
++
++  function automatic logic [31:0] register_readback(int index, logic [31:0] value, bit active);
++    case (index)
++      0: return (value & 32'h006) | (active ? 32'h101 : 32'h000);
++      1: return value & 32'h1FF;
++      default: return value & 32'hFFFF;
++    endcase
++  endfunction
++
++  // Every test register written, then read back, with ENABLE kept as it is. In the mode the
++  // MEM_ACCESS writes start accesses, so the read registers are set again afterwards.
++  function automatic void test_register_readback(bit active);
++    for (int pattern = 0; pattern < 2; pattern++) begin
++      for (int index = 0; index < TEST_REGISTERS; index++) begin
++        queue_own(1'b1, MEMTEST_ADDRESS + 8'(index), register_pattern(pattern, index) | (index == 0 ? 32'(active) : 32'd0));
++      end
++      for (int index = 0; index < TEST_REGISTERS; index++) begin
++        queue_own(1'b0, MEMTEST_ADDRESS + 8'(index), register_readback(index, register_pattern(pattern, index), active));
++      end
++    end
++    test_selected = int'(register_readback(0, register_pattern(1, 0), 1'b0) >> 1);
++    for (int part = 0; part < 3; part++) begin
++      data_word[16 * part +: 16] = 16'(register_pattern(1, 2 + part));
++    end
++  endfunction
++
++  function automatic void reset_value_reads();
++    for (int index = 0; index < TEST_REGISTERS; index++) begin
++      queue_own(1'b0, MEMTEST_ADDRESS + 8'(index), 32'd0);
++    end
++    for (int macro = MACROS - 1; macro >= 0; macro--) begin
++      queue_select(macro, 1'b0);
++      queue_own(1'b0, MEMTEST_ADDRESS, memtest_word(1'b0, macro, 1'b0));
++      expect_read_registers(48'd0);
++    end
++  endfunction
++
++  // Reads right behind a test read, so that each lands while the merge of the read before is recent
++  function automatic void back_to_back_reads(int macro, logic [7:0] address, logic [47:0] word);
++    logic [31:0] low;
++    logic [31:0] high;
++    logic [39:0] id_entry;
++
++    low = word[31:0];
++    high = 32'(word[47:32]);
++    id_entry = reset_value(0);
++    queue_own(1'b1, MEM_ACCESS_ADDRESS, {23'd0, 1'b0, address});
++    queue_own(1'b0, MEM_READ_LOW_ADDRESS, low);
++    queue_own(1'b0, MEM_READ_HIGH_ADDRESS, high);
++    queue_own(1'b0, MEM_ACCESS_ADDRESS, {23'd0, 1'b0, address});
++    queue_own(1'b0, MEM_READ_LOW_ADDRESS, low);
++    queue_own(1'b0, ID_ADDRESS, id_entry[31:0]);
++    queue_own(1'b0, MEM_READ_HIGH_ADDRESS, high);
++    queue_own(1'b0, MEMTEST_ADDRESS, memtest_word(1'b1, macro, 1'b1));
++    queue_own(1'b0, MEM_READ_LOW_ADDRESS, low);
++    queue_own(1'b0, MEM_DATA_ADDRESS, 32'(data_word[15:0]));
++    queue_own(1'b0, MEM_READ_HIGH_ADDRESS, high);
++    queue_own(1'b0, MEM_DATA_ADDRESS + 8'd2, 32'(data_word[47:32]));
++    last_read[macro] = word;
++  endfunction
++
++  // The MEMTEST writes go out back to back, the last with ENABLE set, with one read right behind
++  // them that must fall inside the drain. MEMTEST is then polled until ACTIVE rises.
++  task automatic enter_after_drain(int macro, bit enables [$], logic [7:0] early_address);
++    int          set_id;
++    int          id;
++    int          polls;
++    logic [31:0] value;
++    logic [31:0] expected;
++
++    wait_master_idle();
++    log_acknowledges = 1'b1;
++    foreach (enables[index]) begin
++      set_id = queue_access(1'b1, MEMTEST_ADDRESS, memtest_word(enables[index], macro, 1'b0), 1'b1);
++    end
++    test_selected = macro;
++    id = queue_poll(early_address);
++    polls = 0;
++    do begin
++      wait_master_idle();
++      value = acknowledged_reads[id];
++      if (polls == 0) begin
++        expected = early_address == MEMTEST_ADDRESS ? memtest_word(1'b1, macro, 1'b0) : 32'd0;
++        if (!within_drain(set_id, id)) begin
++          mismatch($sformatf("read of register %h acknowledged %.1f ns after the ENABLE write, too late to fall inside the drain",
++                             early_address, acknowledge_times[id] - acknowledge_times[set_id]));
++        end else if (value != expected) begin
++          mismatch($sformatf("register %h read %h less than %0d cycles after the write that set ENABLE (%0d MEMTEST writes), expected %h",
++                             early_address, value, DRAIN_CYCLES, enables.size(), expected));
++        end
++        drain_reads++;
++        value = 32'd0;
++      end else begin
++        if (value[2:0] != memtest_word(1'b1, macro, 1'b0)) begin
++          mismatch($sformatf("MEMTEST read %h after ENABLE and SELECT %0d were written", value, macro));
++        end
++        if (value[8] && within_drain(set_id, id)) begin
++          mismatch($sformatf("ACTIVE high less than %0d cycles after the write that set ENABLE (%0d MEMTEST writes)",
++                             DRAIN_CYCLES, enables.size()));
++        end
++      end
++      polls++;
++      id = value[8] ? id : queue_poll(MEMTEST_ADDRESS);
++    end while (!value[8] && polls <= ACTIVE_POLLS);
++    if (!value[8]) begin
++      stop_failed($sformatf("ACTIVE still low after %0d reads of MEMTEST", polls - 1));
++    end
++    $display("ACTIVE read high %0d clk_core cycles after the acknowledge of the ENABLE write (%0d MEMTEST writes)",
++             int'((acknowledge_times[id] - acknowledge_times[set_id]) / core_period), enables.size());
++    log_acknowledges = 1'b0;
++    acknowledge_times.delete();
++    acknowledged_reads.delete();
++  endtask
++
++  task automatic memory_test_registers();
++    logic [7:0]  address [MACROS];
++    logic [47:0] word [MACROS];
++    int          order [6] = '{2, 0, 3, 1, 1, 2};
++
++    drain_reads = 0;
++    for (int macro = 0; macro < MACROS; macro++) begin
++      address[macro] = 8'(40 + 53 * macro);
++      word[macro] = (random_word(macro) | 48'h0100_0010_0001) & macro_mask(macro);
++    end
++
++    // Outside the mode
++    queue_own(1'b1, MEMTEST_ADDRESS, 32'd0);
++    test_register_readback(1'b0);
++    for (int macro = 0; macro < MACROS; macro++) begin
++      queue_select(macro, 1'b0);
++      expect_read_registers(48'd0);
++    end
++
++    // Entry, read-back in the mode, then a known word in each read register
++    enter_after_drain(0, '{1'b1}, MEM_READ_LOW_ADDRESS);
++    test_register_readback(1'b1);
++    for (int macro = 0; macro < MACROS; macro++) begin
++      queue_select(macro, 1'b1);
++      test_write_word(address[macro], word[macro]);
++      test_write_word(address[macro] + 8'd1, ~word[macro]);
++      test_read_word(macro, address[macro], word[macro]);
++      test_write_word(address[macro] + 8'd2, ~word[macro]);
++      expect_read_registers(last_read[macro]);
++    end
++
++    // SELECT changed with no access between
++    foreach (order[index]) begin
++      queue_select(order[index], 1'b1);
++      queue_own(1'b0, MEMTEST_ADDRESS, memtest_word(1'b1, order[index], 1'b1));
++      expect_read_registers(last_read[order[index]]);
++    end
++
++    // Writes of the read-only registers are ignored
++    queue_own(1'b1, MEM_READ_LOW_ADDRESS, 32'hFFFF_FFFF);
++    queue_own(1'b1, MEM_READ_HIGH_ADDRESS, 32'hFFFF_FFFF);
++    expect_read_registers(last_read[test_selected]);
++    queue_own(1'b0, MEMTEST_ADDRESS, memtest_word(1'b1, test_selected, 1'b1));
++    for (int part = 0; part < 3; part++) begin
++      queue_own(1'b0, MEM_DATA_ADDRESS + 8'(part), 32'(data_word[16 * part +: 16]));
++    end
++
++    // Back-to-back reads on the one-cycle merge
++    for (int macro = MACROS - 1; macro >= 0; macro--) begin
++      queue_select(macro, 1'b1);
++      back_to_back_reads(macro, address[macro] + 8'd1, ~word[macro] & macro_mask(macro));
++    end
++
++    // Leaving the mode: zero from the first read on
++    queue_select(1, 1'b0);
++    expect_read_registers(48'd0);
++    queue_own(1'b0, MEMTEST_ADDRESS, memtest_word(1'b0, 1, 1'b0));
++
++    // A test write stored while ACTIVE is low starts nothing
++    test_write_word(address[1], 48'h0F0F_F0F0_3C3C);
++    queue_own(1'b0, MEM_ACCESS_ADDRESS, {23'd0, 1'b1, address[1]});
++
++    // Re-entry: zero inside the drain, then the words of the last test reads
++    enter_after_drain(1, '{1'b1}, MEM_READ_HIGH_ADDRESS);
++    for (int macro = 0; macro < MACROS; macro++) begin
++      queue_select(macro, 1'b1);
++      expect_read_registers(last_read[macro]);
++    end
++    test_read_word(1, address[1], word[1]);
++
++    // ENABLE cleared and set again at once, and set, cleared inside the drain and set again
++    enter_after_drain(2, '{1'b0, 1'b1}, MEMTEST_ADDRESS);
++    expect_read_registers(last_read[2]);
++    queue_select(3, 1'b0);
++    enter_after_drain(3, '{1'b1, 1'b0, 1'b1}, MEMTEST_ADDRESS);
++    expect_read_registers(last_read[3]);
++    enter_after_drain(0, '{1'b0, 1'b1}, MEM_READ_LOW_ADDRESS);
++    expect_read_registers(last_read[0]);
++
++    // After a core reset, as before the mode was first entered
++    queue_own(1'b1, MEMTEST_ADDRESS, 32'd0);
++    wait_master_idle();
++    pulse_reset(RESET_CORE);
++    reset_value_reads();
++    wait_master_idle();
++    $display("memory test registers: %0d reads inside the drain after ENABLE was set", drain_reads);
++  endtask
++
    // WATCHDOG
    always @(posedge clk_core) begin
      if (driver_on && cycle > watchdog_cycles) begin
-@@ -1097,6 +1338,7 @@
+@@ -1097,6 +1606,9 @@
      shadow_before_reset = shadow;
      watch_releases = 1'b0;
      transfer_cycles = 0;
 +    poll_value = 32'd0;
++    log_acknowledges = 1'b0;
++    read_hold_acknowledges = 0;
      writes_kept = 0;
      writes_cleared = 0;
      restarted_accesses = 0;
-@@ -1145,7 +1387,7 @@
+@@ -1145,7 +1657,7 @@
      end
      case_folder = {cases_root, "/", test_name, "/"};
      load_cases();
@@ -327,7 +602,18 @@
  
      // Power-up. The clocks run with both resets high for a few cycles first, because a reset
      // synchronizer that starts low gives its registers no falling edge to reset on.
-@@ -1167,6 +1409,9 @@
+@@ -1156,6 +1668,10 @@
+     #100;
+     powerup_reset = 1'b0;
+     repeat (20) @(posedge clk_core);
++    if (test_name == "march") begin
++      reset_value_reads();
++      wait_master_idle();
++    end
+     file_checks = 1'b1;
+     driver_on = 1'b1;
+ 
+@@ -1167,6 +1683,9 @@
      wait (file_applied);
      drive_mode = DRIVE_IDLE;
      watch_releases = 1'b0;
@@ -337,7 +623,7 @@
  
      // Idle tail for late outputs
      begin
-@@ -1195,6 +1440,15 @@
+@@ -1195,6 +1714,16 @@
        repeat (8) @(posedge clk_core);
      end
  
@@ -347,9 +633,60 @@
 +      traffic_quiet = 1'b1;
 +      memory_reset_transfers();
 +      drive_mode = DRIVE_IDLE;
++      memory_test_registers();
 +      repeat (8) @(posedge clk_core);
 +    end
 +
      // Figures
      if (test_name == "workload") begin
        close_tally();
+@@ -1215,6 +1744,11 @@
+       $display("own transfers: %0d writes kept and %0d cleared by a reset in mid-transfer, %0d restarted after a port reset",
+                writes_kept, writes_cleared, restarted_accesses);
+     end
++    if (read_hold_acknowledges != 0) begin
++      $display("read data hold: held through %0d acknowledges", read_hold_acknowledges);
++    end else begin
++      $display("note: read data hold check not bound in this run");
++    end
+     $display("checked %0d profile words, %0d records, %0d drive updates, %0d reads, %0d own register accesses in %0d cycles",
+              profile_index, record_index, drive_index, read_index, own_accesses, cycle + 1);
+     if (mismatches != 0) begin
+@@ -1225,3 +1759,37 @@
+   end
+ 
+ endmodule
++
++// The core's read data holding register must not change while reg_port's synchronized acknowledge
++// is high. An acknowledge copy that a port reset sets arms nothing until it has been low. Sign-off
++// does not let the bench reach inside the design, so this check is bound into reg_port only by the
++// assertions check (make assertions), on its own copies of the RTL.
++module read_hold_check (
++  input logic        rst_n,
++  input logic        ack_seen,
++  input logic [31:0] core_rdata
++);
++  logic armed;
++  logic ack_before;
++
++  always @(ack_seen or rst_n) begin
++    if (!rst_n) begin
++      armed = 1'b0;
++      ack_before = 1'b1;
++    end else begin
++      if (ack_seen && !ack_before) begin
++        armed = 1'b1;
++        lenoir_boa_tb.read_hold_acknowledges++;
++      end
++      if (!ack_seen) begin
++        armed = 1'b0;
++      end
++      ack_before = ack_seen;
++    end
++  end
++
++  always @(core_rdata) begin
++    read_hold : assert (!armed)
++      else $error("read_hold: core_rdata changed to %h while reg_port's synchronized acknowledge was high", core_rdata);
++  end
++endmodule

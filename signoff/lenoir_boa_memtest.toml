@@ -4,7 +4,7 @@ design = "eco/design.json"
 
 patience = 3
 
-# Release 1.1: the memory test, brought into release 1.0's routed database by the ECO in eco/.
+# Release 1.2: the memory test, brought into release 1.0's routed database by the ECO in eco/.
 # A run of record can judge a copy of the ECO's results: -D layout=build/NAME
 [vars]
 layout = "build/eco/flow"
@@ -79,7 +79,7 @@ reason = "held by reg_port from before the request rises until the acknowledge; 
 scheme = "qualified"
 from = ["u_reg_file.core_rdata"]
 to = ["u_reg_port.reg_rdata"]
-reason = "held by the core from before its acknowledge rises until the request falls; reg_port captures it on its synchronized acknowledge. The memory test words enter this register from core registers in the same load, so they cross in the same way"
+reason = "held by the core from before its acknowledge rises until the request falls; reg_port captures it on its synchronized acknowledge. The memory test's read data joins the register through its hold term one core cycle after the load, two clk_reg periods before reg_port can take it (specification, Memory test)"
 
 # SCAN
 
