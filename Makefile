@@ -50,7 +50,7 @@ $(BUILD)/pdn.stamp: $(BUILD)/scan.stamp FORCE
 	$(call stamp,$@,$< flow/pdn.tcl)
 
 $(BUILD)/place.stamp: $(BUILD)/pdn.stamp FORCE
-	$(call stamp,$@,$< flow/place.tcl scripts/layout_image.py)
+	$(call stamp,$@,$< flow/place.tcl)
 
 $(BUILD)/clone.stamp: $(BUILD)/place.stamp FORCE
 	$(call stamp,$@,$< flow/clone.tcl flow/backend.tcl)
@@ -144,6 +144,12 @@ $(BUILD)/final.gds: $(BUILD)/gds.stamp | $(BUILD)/final.odb
 
 gds: $(BUILD)/final.gds
 
+$(BUILD)/image.stamp: $(BUILD)/route.stamp FORCE
+	$(call stamp,$@,$< scripts/layout_image.py)
+
+$(BUILD)/final.png: $(BUILD)/image.stamp | $(BUILD)/final.odb
+	klayout -b -r scripts/layout_image.py -rd def_path=$(BUILD)/final.def -rd image_path=$@ 2>&1 | tee $(LOGS)/image.log
+
 # HAND-OFF VIEWS
 
 # VIEWS_DIR=build/views_dev, in the environment or on the command line, writes the views elsewhere.
@@ -192,8 +198,8 @@ endef
 liberty-check: views
 	$(call liberty_check,$(VIEWS_DIR),$(BUILD)/final.odb,build/liberty_check)
 
-# BREAK=pin or BREAK=obstruction checks a copy of the LEF with one pin moved or one obstruction removed, which must
-# fail.
+# BREAK=pin, BREAK=obstruction or BREAK=cover checks a copy of the LEF with one pin moved, one obstruction removed or
+# one layer's obstructions pulled back from the east edge, which must fail.
 define lef_check
 	@mkdir -p $(2)
 	"$${PYTHON_EXE:?must name a Python with the klayout module}" scripts/lef_gds_check.py --lef $(1)/lenoir_boa.lef \
@@ -216,6 +222,27 @@ reports: $(BUILD)/final.odb
 	@mkdir -p $(REPORTS)
 	REPORT_DIR=$(REPORTS) $(OPENROAD) scripts/stage_slack.tcl 2>&1 | tee $(REPORTS)/stage_slack.log
 	REPORT_DIR=$(REPORTS) $(OPENROAD) scripts/worst_paths.tcl 2>&1 | tee $(REPORTS)/worst_paths.log
+
+# POWER BREAKDOWN
+
+# Sign-off's workload power of each design split into the clock network, the ECO's cells, its taps and the rest,
+# with the activity and figure of that design's own sign-off run. POWER_FROM=folder reads the layouts and sign-off
+# runs of a copy laid out as build/ is.
+POWER_FROM ?= build
+POWER_DIR ?= build/power
+
+.PHONY: power-breakdown
+
+# $(1) is the design, $(2) its database, $(3) its sign-off run and $(4) the list of released cells, if any.
+define power_breakdown
+	@mkdir -p $(POWER_DIR)/$(1)
+	POWER_ODB=$(2) POWER_ACTIVITY=$(3)/activity/activity.tcl POWER_SIGNOFF=$(3)/report.json POWER_RELEASED=$(4) \
+	    POWER_OUTPUT=$(POWER_DIR)/$(1)/power.txt $(TIMED) $(OPENROAD) scripts/power_breakdown.tcl 2>&1 | tee $(POWER_DIR)/$(1)/power.log
+endef
+
+power-breakdown:
+	$(call power_breakdown,release,$(POWER_FROM)/flow/final.odb,$(POWER_FROM)/signoff/full,)
+	$(call power_breakdown,memtest,$(POWER_FROM)/eco/flow/final.odb,$(POWER_FROM)/signoff/eco,$(POWER_FROM)/eco/flow/released_cells.txt)
 
 # CHECKS
 
@@ -268,7 +295,7 @@ check-final: $(BUILD)/final.odb
 
 # From a clean checkout this builds release 1.0's layout and views, runs the sign-off command and then the project's
 # own checks and the routed timing reports; beside it, once release 1.0 is routed, the memory test ECO builds
-# release 1.1 on that database and signs it off in the same way. A failed verdict stops none of the checks, and
+# release 1.2 on that database and signs it off in the same way. A failed verdict stops none of the checks, and
 # the target fails at the end if anything failed in either. SIGNOFF_ARGS=--record writes the runs' figures to
 # runs/signoff.csv.
 OWN_CHECKS := scan-shift xprop check-final liberty-check lef-check reports
@@ -279,16 +306,17 @@ SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) --no-print-directory $(BUILD)/final.odb
 	$(MAKE) --no-print-directory -j 2 signoff-release signoff-eco
-	@echo "make signoff: release 1.0 and release 1.1 signed off, and every own check passed"
+	$(MAKE) --no-print-directory power-breakdown
+	@echo "make signoff: release 1.0 and the memory test ECO signed off, and every own check passed"
 
-signoff-release: $(BUILD)/final.gds views
+signoff-release: $(BUILD)/final.gds $(BUILD)/final.png views
 	@failed=""; \
 	signoff run signoff/lenoir_boa.toml --out build/signoff/full -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log || failed="signoff"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff-release: failed: $$failed"; exit 1; fi; \
 	echo "make signoff-release: the sign-off run of release 1.0 and every own check passed"
 
-# MEMORY TEST ECO (RELEASE 1.1)
+# MEMORY TEST ECO (RELEASE 1.2)
 
 # The released RTL and testbench stay as they are. The ECO's patches apply to copies in build/eco/src, which the
 # ECO's design file and sign-off configuration name.
@@ -296,7 +324,7 @@ ECO_SRC := build/eco/src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_RTL = $(ECO_SRC)/rtl/lenoir_pkg.sv $(filter-out %/lenoir_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 
-.PHONY: eco-sources verify-eco lanes-eco eco-synth eco-netlist eco-place eco-route eco-repair eco-gds eco-views signoff-eco
+.PHONY: eco-sources verify-eco lanes-eco assertions eco-synth eco-netlist eco-place eco-route eco-repair eco-gds eco-views signoff-eco
 
 eco-sources: $(ECO_SRC)/stamp
 
@@ -310,6 +338,10 @@ $(ECO_SRC)/stamp: $(ECO_PATCHES) $(RTL) tb/lenoir_boa_tb.sv
 # The memory test at six lanes, on a copy of the ECO's RTL.
 lanes-eco: eco-sources
 	python3 tests/lanes_memtest.py
+
+# The change_over and read_word_held assertions must fire on copies of the ECO's RTL that break their rules.
+assertions: eco-sources
+	python3 tests/assertions.py
 
 verify-eco: eco-sources
 	signoff run signoff/lenoir_boa_memtest.toml --only lock,design,bench,coverage,mutants --out build/signoff/verify_eco -j $(THREADS)
@@ -347,7 +379,7 @@ $(ECO)/views.stamp: $(ECO)/repair.stamp FORCE
 $(ECO)/synth.done: $(ECO)/synth.stamp
 	rm -rf $(ECO_SYNTH) $(ECO_MODULE)
 	$(TIMED) $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_SYNTH) VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_RTL))" synth 2>&1 | tee $(ECO)/logs/synth.log
-	$(TIMED) $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_MODULE) DESIGN_NAME=memory_test VERILOG_FILES=$(CURDIR)/$(ECO_SRC)/rtl/memory_test.sv \
+	$(TIMED) $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_MODULE) DESIGN_NAME=memory_test VERILOG_FILES="$(CURDIR)/$(ECO_SRC)/rtl/clock_gate.sv $(CURDIR)/$(ECO_SRC)/rtl/memory_test.sv" \
 	    SDC_FILE=$(CURDIR)/eco/memory_test.sdc synth 2>&1 | tee $(ECO)/logs/synth_module.log
 	python3 eco/netlist_cells.py $(ECO_MODULE)/results/ihp-sg13g2/memory_test/base/1_2_yosys.v memory_test build/eco/patch_cells.tcl
 	touch $@
@@ -355,15 +387,23 @@ $(ECO)/synth.done: $(ECO)/synth.stamp
 $(ECO)/netlist.odb: $(ECO)/netlist.stamp $(ECO)/synth.done | $(BUILD)/final.odb
 	$(TIMED) $(ECO_OPENROAD) eco/netlist.tcl 2>&1 | tee $(ECO)/logs/netlist.log
 
-$(ECO)/place.odb: $(ECO)/place.stamp | $(ECO)/netlist.odb
-	$(TIMED) $(ECO_OPENROAD) eco/place.tcl 2>&1 | tee $(ECO)/logs/place.log
+# The place stage reads release 1.0's extracted parasitics for the arrivals of the clock nets it joins.
+$(ECO)/place.odb: $(ECO)/place.stamp | $(ECO)/netlist.odb $(VIEWS_DIR)/lenoir_boa_slow.spef
+	RELEASED_PARASITICS=$(VIEWS_DIR)/lenoir_boa_slow.spef $(TIMED) $(ECO_OPENROAD) eco/place.tcl 2>&1 | tee $(ECO)/logs/place.log
 
 $(ECO)/routed.odb: $(ECO)/route.stamp | $(ECO)/place.odb
 	$(TIMED) $(ECO_OPENROAD) eco/route.tcl 2>&1 | tee $(ECO)/logs/route.log
 
 $(ECO)/final.odb: $(ECO)/repair.stamp | $(ECO)/routed.odb
 	$(TIMED) $(ECO_OPENROAD) eco/repair.tcl 2>&1 | tee $(ECO)/logs/repair.log
-	klayout -b -r scripts/layout_image.py -rd def_path=$(ECO)/final.def -rd image_path=$(ECO)/final.png 2>&1 | tee -a $(ECO)/logs/repair.log
+
+# The ECO's cells are drawn in colours of their own over the released ones, dimmed.
+$(ECO)/image.stamp: $(ECO)/repair.stamp FORCE
+	$(call stamp,$@,$< scripts/layout_image.py)
+
+$(ECO)/final.png: $(ECO)/image.stamp | $(ECO)/final.odb
+	klayout -b -r scripts/layout_image.py -rd def_path=$(ECO)/final.def -rd released_cells=$(ECO)/released_cells.txt \
+	    -rd image_path=$@ 2>&1 | tee $(ECO)/logs/image.log
 
 $(ECO)/final.gds: $(ECO)/repair.stamp | $(ECO)/final.odb
 	$(call stream,$(ECO))
@@ -375,7 +415,7 @@ eco-route: $(ECO)/routed.odb
 eco-repair: $(ECO)/final.odb
 eco-gds: $(ECO)/final.gds
 
-# The hand-off views of release 1.1, one session for each as in release 1.0.
+# The hand-off views of release 1.2, one session for each as in release 1.0.
 ECO_VIEW = VIEWS_ODB=$(ECO)/final.odb VIEWS_SDC=eco/memtest.sdc VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW=$(1) $(TIMED) $(ECO_OPENROAD) flow/views.tcl 2>&1 | tee $(ECO)/logs/views_$(1).log
 
 $(ECO_VIEWS_DIR)/views.done: $(ECO)/views.stamp $(ECO)/final.gds | $(ECO)/final.odb
@@ -386,7 +426,7 @@ $(ECO_VIEWS_DIR)/views.done: $(ECO)/views.stamp $(ECO)/final.gds | $(ECO)/final.
 
 eco-views: $(ECO_VIEWS_DIR)/views.done
 
-# Release 1.1's sign-off run and the own checks on its layout and views.
+# Release 1.2's sign-off run and the own checks on its layout and views.
 ECO_CHECKS := eco-scan-shift eco-xprop eco-check-final eco-liberty-check eco-lef-check
 
 .PHONY: $(ECO_CHECKS)
@@ -399,7 +439,7 @@ eco-xprop: eco-sources
 
 eco-check-final: $(ECO)/final.odb
 	@mkdir -p build/eco/check_final
-	CHECK_ODB=$(ECO)/final.odb CHECK_FINAL=1 $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/eco/check_final/check_final.log
+	CHECK_ODB=$(ECO)/final.odb CHECK_RELEASED=$(ECO)/released_cells.txt CHECK_FINAL=1 $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/eco/check_final/check_final.log
 
 eco-liberty-check: eco-views
 	$(call liberty_check,$(ECO_VIEWS_DIR),$(ECO)/final.odb,build/eco/liberty_check)
@@ -407,16 +447,16 @@ eco-liberty-check: eco-views
 eco-lef-check: eco-views
 	$(call lef_check,$(ECO_VIEWS_DIR),build/eco/lef_check)
 
-signoff-eco: $(ECO)/final.gds eco-views
+signoff-eco: $(ECO)/final.gds $(ECO)/final.png eco-views
 	@failed=""; \
 	signoff run signoff/lenoir_boa_memtest.toml --out build/signoff/eco -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO)/logs/signoff.log || failed="signoff"; \
 	for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff-eco: failed: $$failed"; exit 1; fi; \
-	echo "make signoff-eco: the sign-off run of release 1.1 and every own check passed"
+	echo "make signoff-eco: the sign-off run of the memory test ECO and every own check passed"
 
 # CONTINUOUS INTEGRATION
 
-ci: model-test verify verify-eco lanes lanes-eco lane-timing ci-flow early
+ci: model-test verify verify-eco lanes lanes-eco assertions lane-timing ci-flow early
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -60,18 +60,19 @@ proc loads {net} {
 
 # Released cells keep their size and released nets their loads, so that repair acts on the new nets alone. The
 # gate outputs that feed released pins only, at the pixel abort, the read data, the scan chain's end and a tap
-# that took over a released load, are held too, since a buffer there would sit in front of released cells.
+# that took over a released load, and that tap's buffer, are held too, since a buffer there would sit in front of
+# released cells. So are the clock nets of the test module's clock gates, whose copies are placed for their delay.
 proc hold_released {} {
     set cells 0
     foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] isBlock] || [eco_cell $inst]} continue
+        if {[[$inst getMaster] isBlock] || ([eco_cell $inst] && ![string match eco_tap_*_released [$inst getName]])} continue
         $inst setDoNotTouch 1
         incr cells
     }
     set nets 0
     foreach net [$::block getNets] {
         set name [$net getName]
-        if {![eco_net $net] || $name in {eco_pixel_abort_net eco_scan_tail_net} || [string match eco_read_data_*_net $name] || [string match eco_tap_*_released_net $name]} {
+        if {![eco_net $net] || [$net getSigType] eq "CLOCK" || $name eq "eco_pixel_abort_net" || [string match eco_scan_tail_*_net $name] || [string match eco_read_data_*_net $name] || [string match eco_tap_*_released_net $name]} {
             $net setDoNotTouch 1
             incr nets
         }

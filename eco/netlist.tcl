@@ -47,11 +47,6 @@ for {set bit 0} {$bit < 9} {incr bit} {
     dict set sources "fetch_pointer\[$bit\]" "u_records.fetch_pointer\[$bit\]"
     dict set sources "commit_pointer\[$bit\]" "u_records.commit_pointer\[$bit\]"
 }
-for {set bit 0} {$bit < 48} {incr bit} {
-    dict set sources "bank_a_read\[$bit\]" "u_banks.capture_a\[$bit\]"
-    dict set sources "bank_b_read\[$bit\]" "u_banks.capture_b\[$bit\]"
-}
-for {set bit 0} {$bit < 64} {incr bit} { dict set sources "queue_read\[$bit\]" "u_records.capture\[$bit\]" }
 
 # The clock, reset and scan enable pins of new registers stay open here; the place stage joins them to the trees
 # nearby once the registers have their places.
@@ -91,6 +86,16 @@ foreach bank {a b} {
 }
 puts "ECO: [expr {$added / 2}] read registers of the banks restored"
 
+# They are exactly the read registers of the entry bits that only the memory test reads, which the patch clocks
+# through a clock gate of their own.
+set expected {}
+foreach bank {a b} {
+    foreach bit {32 33 34 35 36 37 38 39 40 41 42 43 44 45 47} { lappend expected "u_banks.capture_$bank\[$bit\]\$_DFF_P_" }
+}
+if {[lsort [lmap inst $new_registers { $inst getName }]] ne [lsort [lmap name $expected { escaped $name }]]} {
+    fail "the restored read registers are not those of bank bits 32 to 45 and 47"
+}
+
 # PATCH CELLS
 
 source $patch_cells
@@ -107,10 +112,9 @@ foreach {name master pins} $patch_cells {
 }
 # A released register that the patch reads gets one buffer beside it, which drives every new load. The released
 # net then changes by one short branch, and repair acts on the new nets alone.
-proc tap {name} {
-    if {[dict exists $::taps $name]} { return [dict get $::taps $name] }
-    set register [dict get $::registers [dict get $::sources $name]]
-    set source [register_output [dict get $::sources $name]]
+proc tap_input {register_name} {
+    set register [dict get $::registers $register_name]
+    set source [register_output $register_name]
     if {$register in $::new_registers} { return $source }
     set room ""
     foreach net [tree_nets $source] {
@@ -119,40 +123,77 @@ proc tap {name} {
             break
         }
     }
-    # A register already at the fanout limit hands one of its loads to the tap.
-    set moved ""
+    # A register already at the fanout limit hands one of its loads to a buffer of its own.
     if {$room eq ""} {
-        set room $source
+        set moved ""
         foreach iterm [$source getITerms] {
             if {[$iterm isInputSignal]} { set moved $iterm }
         }
-    }
-    set index [dict size $::taps]
-    if {$moved ne ""} {
+        set index [dict size $::taps]
         touch $source
         set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_2] "eco_tap_${index}_released"]
-        set shared [odb::dbNet_create $::block "eco_tap_${index}_released_net"]
+        set room [odb::dbNet_create $::block "eco_tap_${index}_released_net"]
         $moved disconnect
-        $moved connect $shared
-        [$buffer findITerm A] connect $room
-        [$buffer findITerm X] connect $shared
-        set room $shared
+        $moved connect $room
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm X] connect $room
         incr ::added
     }
+    touch $room
+    return $room
+}
+
+proc tap {name} {
+    if {[dict exists $::taps $name]} { return [dict get $::taps $name] }
+    set input [tap_input [dict get $::sources $name]]
+    set index [dict size $::taps]
     set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_2] "eco_tap_$index"]
     set output [odb::dbNet_create $::block "eco_tap_${index}_net"]
-    [$buffer findITerm A] connect $room
+    [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $output
-    touch $room
     incr ::added
     dict set ::taps $name $output
     return $output
+}
+
+# The selected read word is an OR of the four read registers, each ANDed with its macro's select. Each bit is a
+# chain of gates beside the read registers, from queue high in the east to bank A in the west, so that one net
+# a bit runs from macro to macro and on to the register file: an and2 at queue high, an a21o at each other macro.
+proc read_chain {bit} {
+    set name "macro_word\[$bit\]"
+    if {[dict exists $::taps $name]} { return [dict get $::taps $name] }
+    set links {}
+    if {$bit < 32} { lappend links "u_records.capture\[[expr {$bit + 32}]\]" 3 "u_records.capture\[$bit\]" 2 }
+    lappend links "u_banks.capture_b\[$bit\]" 1 "u_banks.capture_a\[$bit\]" 0
+    set chain ""
+    foreach {register select} $links {
+        set input [tap_input $register]
+        set index [dict size $::taps]
+        set master [expr {$chain eq "" ? "sg13g2_and2_1" : "sg13g2_a21o_1"}]
+        set gate [odb::dbInst_create $::block [[ord::get_db] findMaster $master] "eco_tap_$index"]
+        set output [odb::dbNet_create $::block "eco_tap_${index}_net"]
+        if {$chain eq ""} {
+            [$gate findITerm A] connect $input
+            [$gate findITerm B] connect [patch_net "read_select\[$select\]"]
+        } else {
+            [$gate findITerm A1] connect $input
+            [$gate findITerm A2] connect [patch_net "read_select\[$select\]"]
+            [$gate findITerm B1] connect $chain
+        }
+        [$gate findITerm X] connect $output
+        incr ::added
+        dict set ::taps "$register $select" $output
+        set chain $output
+    }
+    dict set ::taps $name $chain
+    return $chain
 }
 set taps {}
 
 proc patch_net {name} {
     while {[dict exists $::alias $name]} { set name [dict get $::alias $name] }
-    if {$name in {clk rst_n}} { return "" }
+    if {$name in {clk rst_n scan_en}} { return "" }
+    if {[regexp {^macro_word\[(\d+)\]$} $name -> bit]} { return [read_chain $bit] }
     if {$name in $::inputs} { return [tap $name] }
     if {[string match CONSTANT* $name]} { fail "the patch has a constant input, which it should not" }
     set net [$::block findNet [escaped "$::patch_prefix$name"]]
@@ -173,6 +214,18 @@ foreach {name master pins} $patch_cells {
 }
 puts "ECO: $added cells of the test module added, [dict size $alias] synthesis buffers dropped"
 
+
+# READ REGISTER CLOCK GATE
+
+# The restored read registers take their clock through a gate that opens from the edge on which ACTIVE rises.
+# Its clock and scan enable pins are joined in the place stage, as those of the test module's gates.
+set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_slgcp_1] u_banks.u_capture_gate.u_cell]
+set gated [odb::dbNet_create $block u_banks.capture_clk]
+$gated setSigType CLOCK
+[$gate findITerm GATE] connect [patch_net capture_enable]
+[$gate findITerm GCLK] connect $gated
+foreach inst $new_registers { [$inst findITerm CLK] connect $gated }
+incr added
 
 # PIXEL PORT GATE
 
@@ -197,20 +250,34 @@ incr added
 
 # READ DATA
 
-# The released read register loads read_value on a read and holds otherwise. The test module's read data is zero
-# outside a read of its own addresses, so an OR in front of each D pin gives read_value | read_extra.
+# The released read register loads read_value on a read and holds otherwise, through an o21ai whose A1 input is
+# the inverted register output. The test module's read data joins on that hold input, one cycle after the load:
+# a nor2b of read_extra and the inverted output takes the place of the inverter there, so the load path through
+# B1 keeps its gates and loads.
 for {set bit 0} {$bit < 32} {incr bit} {
     set register [dict get $registers "u_reg_file.core_rdata\[$bit\]"]
-    set data [$register findITerm D]
-    set old_net [$data getNet]
-    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_or2_2] "eco_read_data_$bit"]
+    set output [[$register findITerm Q] getNet]
+    set hold ""
+    foreach iterm [[[$register findITerm D] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        foreach input [[$iterm getInst] getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            set driver [clock_driver [$input getNet]]
+            if {$driver ne "NULL" && [string match sg13g2_inv_* [[$driver getMaster] getName]] && [[$driver findITerm A] getNet] eq $output} {
+                lappend hold $input
+            }
+        }
+    }
+    if {[llength $hold] != 1} { fail "u_reg_file.core_rdata\[$bit\] has no single hold input at its D gate" }
+    set inverted [$hold getNet]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_nor2b_1] "eco_read_data_$bit"]
     set new_net [odb::dbNet_create $block "eco_read_data_${bit}_net"]
-    $data disconnect
-    $data connect $new_net
-    [$gate findITerm A] connect $old_net
-    [$gate findITerm B] connect [patch_net "read_extra\[$bit\]"]
-    [$gate findITerm X] connect $new_net
-    touch $old_net
+    $hold disconnect
+    $hold connect $new_net
+    [$gate findITerm A] connect [patch_net "read_extra\[$bit\]"]
+    [$gate findITerm B_N] connect $inverted
+    [$gate findITerm Y] connect $new_net
+    touch $inverted
     touch $new_net
     incr added
 }
@@ -218,7 +285,7 @@ for {set bit 0} {$bit < 32} {incr bit} {
 # BIST PORTS
 
 # Each BIST pin was tied low by a tie cell of its own. The tie cells go, the mask pins join the functional mask's
-# tie-high nets, the clock joins A_CLK and the rest take the test module's outputs.
+# tie-high nets and the rest, the BIST clock among them, take the test module's outputs.
 set removed {}
 proc untie {iterm} {
     set net [$iterm getNet]
@@ -247,10 +314,8 @@ foreach name $macro_order index {0 1 2 3} {
         untie $iterm
         $iterm connect [patch_net $port]
     }
-    set clock [[$macro findITerm A_CLK] getNet]
     untie [$macro findITerm A_BIST_CLK]
-    [$macro findITerm A_BIST_CLK] connect $clock
-    touch $clock
+    [$macro findITerm A_BIST_CLK] connect [patch_net bist_clock]
     for {set bit 0} {$bit < $width} {incr bit} {
         set iterm [$macro findITerm "A_BIST_BM\[$bit\]"]
         untie $iterm

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] .. flow backend.tcl]
 source [file join [file dirname [info script]] common.tcl]
 
+set ::clock_tree_built 1
 load_stage netlist
 scale_estimates
 set block [ord::get_db_block]
@@ -44,7 +45,7 @@ foreach inst [$block getInsts] {
 
 # The restored read registers are placed first, beside the macro pins they capture, with their tie cells,
 # since a read data pin drives its register alone and the rows above the macros are nearly full. They stay
-# locked while the placer spreads the rest.
+# locked from their first legalization on, so that no later one takes them away from their pins.
 set captures {}
 foreach inst $new_cells {
     if {![string match {u_banks.capture_*$_DFF_P_} [$inst getName]]} continue
@@ -79,26 +80,28 @@ foreach density {0.75 0.7 0.8 0.65} {
     }
 }
 if {$placed eq ""} { fail "global placement of the new cells diverged at every density" }
-foreach inst [concat $released $captures] {
+foreach inst $released {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 set taps 0
 foreach inst $new_cells {
     if {![string match eco_tap_* [$inst getName]]} continue
-    set driver [clock_driver [[$inst findITerm A] getNet]]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm A1] }
+    set driver [clock_driver [$input getNet]]
     set box [$driver getBBox]
     set master [$inst getMaster]
     $inst setLocation [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}] [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
     incr taps
 }
-# The OR gates in front of the read data registers go beside those registers, and the pixel abort gate beside
-# the port buffer, so that the released paths through them gain no wire.
+# The gates on the hold input of the read data registers go beside those registers, and the pixel abort gate
+# beside the port buffer, so that the released paths through them gain no wire.
 set gates 0
 foreach inst $new_cells {
     set name [$inst getName]
     if {[string match eco_read_data_* $name]} {
         set target ""
-        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
             if {[$iterm isInputSignal]} { set target [$iterm getInst] }
         }
     } elseif {$name eq "eco_pixel_abort"} {
@@ -112,8 +115,101 @@ foreach inst $new_cells {
     incr gates
 }
 
-puts "ECO: [llength $new_cells] new cells placed at a density of $placed; [expr {[llength $captures] / 2}] read registers beside their pins, $taps taps and $gates gates moved beside the cells they serve"
+# Each select register goes to the middle of its macro's taps. The placer weighs its one net to 32 or 48 taps
+# like each of its input nets, and left all four beside bank A.
+set selects 0
+foreach inst $new_cells {
+    if {![string match {u_memtest.read_select*} [$inst getName]]} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr count
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
+    incr selects
+}
 
+puts "ECO: [llength $new_cells] new cells placed at a density of $placed; [expr {[llength $captures] / 2}] read registers beside their pins, $taps taps, $gates gates and $selects select registers moved beside the cells they serve"
+
+legalize
+
+# CLOCK GATE COPIES
+
+# The test module's clock gate drives every test register, far more than the fanout limit of eight. It is copied
+# so that each copy drives at most three registers, the groups cut in halves across their longer side, and each
+# copy stands at its group's centre. A weak gate with eight registers spread over the strip was up to 0.8 ns slow,
+# and with four up to 0.46 ns.
+proc split_groups {pins} {
+    if {[llength $pins] <= 3} { return [list $pins] }
+    set xs [lmap iterm $pins { lindex [pin_point $iterm] 0 }]
+    set ys [lmap iterm $pins { lindex [pin_point $iterm] 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -command [list apply {{axis a b} { expr {[lindex [pin_point $a] $axis] - [lindex [pin_point $b] $axis]} }} $axis] $pins]
+    # Halves in multiples of three keep the number of copies at its least.
+    set half [expr {3 * ((([llength $pins] + 2) / 3 + 1) / 2)}]
+    return [concat [split_groups [lrange $sorted 0 $half-1]] [split_groups [lrange $sorted $half end]]]
+}
+set point {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict set point $inst [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set clock_gates {}
+set macro_gates {}
+foreach inst $new_cells {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    $gated setSigType CLOCK
+    set sinks {}
+    set on_macros 1
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend sinks $iterm
+        if {![[[$iterm getInst] getMaster] isBlock]} { set on_macros 0 }
+    }
+    # The gate of the macros' BIST clock gets a copy at each macro.
+    set groups [expr {$on_macros ? [lmap iterm $sinks { list $iterm }] : [split_groups $sinks]}]
+    set group 0
+    foreach members $groups {
+        if {$group == 0} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy_$group"]
+            [$gate findITerm GATE] connect [[$inst findITerm GATE] getNet]
+            set net [odb::dbNet_create $block "[$inst getName]_copy_${group}_net"]
+            $net setSigType CLOCK
+            [$gate findITerm GCLK] connect $net
+            foreach iterm $members {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            lappend new_cells $gate
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $members {
+            lassign [pin_point $iterm] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set master [$gate getMaster]
+        $gate setLocation [expr {$sum_x / [llength $members] - [$master getWidth] / 2}] [expr {$sum_y / [llength $members] - [$master getHeight] / 2}]
+        $gate setPlacementStatus PLACED
+        if {$on_macros} {
+            dict set macro_gates $gate [[lindex $members 0] getInst]
+        } else {
+            lappend clock_gates $gate
+        }
+        incr group
+    }
+}
+puts "ECO: [llength $clock_gates] clock gates for the new registers, [dict size $macro_gates] for the macros' BIST clocks"
 legalize
 
 # CLOCK, RESET AND SCAN ENABLE
@@ -169,10 +265,19 @@ foreach net [$block getNets] {
 set clock_pins {}
 foreach inst $new_cells {
     set iterm [$inst findITerm CLK]
-    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} { lappend clock_pins $iterm }
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL" && $inst ni $clock_gates && ![dict exists $macro_gates $inst]} {
+        lappend clock_pins $iterm
+    }
 }
 attach $clock_pins $leaves
 puts "ECO: [llength $clock_pins] new registers clocked from [llength $leaves] ungated leaves"
+
+# Each BIST clock gate takes its macro's functional clock, the early branch that the macro's hold needs.
+dict for {gate macro} $macro_gates {
+    set clock [[$macro findITerm A_CLK] getNet]
+    [$gate findITerm CLK] connect $clock
+    dict set touched [$clock getName] 1
+}
 
 # The reset and scan enable trees were buffered to the fanout limit, so the new pins come in groups of eight
 # along the strip, each behind a buffer of its own on the nearest net that has room.
@@ -228,10 +333,104 @@ foreach {label root pin} [list reset $reset_net RESET_B scan_enable [$block find
     puts "ECO: [llength $pins] $label pins joined to the $label tree behind $groups buffers"
 }
 
+# A clock gate copy is slower than a leaf buffer, so it takes its clock from a net up to two levels above the
+# leaves whose arrival plus the gate's delay comes nearest the registers' mean arrival. The released nets' arrivals
+# come from release 1.0's extracted parasitics; the placement estimates read them 0.2 ns late. The first choice
+# assumes a delay, the next ones use the copy's own, measured with its registers. Each released net takes at most
+# two copies, within 200 um, because a net higher in the tree would shift hundreds of registers.
+if {![info exists ::env(RELEASED_PARASITICS)]} { fail "RELEASED_PARASITICS must name release 1.0's slow parasitics" }
+set released_parasitics [file normalize $::env(RELEASED_PARASITICS)]
+if {![file exists $released_parasitics]} { fail "release 1.0's parasitics $released_parasitics are missing" }
+proc clock_parasitics {} {
+    estimate_parasitics -placement
+    read_spef -corner slow $::released_parasitics
+    ::clock_arrival::measure clk_core
+}
+lassign [clock_parasitics] name pins means
+set target [dict get $means slow]
+proc parents {nets} {
+    set found {}
+    foreach net $nets {
+        set driver [clock_driver $net]
+        if {$driver eq "NULL" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} continue
+        set parent [[$driver findITerm A] getNet]
+        if {$parent ne "NULL" && [$parent getSigType] eq "CLOCK" && $parent ne $::clock_root_net} { dict set found $parent 1 }
+    }
+    return [dict keys $found]
+}
+proc slow_arrival {iterm} {
+    set vertex [lindex [[sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] vertices] 0]
+    set arrivals [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $arrivals clk_core]} { return "" }
+    return [dict get $arrivals clk_core slow]
+}
+proc gated_arrival {gate} {
+    set arrivals {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set arrival [slow_arrival $iterm]
+        if {$arrival eq ""} { fail "[[$iterm getInst] getName] takes no clock through [$gate getName]" }
+        lappend arrivals $arrival
+    }
+    return $arrivals
+}
+set levels [list $leaves]
+lappend levels [parents $leaves]
+lappend levels [parents [lindex $levels end]]
+set trunk {}
+foreach net [concat {*}$levels] {
+    if {[loads $net] >= 8} continue
+    set sink ""
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { set sink $iterm } }
+    if {$sink eq ""} continue
+    set arrival [slow_arrival $sink]
+    if {$arrival ne ""} { dict set trunk $net $arrival }
+}
+puts "ECO: [dict size $trunk] tree nets with room for a clock gate, [join [lmap level $levels { llength $level }] {, }] nets from the leaves up"
+set delay {}
+foreach gate $clock_gates { dict set delay $gate 0.22e-9 }
+foreach pass {first second third} {
+    set taken {}
+    foreach gate $clock_gates {
+        set iterm [$gate findITerm CLK]
+        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+        lassign [pin_point $iterm] x y
+        set best ""
+        set best_cost 0
+        dict for {net arrival} $trunk {
+            if {[loads $net] >= 8 || ([dict exists $taken $net] && [dict get $taken $net] >= 2)} continue
+            set distance 1e12
+            foreach other [$net getITerms] {
+                lassign [pin_point $other] other_x other_y
+                set distance [expr {min($distance, abs($other_x - $x) + abs($other_y - $y))}]
+            }
+            if {[microns $distance] > 200} continue
+            # Half a picosecond for each micron of new clock wire.
+            set cost [expr {abs($arrival + [dict get $delay $gate] - $target) + 0.5e-12 * [microns $distance]}]
+            if {$best eq "" || $cost < $best_cost} {
+                set best $net
+                set best_cost $cost
+            }
+        }
+        if {$best eq ""} { fail "no ungated tree net has room for [$gate getName]" }
+        $iterm connect $best
+        dict incr taken $best
+        dict set touched [$best getName] 1
+    }
+    # The arrivals are read from the timing graph, which the measure brings up to date.
+    clock_parasitics
+    foreach gate $clock_gates {
+        set arrivals [gated_arrival $gate]
+        set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+        dict set delay $gate [expr {$mean - [slow_arrival [$gate findITerm CLK]]}]
+        puts [format "ECO: %s pass, %s from %s, %d registers at %.3f to %.3f ns, the gate %.3f ns, the mean %.3f ns" $pass \
+            [$gate getName] [[[$gate findITerm CLK] getNet] getName] [llength $arrivals] [expr {1e9 * [tcl::mathfunc::min {*}$arrivals]}] \
+            [expr {1e9 * [tcl::mathfunc::max {*}$arrivals]}] [expr {1e9 * [dict get $delay $gate]}] [expr {1e9 * $target}]]
+    }
+}
+
 # SCAN CHAIN
 
-# The new registers join the end of the shortest core chain, in a nearest-neighbour order from its last flop, and
-# the chain's output buffer moves to the last of them.
 proc output_buffer {index} {
     foreach iterm [[[$::block findBTerm "scan_out\[$index\]"] getNet] getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -257,33 +456,54 @@ proc chain_length {index} {
     }
     return $length
 }
-set shortest 0
+# The new registers are shared among the ends of the eight core chains, so that the chains stay even: each chain
+# takes its share in a nearest-neighbour order from its last flop, the chains taking turns.
+set flops {}
+foreach inst $new_cells {
+    if {[$inst findITerm SCD] ne "NULL"} { lappend flops $inst }
+}
+set total [llength $flops]
 for {set index 0} {$index < 8} {incr index} {
     set length($index) [chain_length $index]
-    if {$length($index) < $length($shortest)} { set shortest $index }
+    incr total $length($index)
 }
-set output [output_buffer $shortest]
-set tail_net [[$output findITerm A] getNet]
-set last [clock_driver $tail_net]
-set remaining [lmap iterm $clock_pins { $iterm getInst }]
-set order {}
-lassign [dict get $point $last] x y
+set share [expr {($total + 7) / 8}]
+set remaining $flops
+set chains {}
+for {set index 0} {$index < 8} {incr index} {
+    set output [output_buffer $index]
+    set tail_net($index) [[$output findITerm A] getNet]
+    set last($index) [clock_driver $tail_net($index)]
+    set end($index) [dict get $point $last($index)]
+    set order($index) {}
+    lappend chains $index
+}
 while {[llength $remaining]} {
-    set best 0
-    set best_distance -1
-    foreach inst $remaining index [lsearch -all $remaining *] {
-        lassign [dict get $point $inst] inst_x inst_y
-        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-            set best $index
-            set best_distance $distance
-        }
+    set open_chains {}
+    foreach index $chains {
+        if {$length($index) + [llength $order($index)] < $share} { lappend open_chains $index }
     }
-    set inst [lindex $remaining $best]
-    lappend order $inst
-    set remaining [lreplace $remaining $best $best]
-    lassign [dict get $point $inst] x y
+    if {![llength $open_chains]} { fail "the chains have no room left for [llength $remaining] registers" }
+    foreach index $open_chains {
+        if {![llength $remaining]} break
+        lassign $end($index) x y
+        set best 0
+        set best_distance -1
+        foreach inst $remaining position [lsearch -all $remaining *] {
+            lassign [dict get $point $inst] inst_x inst_y
+            set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $position
+                set best_distance $distance
+            }
+        }
+        set inst [lindex $remaining $best]
+        lappend order($index) $inst
+        set remaining [lreplace $remaining $best $best]
+        set end($index) [dict get $point $inst]
+    }
 }
+
 # A buffer at each end keeps the released nets short: one beside the old last flop, one beside the port buffer.
 proc chain_buffer {name input near} {
     set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_1] $name]
@@ -300,28 +520,46 @@ proc chain_buffer {name input near} {
     return $net
 }
 
-[$output findITerm A] disconnect
-set previous [chain_buffer eco_scan_head $tail_net $last]
-foreach inst $order {
-    [$inst findITerm SCD] connect $previous
-    set previous [[$inst findITerm Q] getNet]
+foreach index $chains {
+    if {![llength $order($index)]} {
+        puts "ECO: chain $index keeps its $length($index) flops"
+        continue
+    }
+    set output [output_buffer $index]
+    [$output findITerm A] disconnect
+    set previous [chain_buffer eco_scan_head_$index $tail_net($index) $last($index)]
+    foreach inst $order($index) {
+        [$inst findITerm SCD] connect $previous
+        set previous [[$inst findITerm Q] getNet]
+        dict set touched [$previous getName] 1
+    }
+    [$output findITerm A] connect [chain_buffer eco_scan_tail_$index $previous $output]
+    dict set touched [$tail_net($index) getName] 1
+    puts "ECO: chain $index takes [llength $order($index)] new registers after its $length($index) flops"
 }
-[$output findITerm A] connect [chain_buffer eco_scan_tail $previous $output]
-dict set touched [$tail_net getName] 1
-foreach inst $order { dict set touched [[[$inst findITerm Q] getNet] getName] 1 }
-puts "ECO: [llength $order] registers added to the end of chain $shortest ($length($shortest) flops before)"
 
 # REPAIR
 
 # The new nets run along the strip, and a weak gate on a long one read up to 1 ns slower extracted than its
-# estimate, so their slew is held to 1.0 ns here, well inside the library's 2.5 ns. With that, a buffer every
-# 1,000 um was enough, which keeps the buffer count down. scan_en is freed for the repair as in the released flow.
+# estimate, so their slew is held to 1.0 ns here, well inside the library's 2.5 ns. The longest wire is the
+# resizer's own best repeater distance for these buffers (RSZ-0065 gives 1,388 um), which keeps the buffer count
+# down. scan_en is freed for the repair as in the released flow.
 hold_released
+set capture_masters [lmap cell $captures { $cell getMaster }]
 set_max_transition 1.0 [current_design]
 estimate_parasitics -placement
+# The repeaters of the long nets stay at buf_4 and below: buf_8 repeaters made more than a quarter of the ECO's
+# area. Delay cells are no repeaters.
 unset_case_analysis [get_ports scan_en]
-repair_design -max_wire_length 1000 -slew_margin 20 -cap_margin 20
+set repeaters_left_out [get_lib_cells {sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate*}]
+set_dont_use $repeaters_left_out
+repair_design -max_wire_length 1400 -slew_margin 20 -cap_margin 20
+unset_dont_use $repeaters_left_out
 set_case_analysis 0 [get_ports scan_en]
+# The restored read registers are locked beside their pins and keep their size, so that they still fit there.
+foreach cell $captures master $capture_masters {
+    if {[$cell getMaster] ne $master} { $cell swapMaster $master }
+}
 legalize
 free_released
 
@@ -331,5 +569,22 @@ foreach name [dict keys $touched] {
 }
 foreach name [read_list $build_dir/nets_touched.txt] { dict set touched $name 1 }
 write_list $build_dir/nets_touched_place.txt [dict keys $touched]
+# MACRO OUTPUT LOADS
+
+# A macro output pin is limited to 64 fF. Signoff's electrical check judges the routed load; this is the
+# placement estimate.
+estimate_parasitics -placement
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || ![dict exists $touched [$net getName]]} continue
+        set sta_net [sta::find_net [plain [$net getName]]]
+        if {$sta_net eq "NULL" || $sta_net eq ""} { fail "no timing net for [$net getName]" }
+        set load [expr {1e15 * [$sta_net capacitance [sta::cmd_scene] max]}]
+        puts [format "ECO: macro output %s/%s, %d loads, %.1f fF" [$macro getName] [[$iterm getMTerm] getName] [loads $net] $load]
+    }
+}
+
 check_placement -verbose
 save_stage place

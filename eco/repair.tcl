@@ -14,8 +14,9 @@ foreach corner {slow fast} { read_spef -corner $corner $build_dir/routed_$corner
 # REPAIR
 
 # The new long nets read slower extracted than on their global routes. The repair here only sizes new gates on
-# failing paths, with the extracted parasitics of the routed nets, so that no net gains a pin: new gates go up,
-# taps on a released gate's net go down to the smallest buffer. The nets of the sized gates are then routed
+# paths within 0.2 ns of failing, with the extracted parasitics of the routed nets, so that no net gains a pin
+# and the ECO keeps release 1.0's setup margin of 0.125 ns: new gates go up, taps on a released gate's net go
+# down to their smallest size. The nets of the sized gates are then routed
 # again and every other net keeps its routing.
 proc stronger {master} {
     if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> family size]} { return "" }
@@ -28,52 +29,6 @@ proc stronger {master} {
 }
 
 set resized {}
-# USEFUL SKEW
-
-# A register-file read path of release 1.0 that still fails carries the OR gate of the memory test's read data
-# and its new neighbours' wiring, and no new gate on it can be sized. Its read data register, which only the
-# register port reads, then takes its clock through one small buffer (about 0.1 ns at slow, 0.05 ns at fast),
-# where its data and scan inputs keep 0.1 ns of hold at the fast corner before the buffer goes in. This comes
-# first, while the timing graph of both corners is fresh. Two buffers in series gave more setup slack, but their
-# clock wiring beside the register file left seven router markers that thirty passes did not clear.
-set candidates {}
-foreach path [find_timing_paths -scenes slow -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
-    set register [[sta::sta_to_db_pin [$path pin]] getInst]
-    if {[eco_cell $register] || ![string match {u_reg_file.core_rdata*} [$register getName]]} continue
-    lappend candidates $register
-}
-set failing {}
-foreach register $candidates {
-    set hold 1e9
-    foreach pin {D SCD} {
-        set paths [find_timing_paths -scenes fast -path_delay min -to [sta::find_pin "[$register getName]/$pin"] -sort_by_slack]
-        if {[llength $paths]} { set hold [expr {min($hold, [slack_ns [lindex $paths 0]])}] }
-    }
-    if {$hold < 0.1} {
-        puts [format "ECO: no clock buffer for %s, its hold is %.3f ns" [$register getName] $hold]
-        continue
-    }
-    lappend failing $register
-}
-set skewed 0
-foreach register $failing {
-    set clock [$register findITerm CLK]
-    set leaf [$clock getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "eco_skew_$skewed"]
-    set delayed [odb::dbNet_create $block "eco_skew_${skewed}_net"]
-    $delayed setSigType CLOCK
-    set box [$register getBBox]
-    $buffer setLocation [$box xMin] [$box yMax]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $leaf
-    [$buffer findITerm X] connect $delayed
-    $clock disconnect
-    $clock connect $delayed
-    dict set resized $buffer 1
-    dict set resized $register 1
-    incr skewed
-}
-puts "ECO: $skewed read data registers clocked through a buffer"
 
 set places {}
 foreach inst [$block getInsts] {
@@ -82,7 +37,7 @@ foreach inst [$block getInsts] {
 for {set round 1} {$round <= 6} {incr round} {
     set changed 0
     set sized_this_round {}
-    foreach path [find_timing_paths -scenes slow -path_delay max -slack_max 0.05 -group_path_count 400 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -scenes slow -path_delay max -slack_max 0.2 -group_path_count 400 -endpoint_path_count 1] {
         foreach point [[$path path] pins] {
             set pin [sta::sta_to_db_pin $point]
             if {$pin eq "NULL" || ![$pin isOutputSignal]} continue
@@ -92,8 +47,10 @@ for {set round 1} {$round <= 6} {incr round} {
                 # loads it; the tap goes back to the smallest buffer.
                 foreach iterm [[$pin getNet] getITerms] {
                     set tap [$iterm getInst]
-                    if {![string match eco_tap_* [$tap getName]] || [[$tap getMaster] getName] eq "sg13g2_buf_1"} continue
-                    $tap swapMaster [[ord::get_db] findMaster sg13g2_buf_1]
+                    if {![string match eco_tap_* [$tap getName]]} continue
+                    set smallest [regsub {_\d+$} [[$tap getMaster] getName] _1]
+                    if {[[$tap getMaster] getName] eq $smallest} continue
+                    $tap swapMaster [[ord::get_db] findMaster $smallest]
                     dict set resized $tap 1
                     incr changed
                 }
@@ -130,6 +87,8 @@ foreach inst [dict keys $resized] {
 }
 puts "ECO: [dict size $resized] gates sized or moved, [dict size $rerouted] nets to route again"
 set hold_buffers 0
+# Only the nets of the sized gates are routed here, among the released wires, which the global router counts as
+# full; a few of its cells can read over capacity (GRT-0116), and the detailed router then resolves them.
 global_route -congestion_report_file $build_dir/repair_congestion.rpt -allow_congestion
 
 # DETAILED ROUTE
@@ -163,8 +122,6 @@ read_extracted $build_dir/final {slow fast}
 report_stage_timing eco_final
 report_clock_tree eco_final
 
-# The bound on A_BIST_EN has no hold side, so the pin report leaves it out.
-unset_path_exceptions -to [get_pins */A_BIST_EN]
 report_macro_pins eco_final $hold_buffers
 
 set channel [open $drc_report]

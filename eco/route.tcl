@@ -15,8 +15,8 @@ free_released
 # The same layer adjustments as the released route stage, on the tracks of its floorplan.
 set_layer_adjustments
 # Global routing leaves the detailed wires of the released nets alone; it gives every net its guides and the
-# estimates for repair. A whole global route takes seconds here.
-global_route -congestion_report_file $build_dir/route_congestion.rpt -allow_congestion -verbose
+# estimates for repair. A whole global route takes seconds here, and it stops the stage if it leaves overflow.
+global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing eco_global_route
 
@@ -24,11 +24,13 @@ report_stage_timing eco_global_route
 
 hold_released
 
-# Setup first, then hold, which the new long nets to the macros and the read registers may need. The new nets
-# read up to 0.45 ns slower extracted than on their global routes (run 011), twice the released flow's gap, so
-# setup is repaired to a margin of 0.8 ns; the hold margin is the released one.
+# Setup first, then hold, which the new long nets to the macros and the read registers may need. The test
+# module's read decode read 0.7 ns slower extracted than on its global routes, three times the released flow's
+# gap, so setup is repaired to a margin of 1.2 ns; the hold margin is the released one. Removing a buffer,
+# cloning a gate or splitting its loads can join a new pin to a held released net, which stops the resizer
+# (ODB-0373), so only sizing, pin swaps and new buffers are used.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.8 -max_passes 10
+repair_timing -setup -setup_margin 1.2 -max_passes 10 -sequence "sizeup,swap,buffer"
 set hold_before [rsz::hold_buffer_count]
 repair_hold
 set hold_buffers [expr {[rsz::hold_buffer_count] - $hold_before}]

@@ -99,8 +99,66 @@ set plan_utilization [expr {100 * [$entry getValue] / ($core_area - $macro_area)
 result "utilization, plan (52 to 54%)" [format "%.0f / (%.0f - %.0f) um2, %.2f%%" [$entry getValue] $core_area $macro_area $plan_utilization] \
     [expr {$plan_utilization >= 52 && $plan_utilization <= 54}]
 set signoff_utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
-result "utilization, signoff's (at most 70%)" [format "(%.0f + %.0f) / %.0f um2, %.2f%%" $cell_area $macro_area $core_area $signoff_utilization] \
-    [expr {$signoff_utilization <= 70}]
+# CHECK_RELEASED lists the cells of release 1.0 in an ECO's database. The ECO adds cells to a frozen outline, so
+# its utilization and the densest 50 um bin that holds a new cell are only reported; the ECO's global routes
+# allow no overflow and sign-off judges its routing (specification, "Floorplan").
+if {[info exists ::env(CHECK_RELEASED)]} {
+    set channel [open $::env(CHECK_RELEASED)]
+    set released {}
+    foreach name [split [string trim [read $channel]] \n] { dict set released $name 1 }
+    close $channel
+    puts [format "%-44s %s" "utilization, signoff's (release 1.0: at most 70%)" \
+        [format "(%.0f + %.0f) / %.0f um2, %.2f%%, not held for the ECO" $cell_area $macro_area $core_area $signoff_utilization]]
+    set bin [expr {50 * [$block getDbUnitsPerMicron]}]
+    set all {}
+    set old {}
+    set new_bins {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER" || [$master isBlock]} continue
+        set box [$inst getBBox]
+        set key [list [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $bin}] [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $bin}]]
+        set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        dict set all $key [expr {[dict exists $all $key] ? [dict get $all $key] + $area : $area}]
+        if {[dict exists $released [$inst getName]]} {
+            dict set old $key [expr {[dict exists $old $key] ? [dict get $old $key] + $area : $area}]
+        } else {
+            dict set new_bins $key 1
+        }
+    }
+    if {![dict size $new_bins]} { fail "CHECK_RELEASED names every cell of the database" }
+    # Macros take their share of a bin out of the area that cells can use.
+    proc free_area {key} {
+        lassign $key column row
+        set x0 [expr {[$::core xMin] + $column * $::bin}]
+        set y0 [expr {[$::core yMin] + $row * $::bin}]
+        set x1 [expr {min($x0 + $::bin, [$::core xMax])}]
+        set y1 [expr {min($y0 + $::bin, [$::core yMax])}]
+        set free [expr {double($x1 - $x0) * ($y1 - $y0)}]
+        foreach inst [srams_west_to_east] {
+            set box [$inst getBBox]
+            set width [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+            set height [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+            if {$width > 0 && $height > 0} { set free [expr {$free - double($width) * $height}] }
+        }
+        return $free
+    }
+    set peak_old 0.0
+    dict for {key area} $old {
+        set free [free_area $key]
+        if {$free > 0.1 * $bin * $bin} { set peak_old [expr {max($peak_old, 100 * $area / $free)}] }
+    }
+    set peak_new 0.0
+    foreach key [dict keys $new_bins] {
+        set free [free_area $key]
+        if {$free > 0.1 * $bin * $bin} { set peak_new [expr {max($peak_new, 100 * [dict get $all $key] / $free)}] }
+    }
+    puts [format "%-44s %s" "densest 50 um bin with new cells" \
+        [format "%.1f%% over %d bins, release 1.0's cells at most %.1f%%" $peak_new [dict size $new_bins] $peak_old]]
+} else {
+    result "utilization, signoff's (at most 70%)" [format "(%.0f + %.0f) / %.0f um2, %.2f%%" $cell_area $macro_area $core_area $signoff_utilization] \
+        [expr {$signoff_utilization <= 70}]
+}
 
 # MACROS
 
