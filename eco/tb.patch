@@ -21,7 +21,7 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
  
    typedef logic [127:0] expect_lines_t [EXPECT_LINES];
  
-@@ -27,6 +40,7 @@
+@@ -27,10 +40,11 @@
      logic [7:0]  address;
      logic [31:0] data;
      bit          own;
@@ -29,6 +29,11 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
    } access_t;
  
    typedef enum int {RESET_CORE, RESET_REG, RESET_BOTH} reset_kind_t;
+-  typedef enum int {DRIVE_FILE, DRIVE_IDLE, DRIVE_TRAFFIC} drive_mode_t;
++  typedef enum int {DRIVE_FILE, DRIVE_IDLE, DRIVE_TRAFFIC, DRIVE_FRAME} drive_mode_t;
+ 
+   // DESIGN PORTS
+   logic                        clk_core;
 @@ -108,6 +122,8 @@
    int             record_count;
    int             drive_count;
@@ -82,7 +87,16 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
    endtask
  
    // CLOCKS
-@@ -724,6 +770,7 @@
+@@ -468,6 +514,8 @@
+         end
+       end else if (drive_mode == DRIVE_TRAFFIC) begin
+         apply_traffic();
++      end else if (drive_mode == DRIVE_FRAME) begin
++        apply_sweep_frame();
+       end else begin
+         apply_idle();
+       end
+@@ -724,6 +772,7 @@
      access.address = address;
      access.data = data;
      access.own = own;
@@ -90,7 +104,7 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
      access_queue.push_back(access);
      if (own) begin
        own_accesses++;
-@@ -732,6 +779,20 @@
+@@ -732,6 +781,20 @@
      return accesses_queued - 1;
    endfunction
  
@@ -111,7 +125,7 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
    function automatic bit master_idle();
      return access_queue.size() == 0 && accesses_done == accesses_queued;
    endfunction
-@@ -742,14 +803,19 @@
+@@ -742,14 +805,19 @@
      logic [15:0] expected;
      logic [67:0] line;
  
@@ -133,7 +147,7 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
        end
      end else if (access.own) begin
        expected = rst_core_n ? shadow[register_index(access.address)] : shadow_before_reset[register_index(access.address)];
-@@ -1053,6 +1119,449 @@
+@@ -1053,6 +1121,726 @@
      end
    end
  
@@ -580,10 +594,287 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
 +    $display("memory test registers: %0d reads inside the drain after ENABLE was set", drain_reads);
 +  endtask
 +
++  // SWEEP OVER THE RISE OF ACTIVE
++  // A frame whose last pixel meets the ENABLE write holds ACTIVE low until its pass ends, so ACTIVE rises a fixed
++  // number of clk_core cycles after the frame. Each frame starts a set delay after a clk_core edge at one fixed
++  // phase of clk_reg, and its first read is launched on a fixed clk_reg edge after that clk_core edge, so each
++  // cycle of delay moves the read exactly one clk_core cycle earlier against the rise.
++  localparam int SWEEP_WIDTH = 140;
++  localparam int SWEEP_GROUPS = (20 + LANES - 1) / LANES;
++  localparam int SWEEP_ROWS = SWEEP_GROUPS * LANES;
++  localparam int SWEEP_POINTS = 20;               // clk_core cycles of the window
++  localparam int SWEEP_LEAD = 6;                  // cycles from launch edge to read, less those from update to rise
++  localparam logic [7:0] SWEEP_ADDRESS = 8'd255;  // above the frame's rows
++  localparam int PHASE_LIMIT = 1000;
++  localparam real PHASE_TOLERANCE = 0.05;         // ns, half the step between the phases of the two clocks
++
++  int          reg_edges;
++  realtime     reg_edge_time;
++  int          sweep_column;
++  int          sweep_group;
++  bit          sweep_frame_ended;
++  bit          sweep_watch;
++  logic [47:0] sweep_entry;                       // bank entry of the frame's last row, from the profile port
++  bit          sweep_entry_seen;
++  int          sweep_update_cycle;
++  realtime     sweep_update_time;
++  realtime     sweep_phase;
++  int          sweep_zero;
++  int          sweep_word;
++
++  always @(posedge clk_reg) begin
++    reg_edges++;
++    reg_edge_time = $realtime;
++  end
++
++  always @(negedge clk_core) begin
++    if (sweep_watch && prof_valid && int'(prof_data[55:48]) == SWEEP_ROWS - 1) begin
++      sweep_entry = prof_data[47:0];
++      sweep_entry_seen = 1'b1;
++    end
++    if (sweep_watch && drv_valid) begin
++      sweep_update_cycle = cycle;
++      sweep_update_time = $realtime;
++    end
++  end
++
++  // Row 0 of the jet in every row, so the last row has a pair and the pass finds no drop
++  function automatic void apply_sweep_frame();
++    apply_idle();
++    if (sweep_group < SWEEP_GROUPS) begin
++      pix_valid = 1'b1;
++      pix_frame_first = sweep_group == 0 && sweep_column == 0;
++      for (int lane = 0; lane < LANES; lane++) begin
++        pix_data[PIXEL_BITS*lane +: PIXEL_BITS] = jet_pixel(0, sweep_column);
++      end
++      sweep_column++;
++      if (sweep_column == SWEEP_WIDTH) begin
++        pix_row_last = 1'b1;
++        sweep_column = 0;
++        sweep_group++;
++        if (sweep_group == SWEEP_GROUPS) begin
++          pix_frame_last = 1'b1;
++          sweep_frame_ended = 1'b1;
++        end
++      end
++    end
++  endfunction
++
++  // Test word in both read registers
++  task automatic prime_banks(logic [47:0] word);
++    enter_memory_test(0);
++    for (int part = 0; part < 3; part++) begin
++      queue_own(1'b1, MEM_DATA_ADDRESS + 8'(part), 32'(word[16 * part +: 16]));
++    end
++    for (int bank = 0; bank < 2; bank++) begin
++      if (bank != 0) queue_select(bank, 1'b1);
++      queue_own(1'b1, MEM_ACCESS_ADDRESS, {23'd0, 1'b1, SWEEP_ADDRESS});
++      queue_own(1'b1, MEM_ACCESS_ADDRESS, {23'd0, 1'b0, SWEEP_ADDRESS});
++    end
++    queue_own(1'b1, MEMTEST_ADDRESS, 32'd0);
++    wait_master_idle();
++  endtask
++
++  task automatic wait_sweep_phase();
++    int waited;
++
++    waited = 0;
++    do begin
++      @(posedge clk_core);
++      waited++;
++      if (waited > PHASE_LIMIT) begin
++        stop_failed($sformatf("no clk_core edge %.2f ns after a clk_reg edge within %0d cycles", sweep_phase, PHASE_LIMIT));
++      end
++    end while ($realtime - reg_edge_time < sweep_phase - PHASE_TOLERANCE ||
++               $realtime - reg_edge_time > sweep_phase + PHASE_TOLERANCE);
++  endtask
++
++  function automatic logic [31:0] logged_read(int id);
++    if (!acknowledged_reads.exists(id)) begin
++      stop_failed($sformatf("no acknowledge logged for access %0d of the sweep", id));
++    end
++    return acknowledged_reads[id];
++  endfunction
++
++  // Selected word
++  task automatic read_selected_word(output logic [47:0] word);
++    int          low;
++    int          high;
++    logic [31:0] high_value;
++
++    log_acknowledges = 1'b1;
++    low = queue_poll(MEM_READ_LOW_ADDRESS);
++    high = queue_poll(MEM_READ_HIGH_ADDRESS);
++    wait_master_idle();
++    high_value = logged_read(high);
++    word = {high_value[15:0], logged_read(low)};
++    log_acknowledges = 1'b0;
++    acknowledge_times.delete();
++    acknowledged_reads.delete();
++  endtask
++
++  // The reads are queued just after clk_reg edge launch_edges, counted from the phase edge, and a frame with no
++  // launch edge only gives its update time and entry.
++  task automatic sweep_frame(int delay, int selected, int launch_edges, logic [7:0] first, logic [7:0] second,
++                             output logic [31:0] values [2],
++                             output int update_cycles, output real request_cycles);
++    int      start_edges;
++    int      start_cycle;
++    int      ids [2];
++    realtime request_time;
++
++    wait_sweep_phase();
++    start_edges = reg_edges;
++    start_cycle = cycle + 1;
++    repeat (delay) @(posedge clk_core);
++    sweep_column = 0;
++    sweep_group = 0;
++    sweep_frame_ended = 1'b0;
++    sweep_entry_seen = 1'b0;
++    sweep_update_cycle = -1;
++    sweep_watch = 1'b1;
++    drive_mode = DRIVE_FRAME;
++    wait (sweep_frame_ended);
++    drive_mode = DRIVE_IDLE;
++    queue_own(1'b1, MEMTEST_ADDRESS, memtest_word(1'b1, selected, 1'b0));
++
++    request_time = 0.0;
++    if (launch_edges > 0) begin
++      wait (reg_edges >= start_edges + launch_edges);
++      #1;
++      if (reg_edges != start_edges + launch_edges || !master_idle()) begin
++        stop_failed($sformatf("the sweep reads could not start on clk_reg edge %0d after the phase edge", launch_edges));
++      end
++      log_acknowledges = 1'b1;
++      ids[0] = queue_poll(first);
++      ids[1] = queue_poll(second);
++      wait (accesses_started > ids[0]);
++      request_time = access_start_time;
++      wait_master_idle();
++      values[0] = logged_read(ids[0]);
++      values[1] = logged_read(ids[1]);
++      log_acknowledges = 1'b0;
++      acknowledge_times.delete();
++      acknowledged_reads.delete();
++    end
++
++    wait (sweep_update_cycle >= 0);
++    repeat (4) @(posedge clk_core);
++    sweep_watch = 1'b0;
++    if (!sweep_entry_seen) begin
++      stop_failed($sformatf("no profile word of row %0d from the sweep frame", SWEEP_ROWS - 1));
++    end
++    update_cycles = sweep_update_cycle - start_cycle;
++    request_cycles = (request_time - sweep_update_time) / core_period;
++  endtask
++
++  function automatic bit judge_sweep_read(logic [7:0] address, logic [31:0] value, logic [31:0] word, real request_cycles);
++    string name;
++
++    if (value == 32'd0) begin
++      sweep_zero++;
++      return 1'b0;
++    end else if (value == word) begin
++      sweep_word++;
++      return 1'b1;
++    end
++    name = address == MEM_READ_LOW_ADDRESS ? "MEM_READ_LOW" : "MEM_READ_HIGH";
++    mismatch($sformatf("%s read %h around the rise of ACTIVE, neither zero nor the last read word's %h (first read requested %.1f clk_core cycles after the drive update)",
++                       name, value, word, request_cycles));
++    return 1'b0;
++  endfunction
++
++  task automatic active_rise_sweep();
++    logic [47:0] primed;
++    logic [47:0] word;
++    logic [47:0] bank_words [2];
++    logic [31:0] values [2];
++    logic [31:0] halves [2];
++    logic [7:0]  first;
++    logic [7:0]  second;
++    int          tracked;
++    int          update_cycles;
++    int          calibration_cycles;
++    int          launch_edges;
++    real         request_cycles;
++    real         earliest;
++    real         latest;
++    string       outcomes [2];
++
++    sweep_zero = 0;
++    sweep_word = 0;
++
++    // Calibration frame
++    primed = 48'h5A5A_C3C3_0FF0;
++    prime_banks(primed);
++    @(posedge clk_core);
++    sweep_phase = $realtime - reg_edge_time;
++    sweep_frame(0, 0, 0, MEM_READ_LOW_ADDRESS, MEM_READ_HIGH_ADDRESS, values, calibration_cycles, request_cycles);
++    word = sweep_entry;
++    if (word[31:0] == 32'd0 || word[47:32] == 16'd0 || word == primed) begin
++      stop_failed($sformatf("the sweep frame's last entry %h cannot be told from zero or the test word", word));
++    end
++    enter_memory_test(0);
++    read_selected_word(bank_words[0]);
++    queue_select(1, 1'b1);
++    read_selected_word(bank_words[1]);
++    queue_own(1'b1, MEMTEST_ADDRESS, 32'd0);
++    if (bank_words[0] == word && bank_words[1] == primed) begin
++      tracked = 0;
++    end else if (bank_words[0] == primed && bank_words[1] == word) begin
++      tracked = 1;
++    end else begin
++      stop_failed($sformatf("after the calibration frame the banks read %h and %h, expected its last entry %h in one and the test word %h in the other",
++                            bank_words[0], bank_words[1], word, primed));
++    end
++
++    // Launch edge for the middle point near the rise
++    launch_edges = int'($floor(((calibration_cycles + SWEEP_POINTS / 2 - SWEEP_LEAD) * core_period + sweep_phase)
++                               / (2.0 * REG_HALF_PERIOD)));
++    outcomes[0] = "";
++    outcomes[1] = "";
++    earliest = 1.0e9;
++    latest = -1.0e9;
++
++    // Each frame swaps the banks, and its pass reads the bank selected for the sweep. Priming with the inverted
++    // entry leaves that bank's read registers of bits 47 and 45:32 unlike the entry until ACTIVE rises.
++    primed = ~word;
++    for (int point = 0; point < 2 * SWEEP_POINTS; point++) begin
++      int delay;
++
++      delay = point / 2;
++      first = point % 2 == 0 ? MEM_READ_HIGH_ADDRESS : MEM_READ_LOW_ADDRESS;
++      second = point % 2 == 0 ? MEM_READ_LOW_ADDRESS : MEM_READ_HIGH_ADDRESS;
++      tracked = 1 - tracked;
++      prime_banks(primed);
++      sweep_frame(delay, tracked, launch_edges, first, second, values, update_cycles, request_cycles);
++      if (sweep_entry != word || update_cycles != calibration_cycles + delay) begin
++        mismatch($sformatf("sweep frame %0d gave the entry %h and its update %0d cycles after the phase edge, expected %h and %0d",
++                           point, sweep_entry, update_cycles, word, calibration_cycles + delay));
++      end
++      earliest = request_cycles < earliest ? request_cycles : earliest;
++      latest = request_cycles > latest ? request_cycles : latest;
++      halves[0] = point % 2 == 0 ? 32'(word[47:32]) : word[31:0];
++      halves[1] = point % 2 == 0 ? word[31:0] : 32'(word[47:32]);
++      outcomes[point % 2] = {judge_sweep_read(first, values[0], halves[0], request_cycles) ? "1" : "0", outcomes[point % 2]};
++      void'(judge_sweep_read(second, values[1], halves[1], request_cycles));
++      queue_own(1'b1, MEMTEST_ADDRESS, 32'd0);
++      wait_master_idle();
++    end
++
++    $display("ACTIVE rise sweep: first read requested %.1f to %.1f clk_core cycles after the drive update, in that order HIGH first %s, LOW first %s (0 zero, 1 word)",
++             earliest, latest, outcomes[0], outcomes[1]);
++    $display("ACTIVE rise sweep: %0d reads returned zero and %0d the last read word %h", sweep_zero, sweep_word, word);
++    if (sweep_zero == 0 || sweep_word == 0) begin
++      mismatch($sformatf("the sweep over the rise of ACTIVE gave %0d reads of zero and %0d of the word, expected some of each",
++                         sweep_zero, sweep_word));
++    end
++  endtask
++
    // WATCHDOG
    always @(posedge clk_core) begin
      if (driver_on && cycle > watchdog_cycles) begin
-@@ -1097,6 +1606,9 @@
+@@ -1097,6 +1885,9 @@
      shadow_before_reset = shadow;
      watch_releases = 1'b0;
      transfer_cycles = 0;
@@ -593,7 +884,17 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
      writes_kept = 0;
      writes_cleared = 0;
      restarted_accesses = 0;
-@@ -1145,7 +1657,7 @@
+@@ -1135,6 +1926,9 @@
+     traffic_force_image = 1'b0;
+     traffic_image_ends = 0;
+     status_index = 0;
++    reg_edges = 0;
++    reg_edge_time = 0.0;
++    sweep_watch = 1'b0;
+ 
+     if (!$value$plusargs("test=%s", test_name)) begin
+       test_name = "";
+@@ -1145,7 +1939,7 @@
      end
      case_folder = {cases_root, "/", test_name, "/"};
      load_cases();
@@ -602,7 +903,7 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
  
      // Power-up. The clocks run with both resets high for a few cycles first, because a reset
      // synchronizer that starts low gives its registers no falling edge to reset on.
-@@ -1156,6 +1668,10 @@
+@@ -1156,6 +1950,10 @@
      #100;
      powerup_reset = 1'b0;
      repeat (20) @(posedge clk_core);
@@ -613,7 +914,7 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
      file_checks = 1'b1;
      driver_on = 1'b1;
  
-@@ -1167,6 +1683,9 @@
+@@ -1167,6 +1965,9 @@
      wait (file_applied);
      drive_mode = DRIVE_IDLE;
      watch_releases = 1'b0;
@@ -623,7 +924,7 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
  
      // Idle tail for late outputs
      begin
-@@ -1195,6 +1714,16 @@
+@@ -1195,6 +1996,17 @@
        repeat (8) @(posedge clk_core);
      end
  
@@ -634,13 +935,14 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
 +      memory_reset_transfers();
 +      drive_mode = DRIVE_IDLE;
 +      memory_test_registers();
++      active_rise_sweep();
 +      repeat (8) @(posedge clk_core);
 +    end
 +
      // Figures
      if (test_name == "workload") begin
        close_tally();
-@@ -1215,6 +1744,11 @@
+@@ -1215,6 +2027,11 @@
        $display("own transfers: %0d writes kept and %0d cleared by a reset in mid-transfer, %0d restarted after a port reset",
                 writes_kept, writes_cleared, restarted_accesses);
      end
@@ -652,7 +954,7 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
      $display("checked %0d profile words, %0d records, %0d drive updates, %0d reads, %0d own register accesses in %0d cycles",
               profile_index, record_index, drive_index, read_index, own_accesses, cycle + 1);
      if (mismatches != 0) begin
-@@ -1225,3 +1759,37 @@
+@@ -1225,3 +2042,37 @@
    end
  
  endmodule
