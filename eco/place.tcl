@@ -115,27 +115,7 @@ foreach inst $new_cells {
     incr gates
 }
 
-# Each select register goes to the middle of its macro's taps. The placer weighs its one net to 32 or 48 taps
-# like each of its input nets, and left all four beside bank A.
-set selects 0
-foreach inst $new_cells {
-    if {![string match {u_memtest.read_select*} [$inst getName]]} continue
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set box [[$iterm getInst] getBBox]
-        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        incr count
-    }
-    set master [$inst getMaster]
-    $inst setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
-    incr selects
-}
-
-puts "ECO: [llength $new_cells] new cells placed at a density of $placed; [expr {[llength $captures] / 2}] read registers beside their pins, $taps taps, $gates gates and $selects select registers moved beside the cells they serve"
+puts "ECO: [llength $new_cells] new cells placed at a density of $placed; [expr {[llength $captures] / 2}] read registers beside their pins, $taps taps and $gates gates moved beside the cells they serve"
 
 legalize
 

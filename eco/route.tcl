@@ -27,10 +27,10 @@ hold_released
 # Setup first, then hold, which the new long nets to the macros and the read registers may need. The test
 # module's read decode read 0.7 ns slower extracted than on its global routes, three times the released flow's
 # gap, so setup is repaired to a margin of 1.2 ns; the hold margin is the released one. Removing a buffer,
-# cloning a gate or splitting its loads can join a new pin to a held released net, which stops the resizer
-# (ODB-0373), so only sizing, pin swaps and new buffers are used.
+# cloning a gate, splitting its loads or swapping its pins can move a pin of a held released net, which stops
+# the resizer (ODB-0372, ODB-0373), so only sizing and new buffers are used.
 global_route -start_incremental
-repair_timing -setup -setup_margin 1.2 -max_passes 10 -sequence "sizeup,swap,buffer"
+repair_timing -setup -setup_margin 1.2 -max_passes 10 -sequence "sizeup,buffer"
 set hold_before [rsz::hold_buffer_count]
 repair_hold
 set hold_buffers [expr {[rsz::hold_buffer_count] - $hold_before}]
