@@ -244,6 +244,21 @@ power-breakdown:
 	$(call power_breakdown,release,$(POWER_FROM)/flow/final.odb,$(POWER_FROM)/signoff/full,)
 	$(call power_breakdown,memtest,$(POWER_FROM)/eco/flow/final.odb,$(POWER_FROM)/signoff/eco,$(POWER_FROM)/eco/flow/released_cells.txt)
 
+# WIRING OF THE ECO
+
+# Routed wire of the memory test ECO against release 1.0, split into rerouted released nets and new nets by kind.
+# WIRING_FROM=folder reads the layouts of a copy laid out as build/ is.
+WIRING_FROM ?= build
+WIRING_DIR ?= build/wiring
+
+.PHONY: eco-wiring
+
+eco-wiring:
+	@mkdir -p $(WIRING_DIR)
+	WIRING_BASE_ODB=$(WIRING_FROM)/flow/final.odb WIRING_ODB=$(WIRING_FROM)/eco/flow/final.odb \
+	    WIRING_RELEASED_CELLS=$(WIRING_FROM)/eco/flow/released_cells.txt WIRING_RELEASED_NETS=$(WIRING_FROM)/eco/flow/released_nets.txt \
+	    WIRING_OUTPUT=$(WIRING_DIR)/wiring.txt $(TIMED) $(OPENROAD) scripts/eco_wiring.tcl 2>&1 | tee $(WIRING_DIR)/wiring.log
+
 # CHECKS
 
 # BREAK=macro or BREAK=pin runs the check on a copy with one macro or one pin moved, which must fail.
@@ -306,7 +321,7 @@ SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) --no-print-directory $(BUILD)/final.odb
 	$(MAKE) --no-print-directory -j 2 signoff-release signoff-eco
-	$(MAKE) --no-print-directory power-breakdown
+	$(MAKE) --no-print-directory power-breakdown eco-wiring
 	@echo "make signoff: release 1.0 and the memory test ECO signed off, and every own check passed"
 
 signoff-release: $(BUILD)/final.gds $(BUILD)/final.png views
@@ -357,7 +372,7 @@ ECO_VIEWS_DIR := build/eco/views
 
 $(ECO)/synth.stamp: $(ECO_SRC)/stamp FORCE
 	@mkdir -p $(ECO)/logs
-	$(call stamp,$@,$(ECO_PATCHES) $(RTL) sdc/lenoir_boa_func.sdc flow/config.mk eco/memory_test.sdc eco/netlist_cells.py)
+	$(call stamp,$@,eco/rtl.patch $(RTL) sdc/lenoir_boa_func.sdc flow/config.mk eco/memory_test.sdc eco/netlist_cells.py)
 
 $(ECO)/netlist.stamp: $(ECO)/synth.stamp $(BUILD)/route.stamp FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^) eco/netlist.tcl eco/common.tcl)

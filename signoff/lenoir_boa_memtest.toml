@@ -143,12 +143,13 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["u_banks.u_bank_a.u_macro_*", "u_banks.u_bank_b.u_macro_*", "u_records.u_queue_low.u_macro_*", "u_records.u_queue_high.u_macro_*"]
 reason = "the tie cells named after the macros held the BIST pins low and go where the memory test drives them"
 
-# The patch brings in the test module as synthesized alone with the frozen settings (742 cells, less its 61
-# ABC buffers), the 30 bank read registers that release 1.0's synthesis dropped with a tie cell each, 33 gates at
-# the pixel abort and the read data, and a buffer beside each of the 179 released registers that the module
-# reads: an estimate of 953 cells. The ceiling is twice that; the rest is left for repair buffers on the long new
-# nets. (The patched design synthesized flat has 564 cells more than release 1.0, because flat synthesis shares
-# logic across the module's boundary.)
+# The ceiling was set for release 1.1's patch at twice its estimate of 953 cells (the test module as synthesized
+# alone, 742 cells less its 61 ABC buffers; the 30 bank read registers that release 1.0's synthesis dropped, with
+# a tie cell each; 33 gates at the pixel abort and the read data; a buffer beside each of the 179 released
+# registers that the module read) and is kept for release 1.2. Release 1.2's patch brings 800 cells of the test
+# module less its 29 ABC buffers, the same 60 register and tie cells and 33 gates, a clock gate for the restored
+# registers and 209 select gates and tap buffers, 1,103 cells; the rest is clock gate copies and buffers on the
+# long new nets.
 [[goal]]
 figure = "cells_added"
 max = 1906
