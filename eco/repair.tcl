@@ -30,6 +30,111 @@ proc stronger {master} {
 
 set resized {}
 
+# CLOCK GATE RETIMING
+
+# The clock gate copies were joined to the tree by placement estimates, and their registers arrived up to 0.3 ns
+# later extracted (run 014's development layout). With the extracted parasitics of the routed layout, a copy whose
+# registers fall outside the released registers' arrivals moves to the tree net nearby, up to three levels above
+# the leaves, that brings them nearest the released mean. Both nets are routed again with the sized gates.
+proc slow_arrival {pin_name} {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} { return "" }
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals clk_core]} { return "" }
+    return [dict get $arrivals clk_core slow]
+}
+proc iterm_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+lassign [::clock_arrival::measure clk_core] name pins means
+set released_arrivals {}
+dict for {pin corners} $pins {
+    set instance [file dirname [sta::get_full_name $pin]]
+    if {[dict exists $::released_cells [escaped $instance]]} { lappend released_arrivals [dict get $corners slow] }
+}
+if {![llength $released_arrivals]} { fail "no released register has a clock arrival" }
+set earliest [tcl::mathfunc::min {*}$released_arrivals]
+set latest [tcl::mathfunc::max {*}$released_arrivals]
+set middle [expr {([tcl::mathop::+ {*}$released_arrivals]) / [llength $released_arrivals]}]
+puts [format "ECO: released registers at %.3f to %.3f ns, mean %.3f" [expr {1e9 * $earliest}] [expr {1e9 * $latest}] [expr {1e9 * $middle}]]
+
+set clock_root_net [[$block findBTerm clk_core] getNet]
+set candidates {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $clock_root_net || [eco_net $net]} continue
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} continue
+    if {![string match clock_tap_* [clock_root [$driver findITerm A]]]} continue
+    set sink ""
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { set sink $iterm } }
+    if {$sink eq ""} continue
+    # Up to three levels above the leaves: every load a register, a clock gate or a buffer of such nets.
+    set level 0
+    set frontier [list $net]
+    while {$level < 4} {
+        set next {}
+        foreach tree_net $frontier {
+            foreach iterm [$tree_net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set master [[$iterm getInst] getMaster]
+                if {[string match sg13g2_buf* [$master getName]]} { lappend next [[[$iterm getInst] findITerm X] getNet] }
+            }
+        }
+        if {![llength $next]} break
+        set frontier $next
+        incr level
+    }
+    if {$level > 3} continue
+    set arrival [slow_arrival [iterm_name $sink]]
+    if {$arrival ne ""} { dict set candidates $net $arrival }
+}
+
+set moved 0
+foreach gate [$block getInsts] {
+    if {![eco_cell $gate] || [[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set clock [$gate findITerm CLK]
+    set net [$clock getNet]
+    set flops {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} { lappend flops [slow_arrival [iterm_name $iterm]] }
+    }
+    if {![llength $flops] || "" in $flops} continue
+    set gate_in [slow_arrival [iterm_name $clock]]
+    set first [tcl::mathfunc::min {*}$flops]
+    set last [tcl::mathfunc::max {*}$flops]
+    if {$first >= $earliest + 20e-12 && $last <= $latest - 20e-12} continue
+    set delay [expr {$last - $gate_in}]
+    set box [$gate getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_cost 0
+    dict for {candidate arrival} $candidates {
+        if {[loads $candidate] >= 8 || $candidate eq $net} continue
+        set distance 1e12
+        foreach iterm [$candidate getITerms] {
+            set other [$iterm getBBox]
+            set distance [expr {min($distance, abs(([$other xMin] + [$other xMax]) / 2 - $x) + abs(([$other yMin] + [$other yMax]) / 2 - $y))}]
+        }
+        if {[microns $distance] > 150} continue
+        set cost [expr {abs($arrival + $delay - $middle) + 0.5e-12 * [microns $distance]}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $candidate
+            set best_cost $cost
+        }
+    }
+    if {$best eq "" || [dict get $candidates $best] + $delay > $latest - 20e-12} {
+        puts [format "ECO: %s keeps %s, registers at %.3f to %.3f ns" [$gate getName] [$net getName] [expr {1e9 * $first}] [expr {1e9 * $last}]]
+        continue
+    }
+    $clock disconnect
+    $clock connect $best
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    dict set resized $gate 1
+    incr moved
+    puts [format "ECO: %s moves from %s to %s, registers at %.3f ns, about %.3f ns after" [$gate getName] [$net getName] \
+        [$best getName] [expr {1e9 * $last}] [expr {1e9 * ([dict get $candidates $best] + $delay)}]]
+}
+puts "ECO: $moved clock gate copies joined to another tree net"
+
 set places {}
 foreach inst [$block getInsts] {
     if {[eco_cell $inst]} { dict set places $inst [$inst getLocation] }
