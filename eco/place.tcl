@@ -551,14 +551,17 @@ foreach name [read_list $build_dir/nets_touched.txt] { dict set touched $name 1 
 write_list $build_dir/nets_touched_place.txt [dict keys $touched]
 # MACRO OUTPUT LOADS
 
-# A macro output pin is limited to 64 fF. Signoff's electrical check judges the routed load; this is the
-# placement estimate.
+# Each macro output that drives a new cell, with its load. A macro output pin is limited to 64 fF; signoff's
+# electrical check judges the routed load, and this is the placement estimate.
 estimate_parasitics -placement
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     foreach iterm [$macro getITerms] {
         set net [$iterm getNet]
-        if {![$iterm isOutputSignal] || $net eq "NULL" || ![dict exists $touched [$net getName]]} continue
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        set new_load 0
+        foreach load [$net getITerms] { if {[$load isInputSignal] && [eco_cell [$load getInst]]} { set new_load 1 } }
+        if {!$new_load} continue
         set sta_net [sta::find_net [plain [$net getName]]]
         if {$sta_net eq "NULL" || $sta_net eq ""} { fail "no timing net for [$net getName]" }
         set load [expr {1e15 * [$sta_net capacitance [sta::cmd_scene] max]}]
