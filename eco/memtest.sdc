@@ -11,7 +11,6 @@
 # which ACTIVE rises, and in the mode the word changes only with a test read or a write of MEMTEST, each at least
 # one register access (about 55 core cycles) before the read, so these paths have two cycles. The
 # read_word_held assertion of the test module holds this in every simulation.
-set read_word_sources [get_cells {u_memtest.read_select* u_banks.capture_* u_records.capture*}]
-set read_data_register [get_cells {u_reg_file.core_rdata*}]
-set_multicycle_path 2 -setup -from $read_word_sources -to $read_data_register
-set_multicycle_path 1 -hold -from $read_word_sources -to $read_data_register
+set_multicycle_path 2 -setup -from [get_cells {u_memtest.read_select* u_banks.capture_* u_records.capture*}] -to [get_cells {u_reg_file.core_rdata*}]
+# The hold check of the same two-cycle paths stays at the launch edge.
+set_multicycle_path 1 -hold -from [get_cells {u_memtest.read_select* u_banks.capture_* u_records.capture*}] -to [get_cells {u_reg_file.core_rdata*}]
