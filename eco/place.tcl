@@ -122,17 +122,18 @@ legalize
 # CLOCK GATE COPIES
 
 # The test module's clock gate drives every test register, far more than the fanout limit of eight. It is copied
-# so that each copy drives at most three registers, the groups cut in halves across their longer side, and each
-# copy stands at its group's centre. A weak gate with eight registers spread over the strip was up to 0.8 ns slow,
-# and with four up to 0.46 ns.
+# so that each copy drives at most eight registers, the groups cut in halves across their longer side, and each
+# copy stands at its group's centre with a buf_8 that drives the registers. The gate alone is weak: with eight
+# registers it was up to 0.8 ns slow, and with three its registers' clock slew reached 225 ps at typical, over
+# sign-off's 150 ps.
 proc split_groups {pins} {
-    if {[llength $pins] <= 3} { return [list $pins] }
+    if {[llength $pins] <= 8} { return [list $pins] }
     set xs [lmap iterm $pins { lindex [pin_point $iterm] 0 }]
     set ys [lmap iterm $pins { lindex [pin_point $iterm] 1 }]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
     set sorted [lsort -command [list apply {{axis a b} { expr {[lindex [pin_point $a] $axis] - [lindex [pin_point $b] $axis]} }} $axis] $pins]
-    # Halves in multiples of three keep the number of copies at its least.
-    set half [expr {3 * ((([llength $pins] + 2) / 3 + 1) / 2)}]
+    # Halves in multiples of eight keep the number of copies at its least.
+    set half [expr {8 * ((([llength $pins] + 7) / 8 + 1) / 2)}]
     return [concat [split_groups [lrange $sorted 0 $half-1]] [split_groups [lrange $sorted $half end]]]
 }
 set point {}
@@ -181,6 +182,21 @@ foreach inst $new_cells {
         set master [$gate getMaster]
         $gate setLocation [expr {$sum_x / [llength $members] - [$master getWidth] / 2}] [expr {$sum_y / [llength $members] - [$master getHeight] / 2}]
         $gate setPlacementStatus PLACED
+        if {!$on_macros} {
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "[$gate getName]_drive"]
+            set driven [odb::dbNet_create $block "[$gate getName]_drive_net"]
+            $driven setSigType CLOCK
+            [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+            [$buffer findITerm X] connect $driven
+            foreach iterm $members {
+                $iterm disconnect
+                $iterm connect $driven
+            }
+            set master [$buffer getMaster]
+            $buffer setLocation [expr {$sum_x / [llength $members] - [$master getWidth] / 2}] [expr {$sum_y / [llength $members] - [$master getHeight] / 2}]
+            $buffer setPlacementStatus PLACED
+            lappend new_cells $buffer
+        }
         if {$on_macros} {
             dict set macro_gates $gate [[lindex $members 0] getInst]
         } else {
@@ -344,10 +360,23 @@ proc slow_arrival {iterm} {
     if {![dict exists $arrivals clk_core]} { return "" }
     return [dict get $arrivals clk_core slow]
 }
-proc gated_arrival {gate} {
-    set arrivals {}
+# The registers behind a clock gate copy, through its drive buffer.
+proc gated_registers {gate} {
+    set registers {}
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            foreach load [[[$inst findITerm X] getNet] getITerms] { if {[$load isInputSignal]} { lappend registers $load } }
+        } else {
+            lappend registers $iterm
+        }
+    }
+    return $registers
+}
+proc gated_arrival {gate} {
+    set arrivals {}
+    foreach iterm [gated_registers $gate] {
         set arrival [slow_arrival $iterm]
         if {$arrival eq ""} { fail "[[$iterm getInst] getName] takes no clock through [$gate getName]" }
         lappend arrivals $arrival
@@ -368,7 +397,7 @@ foreach net [concat {*}$levels] {
 }
 puts "ECO: [dict size $trunk] tree nets with room for a clock gate, [join [lmap level $levels { llength $level }] {, }] nets from the leaves up"
 set delay {}
-foreach gate $clock_gates { dict set delay $gate 0.22e-9 }
+foreach gate $clock_gates { dict set delay $gate 0.3e-9 }
 foreach pass {first second third} {
     set taken {}
     foreach gate $clock_gates {

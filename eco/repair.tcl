@@ -92,9 +92,15 @@ foreach gate [$block getInsts] {
     if {![eco_cell $gate] || [[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
     set clock [$gate findITerm CLK]
     set net [$clock getNet]
+    # The registers hang behind the copy's drive buffer; the macros' BIST gates drive no register.
     set flops {}
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} { lappend flops [slow_arrival [iterm_name $iterm]] }
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+        foreach load [[[$inst findITerm X] getNet] getITerms] {
+            if {[$load isInputSignal]} { lappend flops [slow_arrival [iterm_name $load]] }
+        }
     }
     if {![llength $flops] || "" in $flops} continue
     set gate_in [slow_arrival [iterm_name $clock]]
