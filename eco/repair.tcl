@@ -145,6 +145,47 @@ set places {}
 foreach inst [$block getInsts] {
     if {[eco_cell $inst]} { dict set places $inst [$inst getLocation] }
 }
+
+# RELEASED LONG NETS
+
+# The ECO's new wires run beside some released nets and raise their extracted capacitance, up to twice on the
+# register file's read decode, where a released nor3_1 then drove 123 fF with a 2.4 ns slew. A released gate
+# keeps its size, so a buf_4 beside it takes over the long net on each path within 0.15 ns of failing where the
+# driver is a weak gate on more than 60 fF; the released gate then drives the buffer alone. The paths are read
+# first and the netlist changed after, since queries after a change can fail.
+set weak_drivers {}
+foreach path [find_timing_paths -scenes slow -path_delay max -slack_max 0.15 -group_path_count 400 -endpoint_path_count 1] {
+    foreach point [[$path path] pins] {
+        set pin [sta::sta_to_db_pin $point]
+        if {$pin eq "NULL" || ![$pin isOutputSignal]} continue
+        set inst [$pin getInst]
+        if {[eco_cell $inst] || [[$inst getMaster] isBlock] || ![string match *_1 [[$inst getMaster] getName]]} continue
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $weak_drivers $pin]} continue
+        set sta_net [sta::find_net [plain [$net getName]]]
+        if {$sta_net eq "NULL" || $sta_net eq ""} continue
+        if {[$sta_net capacitance [sta::cmd_scene] max] > 60e-15} { dict set weak_drivers $pin $net }
+    }
+}
+set repeaters 0
+dict for {pin net} $weak_drivers {
+    set driver [$pin getInst]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "eco_repeat_$repeaters"]
+    set stub [odb::dbNet_create $block "eco_repeat_${repeaters}_net"]
+    $pin disconnect
+    $pin connect $stub
+    [$buffer findITerm A] connect $stub
+    [$buffer findITerm X] connect $net
+    set box [$driver getBBox]
+    $buffer setLocation [$box xMax] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    dict set resized $buffer 1
+    puts "ECO: [$driver getName] drives [$net getName] through eco_repeat_$repeaters"
+    incr repeaters
+}
+puts "ECO: $repeaters released long nets driven through a buffer"
+legalize
+
 for {set round 1} {$round <= 6} {incr round} {
     set changed 0
     set sized_this_round {}
