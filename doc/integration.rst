@@ -227,7 +227,9 @@ The chip's test controller runs it through the register port alone:
 #. For each macro, write SELECT, and for each word write MEM_DATA0 to
    MEM_DATA2 when the data change, then MEM_ACCESS with the address and the
    write flag. A read is a write of MEM_ACCESS with the flag clear, followed by
-   reads of MEM_READ_LOW and, for a bank, MEM_READ_HIGH.
+   reads of MEM_READ_LOW and, for a bank, MEM_READ_HIGH. These return zero
+   unless ACTIVE was set when the read was performed, so the poll of the
+   previous step must have seen ACTIVE first.
 #. Write MEMTEST with ENABLE clear. The block processes the next frame that
    starts. After a core reset during the test, restart the march.
 
@@ -235,6 +237,12 @@ A register access takes about eight ``clk_reg`` cycles (160 ns at 50 MHz).
 March C- on all four macros with a solid and a checkerboard background takes
 48,640 accesses, about 7.8 ms. The testbench's ``march`` run does exactly
 this and checks every read.
+
+The memory test's constraints (eco/memtest.sdc) are part of the hand-off SDC
+of both modes. They give the paths from the macros' read registers and the
+registered selects to the register file's read data register two cycles,
+which the ``read_word_held`` assertion holds in simulation, and set nothing on
+A_BIST_EN.
 
 What stays uncovered:
 

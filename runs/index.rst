@@ -133,3 +133,21 @@ slack at the slow corner; hold is not timed before the clock tree.
      - 0
      - 0
      - 658,047 (1.1)
+   * - :doc:`014 <014-eco-development-1.2>`
+     - 3665ac8 to 67f268f
+     - release 1.2: development layouts of the ECO
+     - -0.908 to +0.050
+     - -4.758 to 0
+     - 0.002 to 0.036
+     - 0 (the ECO's global route)
+     - 0
+     - about 651,600
+   * - :doc:`015 <015-release-1.2>`
+     - 11998c9
+     - GDS, whole sign-off runs of release 1.0 (PASS) and 1.2 (PASS)
+     - 0.047 (1.2)
+     - 0
+     - 0.023
+     - 0
+     - 0
+     - 651,595 (1.2)

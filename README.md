@@ -64,9 +64,18 @@ against the layout, a strict read of the models and a check of the LEF
 abstract against the GDS; a whole sign-off run that passes, recorded, with
 the project's scan shift, four-state and final layout checks.
 
-Release 1.1 adds the memory test (RTL and testbench patches in eco/, the
-model, the `march` and `memtest_modes` runs, the run at six lanes) and the
-ECO flow that brings it into release 1.0's routed database.
+Releases 1.1 and 1.2 add the memory test (RTL and testbench patches in eco/,
+the model, the `march` and `memtest_modes` runs, the run at six lanes, the
+assertions and the runs that show them fire) and the ECO flow that brings it
+into release 1.0's routed database. Release 1.2 closes release 1.1's misses
+at their causes: the restored read registers stay beside their pins, the
+test's read data joins the register file's read data register on its hold
+input so that release 1.0's read path keeps its gates, the test registers,
+the BIST clocks and the read registers that only the test reads take their
+clocks through gates of their own, the selects gate each read register
+beside its macro, the new flops are shared among the eight core chains, the
+LEF blocks the whole die less the pins, and the layout picture shows the
+ECO's cells.
 
 Open items and known weaknesses:
 
@@ -88,33 +97,99 @@ Open items and known weaknesses:
 - The static IR figure rests on the chip feeding every TopMetal1 strap as the
   integration notes require. Current density was not checked.
 - Release 1.0's SRAMs have no structural test; its BIST ports are tied off.
-  Release 1.1's memory test reaches every word through the BIST ports at
+  The memory test reaches every word through the BIST ports at
   register-port speed; the functional SRAM pins, the write mask and
   back-to-back accesses at 137 MHz stay untested (integration notes, "SRAM
   test").
-- The LEF's obstructions end at x = 2,530.08 um, where the block's shapes
-  end, so a strip 17.22 um wide along the east edge is open on Metal1 to
-  TopMetal1; the GDS has nothing there, and the LEF check passes.
+- The LEF's obstructions now cover the whole die on Metal1 to TopMetal1 less
+  the pins, for both designs, and the LEF check asserts it. Release 1.0's
+  hand-off LEF as written by `make signoff` therefore differs from the one
+  of runs 008 to 013 in its obstructions; its routed layout does not.
 - The kit's SRAM Liberty views themselves fail the strict read (`when` and
   `sdf_cond` lines without semicolons); the strict parser is run only on
   the block's own models.
-- A_BIST_EN has no timing check in the SRAM's Liberty view and stays
-  untimed: the bound that eco/memtest.sdc sets on it has no effect, because
-  OpenSTA does not take such a pin as an endpoint (STA-1551), which the
-  sign-off's sdc and exceptions checks did not flag. An RTL assertion holds
-  the change-over rule in simulation only.
+- A_BIST_EN is a quasi-static mode select with no timing check in the SRAM's
+  Liberty view and is untimed; eco/memtest.sdc sets nothing on it. The
+  `change_over` assertions hold the change-over rule in simulation only.
+- The selected read word's paths to the register file are constrained over
+  two cycles; the `read_word_held` assertion holds the premise in every
+  simulation, and no formal proof was run.
+- A read of a test register whose acknowledge meets a core reset in the next
+  cycle returns zero (DR-24, specified); the bench's clocks never reach that
+  cycle.
+- A fourth mutant survives in the ECO's design: ACTIVE's hold term forced to
+  0 (`test_active || ...` in `active_next`). In the mode the drain count
+  stays at its end, no pass runs and the queue stays idle, so the other term
+  holds ACTIVE high as well; no port shows the difference. The bars pass (29
+  of 30, 17 of 20).
+- The second review of the patch saw the released RTL give different bank
+  entries for the same frame in Icarus and in Verilator in a harness of its
+  own; the cause was not found, and the bench, which runs Verilator, is
+  bit-exact against the model.
 - Release 1.1 is not signed off: 14 of bank A's `A_DOUT` pins are over
   their 64 fF limit (worst 157 fF), and its final floorplan check misses the
-  plan's 70% utilisation and 200 ps skew bars (71.1%, 224 ps). The cause and
-  the fix of the first are in the record of run 013; the second follows from
-  adding 1,593 cells to a frozen outline.
-- The ECO's new nets span the strip; its timing closed only after a
-  post-route sizing stage and a clock buffer on three read data registers
-  (runs 011 to 013), with 6 ps of setup margin at the slow corner.
+  plan's 70% utilisation and 200 ps skew bars (71.1%, 224 ps).
 - The record port gives three records in five cycles and can dip below one
   in two briefly while the labeler writes; the specification says so.
 - `duplicates` reports shape-alike runs in the divider digits, the clock-gate
   instances and port lists; left as they are, since the RTL is frozen.
+
+## Release 1.2
+
+Release 1.2 is the memory test of release 1.1 with release 1.1's misses closed
+at their causes: the same registers at 0x18 to 0x1E (specification, "Memory
+test"; integration notes, "SRAM test"), again an ECO on release 1.0's routed
+database with the `[frozen]` table and goals of
+signoff/lenoir_boa_memtest.toml. The RTL patch, the ECO's stages and the
+review are described in the records of [run 014](runs/014-eco-development-1.2.rst)
+(development) and [run 015](runs/015-release-1.2.rst) (the release run), and
+in doc/design_review.rst (DR-23 to DR-26).
+
+Release 1.2 is commit 11998c9; the commits after it add only run records,
+this section, signoff/pending and runs/signoff.csv. Run 015, one `make
+signoff THREADS=8 SIGNOFF_ARGS=--record` from an empty build of that commit,
+signed off both designs:
+
+    SIGNOFF PASS lenoir_boa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS lenoir_boa-memtest: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Release 1.0 is rebuilt with run 008's routed DEF and passes every own check.
+Of release 1.2's own checks, scan shift, the four-state simulation, the
+Liberty checks and the LEF check pass, and the final floorplan check fails on
+`clk_core` skew (303 ps against the plan's 200 ps); signoff/pending lists
+it. Figures of run 015, with release 1.1 (run 013) and 1.0 beside them:
+
+| Target | Required | Release 1.2 (run 015) | Release 1.1 (run 013) | Release 1.0 |
+|---|---|---|---|---|
+| Setup, func, slow | no worse than 1.0 | +0.047 ns (missed) | +0.006 ns | +0.125 ns |
+| Hold, func, fast | no worse than 1.0 | +0.023 ns (met) | +0.023 ns | +0.015 ns |
+| Setup / hold, shift | slack >= 0 | +2.210 / +0.023 ns | +2.076 / +0.069 ns | +2.793 / +0.067 ns |
+| Every sign-off check | SIGNOFF PASS | 30 passed | electrical failed | 29 passed |
+| `clk_core` skew, slow, final floorplan check | at most 200 ps | 303 ps (missed) | 224 ps | 177 ps |
+| Signoff's utilisation | release 1.0 at most 70%; the ECO held instead to routing with no overflow and no marker (specification, "Floorplan") | 70.61%, not held; no overflow, 0 markers | 71.12% | 69.14% |
+| Power on the workload | within 0.3 mW of release 1.0 | 57.247 mW (+0.265, met) | 58.521 mW | 56.982 mW |
+| Cells added (goal) | at most 1,906 | 1,389; 372 removed, 0 resized, 0 moved; 2,918 nets rerouted | 1,593; 3,276 nets | |
+| Scan chains | every flop on a chain | 8 core chains of 603 to 604 flops, clk_reg 67 | chain 0 of 738 | 590 to 593, 67 |
+| Routed wire | | 1,991 mm | 2,034 mm | 1,586 mm |
+| March C-, two backgrounds, every word | every read as the model's | 1,066,369 core cycles, 48,653 accesses; RTL and both netlists | same | |
+| Mutants, coverage | 85% and 70%; 90% | 29 of 30, 17 of 20; 100% lines, 98.7% branches | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
+
+The setup target was missed after four attempts on development layouts and a
+fifth in the release run (records of runs 014 and 015): the worst path is release 1.0's own,
+`u_labeler.records_done` to `u_records.rolled_back[15]` (+0.408 ns in
+release 1.0), slowed by the ECO's new wires beside its nets, whose extracted
+capacitance rises up to twice; the ECO keeps released gates at their size.
+The skew target was missed because the test registers' clock gates join the
+released tree above its leaves, which shifts the released registers below
+them as well, and the retiming on the routed layout brought the spread down
+but not under 200 ps.
+
+![Routed layout of release 1.2](runs/img/routed-015.png)
+
+Routed layout of release 1.2, run 015 (commit 11998c9): the ECO's gates and
+registers red, its buffers and antenna diodes yellow, release 1.0's cells in
+their units' colours, faded. Most of the ECO sits above bank A at the west
+end, near the register file; the select chains run along the macro row.
 
 ## Release 1.1
 
@@ -166,8 +241,9 @@ empty build of that commit, signed it off: `SIGNOFF PASS lenoir_boa: 30
 passed`, every own check passed, signoff/pending empty, and the views in
 build/views (record of [run 010](runs/010-release.rst)). The outline and the
 pins are frozen for chip integration from that commit on. The commits up to
-c8517f2 add only run records and this section; release 1.1 follows, and
-`make signoff` still rebuilds release 1.0 exactly (runs 012 and 013).
+c8517f2 add only run records and this section; releases 1.1 and 1.2
+follow, and `make signoff` still rebuilds release 1.0's routed layout exactly
+(runs 012, 013 and 015).
 
 ## Documents
 
@@ -198,10 +274,12 @@ supply checks and the floorplan check, and `signoff run --early` on the placed
 database. `.ci/run` installs what it needs and calls it.
 
 `make ci` also applies the ECO's patches to copies in build/eco/src
-(`make eco-sources`), runs the same function checks on the design of release
-1.1 (`make verify-eco`, with its design file eco/design.json and its
-configuration signoff/lenoir_boa_memtest.toml), and the memory test at six
-lanes (`make lanes-eco`).
+(`make eco-sources`), runs the same function checks on the design with the
+memory test (`make verify-eco`, with its design file eco/design.json and its
+configuration signoff/lenoir_boa_memtest.toml), the memory test at six lanes
+(`make lanes-eco`), and `make assertions`, which shows the memory test's
+`change_over` and `read_word_held` assertions fire on RTL copies that break
+their rules.
 
 `make signoff` rebuilds everything from a clean checkout. For release 1.0 it
 builds the layout to GDS and the hand-off views in build/views (GDS, LEF,
@@ -210,13 +288,15 @@ runs the whole `signoff` run and then the project's own checks
 (`make scan-shift`, `make xprop`, `make check-final`, `make liberty-check`,
 `make lef-check`) and the routed timing reports (`make reports`, into
 build/reports). Beside that, once release 1.0 is routed, it runs the ECO
-stages of eco/ on that routed database, writes release 1.1's views into
+stages of eco/ on that routed database, writes the ECO's views into
 build/eco/views, runs the `signoff` run of signoff/lenoir_boa_memtest.toml
-and the same own checks on release 1.1 (`make signoff-eco`). The ECO's
-layout stages need the released routed database, so they run only in
-`make signoff`, never in CI. It runs outside CI, at the pinned 8 threads for
-release 1.0 and 6 for the ECO. `SIGNOFF_ARGS=--record` records the runs'
-figures in runs/signoff.csv.
+and the same own checks on the ECO's layout (`make signoff-eco`). At the end
+it writes the power breakdown of both designs (`make power-breakdown`, into
+build/power) and the ECO's wiring by kind of net (`make eco-wiring`, into
+build/wiring). The ECO's layout stages need the released routed database, so
+they run only in `make signoff`, never in CI. It runs outside CI, at the
+pinned 8 threads for release 1.0 and 6 for the ECO. `SIGNOFF_ARGS=--record`
+records the runs' figures in runs/signoff.csv.
 
 Other targets: `make bench` (the testbench runs), `make cases` (writes the
 test cases again from the model), `make place` (the flow through placement),
@@ -224,6 +304,6 @@ test cases again from the model), `make place` (the flow through placement),
 which must fail), `make liberty-check MODEL=build/views/lenoir_boa_slow.lib
 CORNER=fast` (a model against the wrong corner, which must fail),
 `make liberty-check MODEL=FILE` (the strict Liberty read of another model,
-which fails on release 1.0's first models), `make lef-check BREAK=pin` or
-`BREAK=obstruction` (the LEF-against-GDS check on a broken copy, which must
-fail).
+which fails on release 1.0's first models), `make lef-check BREAK=pin`,
+`BREAK=obstruction` or `BREAK=cover` (the LEF-against-GDS check on a broken
+copy, which must fail).
