@@ -126,6 +126,11 @@ Open items and known weaknesses:
   entries for the same frame in Icarus and in Verilator in a harness of its
   own; the cause was not found, and the bench, which runs Verilator, is
   bit-exact against the model.
+- Release 1.2 is signed off but misses three of its own targets: `clk_core`
+  skew 303 ps against the plan's 200 ps (signoff/pending), setup +0.047 ns
+  at func slow against release 1.0's +0.125 ns, and signoff's utilisation
+  70.61%, which the specification no longer holds the ECO to (section
+  "Floorplan"); the Release 1.2 section gives the causes.
 - Release 1.1 is not signed off: 14 of bank A's `A_DOUT` pins are over
   their 64 fF limit (worst 157 fF), and its final floorplan check misses the
   plan's 70% utilisation and 200 ps skew bars (71.1%, 224 ps).
