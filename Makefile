@@ -454,7 +454,7 @@ eco-xprop: eco-sources
 
 eco-check-final: $(ECO)/final.odb
 	@mkdir -p build/eco/check_final
-	CHECK_ODB=$(ECO)/final.odb CHECK_RELEASED=$(ECO)/released_cells.txt CHECK_FINAL=1 $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/eco/check_final/check_final.log
+	CHECK_DIR=build/eco/check_final CHECK_ODB=$(ECO)/final.odb CHECK_RELEASED=$(ECO)/released_cells.txt CHECK_FINAL=1 $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/eco/check_final/check_final.log
 
 eco-liberty-check: eco-views
 	$(call liberty_check,$(ECO_VIEWS_DIR),$(ECO)/final.odb,build/eco/liberty_check)

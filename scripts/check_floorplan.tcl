@@ -390,7 +390,7 @@ result "nothing on TopMetal2" "$top_shapes wires, vias or pins" [expr {$top_shap
 # Arrivals are the ones that the port budgets use, midway between early and late at each register's active edge,
 # with clock gates and SRAMs left out. The SRAM clock pins are fed early on purpose, so their lead is only reported.
 if {$final} {
-    set report_dir $project_root/build/check_final
+    set report_dir [file normalize [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "$project_root/build/check_final"}]]
     file mkdir $report_dir
     if {$routed} {
         define_process_corner -ext_model_index 0 X
