@@ -836,6 +836,18 @@ macros need about 1.0 ns of hold on A_DIN and 0.85 ns on A_ADDR at the slow
 corner, and the early clock also widens the read path. ``clk_reg`` has a small
 tree at the west end.
 
+We budget 200 ps of ``clk_core`` skew across the die at the slow corner, from
+the earliest to the latest register arrival over every ``clk_core`` register.
+The clock gates are left out of the figure, and so are the SRAM clock pins,
+whose branch is early on purpose. The port budgets count from the mean register
+arrival (integration notes, "Port timing"), so the port registers must stay
+near that mean. A pixel register that arrives late needs as much more hold on
+the 0 ns minimum input delay, beyond the 50 ps hold uncertainty, and a
+register that launches an output late loses as much of its setup. A spread
+of at most 200 ps, under 3% of the 7.30 ns period, keeps every register within
+200 ps of the mean. The ECO releases are held to the same budget over every
+register, new ones included.
+
 RTL freeze
 ----------
 
