@@ -39,6 +39,64 @@ release 1.1 (run 013) and release 1.0 (this run) beside it:
 .. list-table::
    :header-rows: 1
 
+   * - Worst slack
+     - 1.0
+     - 1.1
+     - 1.2
+   * - setup, func, slow
+     - +0.125
+     - +0.006
+     - +0.047
+   * - hold, func, slow
+     - +0.184
+     - +0.148
+     - +0.074
+   * - setup, func, typ
+     - +1.685
+     - +1.690
+     - +1.707
+   * - hold, func, typ
+     - +0.074
+     - +0.085
+     - +0.038
+   * - setup, func, fast
+     - +2.482
+     - +2.489
+     - +2.499
+   * - hold, func, fast
+     - +0.015
+     - +0.023
+     - +0.023
+   * - setup, shift, slow
+     - +2.793
+     - +2.076
+     - +2.210
+   * - hold, shift, slow
+     - +0.276
+     - +0.148
+     - +0.074
+   * - setup, shift, typ
+     - +4.612
+     - +4.207
+     - +4.281
+   * - hold, shift, typ
+     - +0.148
+     - +0.106
+     - +0.038
+   * - setup, shift, fast
+     - +5.650
+     - +5.423
+     - +5.463
+   * - hold, shift, fast
+     - +0.067
+     - +0.069
+     - +0.023
+
+The figures are the ``setup_slack_*`` and ``hold_slack_*`` figures of each
+design's report.json, of this run for releases 1.0 and 1.2 and of run 013 for
+release 1.1. runs/signoff.csv as this run wrote it holds two of them for each
+design, its worst setup and worst hold (``setup_slack_ns``, ``hold_slack_ns``),
+and they agree.
 
 Setup at func slow is limited by release 1.0's own path from
 ``u_labeler.records_done`` to ``u_records.rolled_back[15]`` (+0.408 ns in
