@@ -292,6 +292,17 @@ lane-timing:
 verify:
 	signoff run signoff/lenoir_boa.toml --only lock,design,bench,coverage,mutants --out build/signoff/verify -j $(THREADS)
 
+# SIMULATORS
+
+# One frame in Icarus and in Verilator, with the core reset low from time zero and asserted after the synchronizers
+# have released. SIMULATORS_DIR=folder builds elsewhere.
+SIMULATORS_DIR ?= build/simulators
+
+.PHONY: simulators
+
+simulators:
+	python3 tests/simulators.py --build $(SIMULATORS_DIR)
+
 # OWN CHECKS
 
 .PHONY: scan-shift xprop check-final

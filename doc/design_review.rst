@@ -8,7 +8,8 @@ covers it. A second reading of the plan added the findings DR-12 to DR-15,
 and the review of the memory test (release 1.1), before its RTL was written,
 added DR-16 to DR-22. Two reviews of the revised memory test patch of
 release 1.2, before its layout, added DR-23 to DR-26, each shown by a
-failing simulation.
+failing simulation. DR-27 settles a difference between Icarus and Verilator
+that the second of those reviews saw in its own harness.
 The state column gives the outcome of the last run of that test on the
 committed design.
 
@@ -271,4 +272,28 @@ committed design.
        and compares four-state values.
      - ``memtest_modes`` and ``march`` runs, and ``make assertions``, which
        shows the assertion fire on a copy whose selects toggle.
+     - passes
+   * - DR-27
+     - The second review's harness gave different bank entries for the same
+       frame in Icarus (0x9000_0000_0B80) and in Verilator
+       (0xA000_1480_0000), on the released RTL as on the patch. It drove
+       both resets low from time zero. Verilator starts every variable at 0,
+       so the core reset synchronizer's output never fell, and the register
+       file's settings, whose clock gate stays closed through a reset, kept
+       0 instead of their reset values (START_CENTER 0 for 0x8000). The
+       lanes then judged the jet's edges against a center at column 0 and
+       kept only its right edge. Icarus starts at X, and the step from X to
+       0 is a falling edge that resets them. With the reset asserted after
+       release the entries agreed, and the sweep's read times still differed
+       in two sessions, because the harness waits on a cycle count that
+       another of its processes increments on the same edge.
+     - none (harness)
+     - No design change, because the reset clears these registers by its
+       level in silicon. A testbench holds both resets high until the
+       synchronizer outputs have risen and then asserts them, as the
+       testbench's power-up does.
+     - ``make simulators``: one frame in both simulators, with the reset low
+       from time zero and asserted after release, against the model. It
+       fails if the entries differ after release or agree from time zero.
+       The same run on the patch's RTL gives the same entries.
      - passes
