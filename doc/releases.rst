@@ -1,0 +1,177 @@
+Lenoir-BOA releases
+===================
+
+Release 1.0 is the block as frozen for chip integration. Releases 1.1 and 1.2
+add the memory test (specification, "Memory test") by an ECO on release 1.0's
+routed database. The released RTL, testbench and flow stay as they are, and
+``make signoff`` still rebuilds release 1.0 with run 008's routed DEF beside
+the ECO. eco/ holds the RTL and testbench patches and the ECO's stages
+(netlist, place, route, repair), and signoff/lenoir_boa_memtest.toml is the
+ECO's sign-off configuration, with release 1.0's limits, a ``[frozen]`` table
+against release 1.0's database and goals of its own.
+
+We call a release signed off only where one run gave ``SIGNOFF PASS`` and
+every own check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run of record
+     - State
+   * - 1.0
+     - d715fd7
+     - 010
+     - signed off
+   * - 1.1
+     - ae78a3a
+     - 013
+     - not signed off (SIGNOFF FAIL)
+   * - 1.2
+     - 11998c9
+     - 015
+     - not signed off (SIGNOFF PASS, final floorplan check fails on skew)
+
+Release 1.0
+-----------
+
+Release 1.0 is commit d715fd7, and its run of record is run 010 (`record of
+run 010 <../runs/010-release.rst>`__), ``make signoff THREADS=8`` from an
+empty build of that commit:
+
+::
+
+    SIGNOFF PASS lenoir_boa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    make signoff: the sign-off run and every own check passed
+
+signoff/pending was empty. The RTL is that of commit 8d2cff4 and the layout
+that of run 008 (flow of commit 6ee136c), whose routed DEF run 010 rebuilt
+with the same MD5. Between the two, commit 3fe1e0a adds the hand-off views,
+the Liberty check and the routed timing reports to ``make signoff``, d715fd7
+drops the separate extra-rules DRC target, and the other commits hold
+documents and run records. The outline and the pins are frozen from this
+commit on, and runs 012, 013 and 015 rebuild the same routed layout.
+
+No target was missed. The kit's density rules were not run, because the
+block is not filled. Found after the release:
+
+- The hand-off Liberty models of run 010 fail a strict read (missing
+  semicolon, instance area, supplies as plain pins). Commit 560d80c writes
+  strict models, and the strict read passes on release 1.0's views from
+  run 012 on.
+- The LEF was not compared with the GDS, and its obstructions left a strip
+  of the east edge open on Metal1 to TopMetal1. Commit bbd3d74 writes them
+  over the whole die less the pins and checks the cover, so the LEF that
+  ``make signoff`` writes now differs from that of runs 008 to 013 in its
+  obstructions. The routed layout does not change.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ae78a3a and is not signed off. Its run of record is
+run 013 (`record of run 013 <../runs/013-release-1.1.rst>`__), which gives
+the layout picture. Its first invocation was stopped in the ECO's repair
+stage, and the second, in the same build at ae78a3a, gave:
+
+::
+
+    SIGNOFF PASS lenoir_boa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    make signoff-release: the sign-off run of release 1.0 and every own check passed
+    SIGNOFF FAIL lenoir_boa-memtest (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+    make signoff-eco: failed: signoff eco-check-final
+
+What changed: the memory test's registers at 0x18 to 0x1E reach every word
+of the four SRAMs through their BIST ports (integration notes, "SRAM test"),
+built into release 1.0's routed database. Run 012 (commit ca8cfc7) was the
+first whole run of both designs, and commit 05f52d2 answers its five failed
+checks. In run 013 the ECO added 1,593 cells (goal at most 1,906), removed
+372 (the BIST tie cells), resized and moved none and rerouted 3,276 nets.
+Setup at func slow was +0.006 ns and hold at func fast +0.023 ns.
+
+What was missed, in run 013:
+
+- Capacitance on 14 of bank A's ``A_DOUT`` pins over the 64 fF limit (worst
+  157 fF). The place stage unlocked the restored read registers of bank bits
+  32 to 45 before its last legalization, which moved them 275 to 478 um from
+  their pins.
+- Signoff's utilisation 71.12% against 70% and ``clk_core`` skew 224 ps
+  against 200 ps in the final floorplan check. The ECO's cells go into a
+  frozen outline, and the skew holds the new registers on the leaves and three
+  read data registers clocked through a buffer.
+- Those three buffers bought a setup margin of only 6 ps on release 1.0's
+  register-file read path, which passes through the memory test's OR gate
+  (record of run 014).
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 11998c9. Its run of record is run 015 (`record of run
+015 <../runs/015-release-1.2.rst>`__), one ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` from an empty build of that commit, which gives the
+layout picture:
+
+::
+
+    SIGNOFF PASS lenoir_boa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    make signoff-release: the sign-off run of release 1.0 and every own check passed
+    SIGNOFF PASS lenoir_boa-memtest: 30 passed; not applicable: rebuilt, levels, faults, record
+    make signoff-eco: failed:  eco-check-final
+
+Release 1.2 passes sign-off in both configurations but is not signed off,
+because its final floorplan check fails on ``clk_core`` skew. The commits
+after it, 15b03d8 and 650b3d8, add run records, documents, signoff/pending
+and runs/signoff.csv. Commit 6edfc01 then gives the ECO's final floorplan
+check a folder of its own for the extracted parasitics, which at 11998c9 both
+designs' checks wrote to the same file.
+
+What changed against release 1.1, with the same registers (record of run
+014 for the development):
+
+- The restored read registers stay locked beside their pins from their first
+  legalization on.
+- The test's read data joins the register file's read data register on its
+  hold input, so release 1.0's load path keeps its gates.
+- The test registers, the read registers that only the test reads and the
+  macros' BIST clocks take their clock through gates of their own. The
+  registers' gate stands as 14 copies that each drive a ``buf_8`` and are
+  retimed on the routed layout.
+- The selects gate each read register beside its macro, and the selected
+  word's paths to the register file are constrained over two cycles.
+- The new flops are shared among the eight core chains.
+- Ten released weak drivers on near-failing paths drive their long nets
+  through a buffer.
+- The LEF's obstructions cover the whole die less the pins, for both designs.
+
+In run 015 the ECO added 1,389 cells, removed 372, resized and moved none and
+rerouted 2,918 nets. Power on the workload was 57.247 mW, 0.265 mW above
+release 1.0 and within the 0.3 mW target. The README's table gives the other
+figures.
+
+What was missed, in run 015:
+
+- ``clk_core`` skew 303 ps at slow against 200 ps (final floorplan check,
+  listed in signoff/pending). The clock gate copies join the released tree
+  above its leaves and shift the released registers below them, and the
+  repair stage's retiming moved 11 of the 14 copies without bringing the
+  spread under 200 ps. Sign-off's ``clock_skew_ns`` read 0.322 ns.
+- Setup +0.047 ns at func slow against the target of release 1.0's
+  +0.125 ns, after the attempts of run 014 and the release run. The limit is
+  release 1.0's own path from ``u_labeler.records_done`` to
+  ``u_records.rolled_back[15]``, an endpoint with +0.408 ns in run 008. The
+  ECO's new wires run beside its nets, whose extracted capacitance rises up
+  to twice, and the ECO keeps released gates at their size.
+- Signoff's utilisation 70.61%, which the specification no longer holds the
+  ECO to (section "Floorplan"). Its global route left no overflow and its
+  detailed route no marker.
+- The BIST clock gates and the released long nets' buffers are not balanced
+  against anything, and the hold they leave was judged by sign-off's slack
+  check only.
+- ``make signoff`` stopped at the failed floorplan check, and the power and
+  wiring reports were run after it in the same build.
+
+Release 1.3
+-----------
+
+Release 1.3 is the ECO on release 1.0 with the memory test's clocks and wires
+kept off the released tree and paths.
