@@ -259,6 +259,35 @@ eco-wiring:
 	    WIRING_RELEASED_CELLS=$(WIRING_FROM)/eco/flow/released_cells.txt WIRING_RELEASED_NETS=$(WIRING_FROM)/eco/flow/released_nets.txt \
 	    WIRING_OUTPUT=$(WIRING_DIR)/wiring.txt $(TIMED) $(OPENROAD) scripts/eco_wiring.tcl 2>&1 | tee $(WIRING_DIR)/wiring.log
 
+# ECO CLOCK SHIFT AND COUPLING
+
+# The clk_core arrivals of release 1.0 and the ECO at slow, the extracted capacitance of the released nets and the
+# new or rerouted wires beside the nets that gained most. Both designs are read with the parasitics of their own
+# final floorplan check, so check-final and eco-check-final must have run. SHIFT_FROM=folder reads a copy laid out
+# as build/ is, and SHIFT_BASE_SPEF or SHIFT_SPEF names another SPEF of release 1.0 or the ECO.
+SHIFT_FROM ?= build
+SHIFT_DIR ?= build/shift
+SHIFT_BASE_SPEF ?= $(SHIFT_FROM)/check_final/final.spef
+SHIFT_SPEF ?= $(SHIFT_FROM)/eco/check_final/final.spef
+
+.PHONY: eco-shift
+
+# $(1) is the design, $(2) its database and $(3) its SPEF.
+define shift_arrivals
+	SHIFT_STEP=arrivals SHIFT_ODB=$(2) SHIFT_SPEF=$(3) SHIFT_OUTPUT=$(SHIFT_DIR)/$(1)_arrivals.txt \
+	    $(TIMED) $(OPENROAD) scripts/eco_shift.tcl 2>&1 | tee $(SHIFT_DIR)/$(1)_arrivals.log
+endef
+
+eco-shift:
+	@mkdir -p $(SHIFT_DIR)
+	$(call shift_arrivals,release,$(SHIFT_FROM)/flow/final.odb,$(SHIFT_BASE_SPEF))
+	$(call shift_arrivals,eco,$(SHIFT_FROM)/eco/flow/final.odb,$(SHIFT_SPEF))
+	SHIFT_BASE_ODB=$(SHIFT_FROM)/flow/final.odb SHIFT_ODB=$(SHIFT_FROM)/eco/flow/final.odb \
+	    SHIFT_BASE_SPEF=$(SHIFT_BASE_SPEF) SHIFT_SPEF=$(SHIFT_SPEF) \
+	    SHIFT_BASE_ARRIVALS=$(SHIFT_DIR)/release_arrivals.txt SHIFT_ARRIVALS=$(SHIFT_DIR)/eco_arrivals.txt \
+	    SHIFT_RELEASED_CELLS=$(SHIFT_FROM)/eco/flow/released_cells.txt SHIFT_RELEASED_NETS=$(SHIFT_FROM)/eco/flow/released_nets.txt \
+	    SHIFT_OUTPUT=$(SHIFT_DIR)/shift.txt $(TIMED) $(OPENROAD) scripts/eco_shift.tcl 2>&1 | tee $(SHIFT_DIR)/shift.log
+
 # CHECKS
 
 # BREAK=macro or BREAK=pin runs the check on a copy with one macro or one pin moved, which must fail.
@@ -321,9 +350,9 @@ check-final: $(BUILD)/final.odb
 
 # From a clean checkout this builds release 1.0's layout and views, runs the sign-off command and then the project's
 # own checks and the routed timing reports; beside it, once release 1.0 is routed, the memory test ECO builds
-# release 1.2 on that database and signs it off in the same way. A failed verdict stops none of the checks, and
-# the target fails at the end if anything failed in either. SIGNOFF_ARGS=--record writes the runs' figures to
-# runs/signoff.csv.
+# release 1.3 on that database and signs it off in the same way. A failed verdict stops none of the checks, and
+# the target fails at the end if anything failed in either. The power breakdown, the ECO's wiring and its clock
+# shift and coupling follow in any case. SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 OWN_CHECKS := scan-shift xprop check-final liberty-check lef-check reports
 SIGNOFF_ARGS ?=
 
@@ -331,9 +360,11 @@ SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory $(BUILD)/final.odb
-	$(MAKE) --no-print-directory -j 2 signoff-release signoff-eco
-	$(MAKE) --no-print-directory power-breakdown eco-wiring
-	@echo "make signoff: release 1.0 and the memory test ECO signed off, and every own check passed"
+	@failed=""; \
+	$(MAKE) --no-print-directory -j 2 signoff-release signoff-eco || failed="sign-off"; \
+	$(MAKE) --no-print-directory power-breakdown eco-wiring eco-shift || failed="$$failed figures"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
+	echo "make signoff: release 1.0 and the memory test ECO signed off, and every own check passed"
 
 signoff-release: $(BUILD)/final.gds $(BUILD)/final.png views
 	@failed=""; \

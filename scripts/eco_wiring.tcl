@@ -1,18 +1,7 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] report_inputs.tcl]
 
 # INPUTS
-
-proc input_file {variable {default ""}} {
-    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
-        set file [file normalize $::env($variable)]
-    } elseif {$default ne ""} {
-        set file $default
-    } else {
-        fail "$variable must be set"
-    }
-    if {![file isfile $file]} { fail "$variable names $file, which does not exist" }
-    return $file
-}
 
 set eco_file [input_file WIRING_ODB]
 set base_file [input_file WIRING_BASE_ODB]
@@ -22,17 +11,6 @@ if {![info exists ::env(WIRING_OUTPUT)] || $::env(WIRING_OUTPUT) eq ""} { fail "
 set output_file [file normalize $::env(WIRING_OUTPUT)]
 file mkdir [file dirname $output_file]
 
-proc read_names {path} {
-    set channel [open $path]
-    set names {}
-    foreach line [split [read $channel] \n] {
-        set line [string trim $line]
-        if {$line ne ""} { dict set names $line 1 }
-    }
-    close $channel
-    if {![dict size $names]} { fail "$path lists no name" }
-    return $names
-}
 set released_cells [read_names $released_cells_file]
 set released_nets [read_names $released_nets_file]
 
