@@ -262,7 +262,8 @@ eco-wiring:
 # ECO CLOCK SHIFT AND COUPLING
 
 # The clk_core arrivals of release 1.0 and the ECO at slow, the extracted capacitance of the released nets and the
-# new or rerouted wires beside the nets that gained most. Both designs are read with the parasitics of their own
+# new or rerouted wires beside the nets that gained most, and the worst paths between the test's registers and
+# the released ones, with their clock reconvergence pessimism. Both designs are read with the parasitics of their own
 # final floorplan check, so check-final and eco-check-final must have run. SHIFT_FROM=folder reads a copy laid out
 # as build/ is, and SHIFT_BASE_SPEF or SHIFT_SPEF names another SPEF of release 1.0 or the ECO.
 SHIFT_FROM ?= build
@@ -282,6 +283,9 @@ eco-shift:
 	@mkdir -p $(SHIFT_DIR)
 	$(call shift_arrivals,release,$(SHIFT_FROM)/flow/final.odb,$(SHIFT_BASE_SPEF))
 	$(call shift_arrivals,eco,$(SHIFT_FROM)/eco/flow/final.odb,$(SHIFT_SPEF))
+	SHIFT_STEP=paths SHIFT_ODB=$(SHIFT_FROM)/eco/flow/final.odb SHIFT_SPEF=$(SHIFT_SPEF) \
+	    SHIFT_RELEASED_CELLS=$(SHIFT_FROM)/eco/flow/released_cells.txt SHIFT_OUTPUT=$(SHIFT_DIR)/test_paths.txt \
+	    $(TIMED) $(OPENROAD) scripts/eco_shift.tcl 2>&1 | tee $(SHIFT_DIR)/test_paths.log
 	SHIFT_BASE_ODB=$(SHIFT_FROM)/flow/final.odb SHIFT_ODB=$(SHIFT_FROM)/eco/flow/final.odb \
 	    SHIFT_BASE_SPEF=$(SHIFT_BASE_SPEF) SHIFT_SPEF=$(SHIFT_SPEF) \
 	    SHIFT_BASE_ARRIVALS=$(SHIFT_DIR)/release_arrivals.txt SHIFT_ARRIVALS=$(SHIFT_DIR)/eco_arrivals.txt \

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] report_inputs.tcl]
 # INPUTS
 
 set step [expr {[info exists ::env(SHIFT_STEP)] ? $::env(SHIFT_STEP) : "report"}]
-if {$step ni {arrivals report}} { fail "SHIFT_STEP is arrivals or report, not $step" }
+if {$step ni {arrivals paths report}} { fail "SHIFT_STEP is arrivals, paths or report, not $step" }
 set eco_file [input_file SHIFT_ODB]
 set eco_spef_file [input_file SHIFT_SPEF]
 if {![info exists ::env(SHIFT_OUTPUT)] || $::env(SHIFT_OUTPUT) eq ""} { fail "SHIFT_OUTPUT must name the file to write" }
@@ -144,6 +144,82 @@ if {$step eq "arrivals"} {
     }
     write_lines $output_file $lines
     puts [format "clk_core at slow: %d registers, mean %.3f ns, written to %s" [dict size $pins] [expr {1e9 * [dict get $means slow]}] $output_file]
+    exit
+}
+
+# PATHS OF THE TEST
+
+# The worst paths between the test's registers and the released registers that they meet, with the ECO's
+# constraints, and the clock reconvergence pessimism that the common clock path removes from each.
+if {$step eq "paths"} {
+    file delete $output_file
+    read_db $eco_file
+    read_views
+    set ::clock_tree_built 1
+    read_constraints func
+    read_sdc [file join [file dirname [info script]] .. eco memtest.sdc]
+    set block [ord::get_db_block]
+    spef_caps $eco_spef_file $block
+    if {[catch {read_spef $eco_spef_file} message]} { fail "$eco_spef_file does not read: $message" }
+    set released [read_names [input_file SHIFT_RELEASED_CELLS]]
+
+    set test_registers {}
+    set read_data {}
+    set bank_a {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm CLK] eq "NULL" || [[$inst getMaster] findMTerm Q] eq "NULL"} continue
+        set name [$inst getName]
+        set clock_pin [sta::find_pin $name/CLK]
+        if {$clock_pin eq "" || $clock_pin eq "NULL"} { fail "no timing pin $name/CLK" }
+        if {![dict exists $released $name]} {
+            lappend test_registers $clock_pin
+        } elseif {[string match {u_reg_file.core_rdata*} $name]} {
+            lappend read_data $clock_pin
+        } elseif {[string match {u_banks.capture_a*} $name]} {
+            lappend bank_a $clock_pin
+        }
+    }
+    foreach list {test_registers read_data bank_a} { set $list [get_cells -of_objects [set $list]] }
+    foreach {label list} [list "test registers" $test_registers "read data registers" $read_data "bank A read registers" $bank_a] {
+        if {![llength $list]} { fail "no $label found" }
+    }
+    set groups [list \
+        "test registers to the read data" [list -from $test_registers -to $read_data] \
+        "bank A read registers to the read data" [list -from $bank_a -to $read_data] \
+        "every register to the test registers" [list -to $test_registers] \
+        "test registers to every register" [list -from $test_registers]]
+    set lines [list "Paths of the memory test, [file normalize $eco_file], parasitics $eco_spef_file" \
+        [format "  %-42s %-5s %-5s %9s %9s  %s" group check corner "slack ns" "CRPR ps" "worst path"]]
+    foreach {label selection} $groups {
+        foreach {check corner} {max slow min fast} {
+            set path [lindex [find_timing_paths -scenes $corner -path_delay $check -sort_by_slack {*}$selection] 0]
+            if {$path eq ""} { fail "no $check path at $corner for $label" }
+            # A path's pins run from its end back through the launch clock, whose register clock pin is the
+            # start. A later report frees the path.
+            set slack [expr {1e9 * [$path slack]}]
+            set start_pin ""
+            foreach point [[$path path] pins] {
+                set pin [sta::sta_to_db_pin $point]
+                if {$pin ne "NULL" && [[$pin getMTerm] getName] eq "CLK" && [[[$pin getInst] getMaster] findMTerm Q] ne "NULL"} { set start_pin $pin }
+            }
+            if {$start_pin eq ""} { fail "the worst $check path at $corner for $label starts at no register" }
+            set end_pin [sta::sta_to_db_pin [$path pin]]
+            set start [[$start_pin getInst] getName]
+            set end [[$end_pin getInst] getName]
+            utl::redirectStringBegin
+            report_checks -scenes $corner -path_delay $check -format full_clock_expanded -digits 4 \
+                -from [sta::find_pin $start/[[$start_pin getMTerm] getName]] -to [sta::find_pin $end/[[$end_pin getMTerm] getName]]
+            set text [utl::redirectStringEnd]
+            if {![regexp -line {^\s*(-?[\d.]+)\s+[-\d.]+\s+clock reconvergence pessimism} $text -> crpr]} {
+                set crpr 0.0
+                if {[regexp -line {clock reconvergence pessimism} $text]} { fail "unreadable CRPR line for $label" }
+            }
+            lappend lines [format "  %-42s %-5s %-5s %+9.3f %9.1f  %s to %s" $label [expr {$check eq "max" ? "setup" : "hold"}] \
+                $corner $slack [expr {1000 * abs($crpr)}] $start $end]
+        }
+    }
+    write_lines $output_file $lines
+    puts [join $lines \n]
     exit
 }
 
