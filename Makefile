@@ -325,6 +325,18 @@ lane-timing:
 verify:
 	signoff run signoff/lenoir_boa.toml --only lock,design,bench,coverage,mutants --out build/signoff/verify -j $(THREADS)
 
+# PROOFS
+
+# Induction proofs in Yosys that each surviving mutant leaves its unit's outputs unchanged, on copies mutated by
+# the patches in proofs/. Each miter is also run on a mutant that a test kills, which must show a difference.
+# MUTANT=NAME runs one case alone, whose proof must then close. Not part of CI.
+PROOF_JOBS ?= 3
+
+.PHONY: proofs
+
+proofs: eco-sources
+	python3 proofs/run_proofs.py --jobs $(PROOF_JOBS) $(if $(MUTANT),--case $(MUTANT))
+
 # SIMULATORS
 
 # One frame in Icarus and in Verilator, with the core reset low from time zero and asserted after the synchronizers

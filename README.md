@@ -92,10 +92,15 @@ Open items and known weaknesses:
   those registers are read only under `width_valid`, which is `row_valid`
   registered, so every read follows a cycle in which the design loads the
   same value, and the extra loads of the held SRAM word are overwritten
-  before anything reads them. A one-step induction proof in Yosys of the
-  tracker and labeler, with each mutant against the original, was run once
-  outside the repository and passed; it is not committed and not part of
-  any check. The bars pass (29 of 30, 18 of 20).
+  before anything reads them. `make proofs` (outside CI) proves each of
+  them, and the ECO's fourth survivor, equivalent to the original by
+  induction in Yosys: each miter asserts the unit's outputs equal together
+  with a correspondence between the two copies' registers, and closes at
+  induction length 1 from a start of zeros with the reset free. On the
+  outputs alone no induction closes up to length 20. Each miter also gives a
+  counterexample for a mutant that a test kills (`make proofs
+  MUTANT=next_row_inverted`). The ECO's own copy of the `filling_rows`
+  survivor was not proven. The bars pass (29 of 30, 18 of 20).
 - The block is not filled, and its timing holds no fill capacitance. The
   kit's density rules were not run on it (integration notes, "Metal fill and
   density").
@@ -125,8 +130,9 @@ Open items and known weaknesses:
 - A fourth mutant survives in the ECO's design: ACTIVE's hold term forced to
   0 (`test_active || ...` in `active_next`). In the mode the drain count
   stays at its end, no pass runs and the queue stays idle, so the other term
-  holds ACTIVE high as well and no port shows the difference. The bars pass
-  (29 of 30, 17 of 20, run 015).
+  holds ACTIVE high as well and no port shows the difference; `make proofs`
+  proves it by induction within the block. The bars pass (29 of 30, 17 of
+  20, run 015).
 - The second review's harness gave different bank entries in Icarus and in
   Verilator because it held both resets low from time zero: in Verilator,
   whose variables start at 0, the core reset never fell and the register
@@ -205,7 +211,8 @@ runs' figures in runs/signoff.csv.
 
 Other targets: `make bench` (the testbench runs), `make cases` (the test
 cases again from the model), `make place` (the flow through placement),
-`make simulators` (one frame in Icarus and in Verilator, DR-27), and
+`make simulators` (one frame in Icarus and in Verilator, DR-27), `make
+proofs` (the induction proofs of the surviving mutants), and
 the checks on broken inputs, each of which must fail: `make check-floorplan
 BREAK=macro`, `make liberty-check MODEL=build/views/lenoir_boa_slow.lib
 CORNER=fast` (a model at the wrong corner) and `make lef-check BREAK=pin`,
