@@ -389,7 +389,7 @@ signoff-release: $(BUILD)/final.gds $(BUILD)/final.png views
 	if [ -n "$$failed" ]; then echo "make signoff-release: failed: $$failed"; exit 1; fi; \
 	echo "make signoff-release: the sign-off run of release 1.0 and every own check passed"
 
-# MEMORY TEST ECO (RELEASE 1.2)
+# MEMORY TEST ECO (RELEASE 1.3)
 
 # The released RTL and testbench stay as they are. The ECO's patches apply to copies in build/eco/src, which the
 # ECO's design file and sign-off configuration name.
@@ -457,10 +457,11 @@ $(ECO)/synth.done: $(ECO)/synth.stamp
 	python3 eco/netlist_cells.py $(ECO_MODULE)/results/ihp-sg13g2/memory_test/base/1_2_yosys.v memory_test build/eco/patch_cells.tcl
 	touch $@
 
-$(ECO)/netlist.odb: $(ECO)/netlist.stamp $(ECO)/synth.done | $(BUILD)/final.odb
-	$(TIMED) $(ECO_OPENROAD) eco/netlist.tcl 2>&1 | tee $(ECO)/logs/netlist.log
+$(ECO)/netlist.odb: $(ECO)/netlist.stamp $(ECO)/synth.done | $(BUILD)/final.odb $(VIEWS_DIR)/lenoir_boa_slow.spef
+	RELEASED_PARASITICS=$(VIEWS_DIR)/lenoir_boa_slow.spef $(TIMED) $(ECO_OPENROAD) eco/netlist.tcl 2>&1 | tee $(ECO)/logs/netlist.log
 
-# The place stage reads release 1.0's extracted parasitics for the arrivals of the clock nets it joins.
+# The netlist stage reads release 1.0's extracted parasitics for its paths near the worst setup, and the place
+# stage for the arrivals of the clock nets it joins.
 $(ECO)/place.odb: $(ECO)/place.stamp | $(ECO)/netlist.odb $(VIEWS_DIR)/lenoir_boa_slow.spef
 	RELEASED_PARASITICS=$(VIEWS_DIR)/lenoir_boa_slow.spef $(TIMED) $(ECO_OPENROAD) eco/place.tcl 2>&1 | tee $(ECO)/logs/place.log
 
@@ -488,7 +489,7 @@ eco-route: $(ECO)/routed.odb
 eco-repair: $(ECO)/final.odb
 eco-gds: $(ECO)/final.gds
 
-# The hand-off views of release 1.2, one session for each as in release 1.0.
+# The hand-off views of release 1.3, one session for each as in release 1.0.
 ECO_VIEW = VIEWS_ODB=$(ECO)/final.odb VIEWS_SDC=eco/memtest.sdc VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW=$(1) $(TIMED) $(ECO_OPENROAD) flow/views.tcl 2>&1 | tee $(ECO)/logs/views_$(1).log
 
 $(ECO_VIEWS_DIR)/views.done: $(ECO)/views.stamp $(ECO)/final.gds | $(ECO)/final.odb
@@ -499,7 +500,7 @@ $(ECO_VIEWS_DIR)/views.done: $(ECO)/views.stamp $(ECO)/final.gds | $(ECO)/final.
 
 eco-views: $(ECO_VIEWS_DIR)/views.done
 
-# Release 1.2's sign-off run and the own checks on its layout and views.
+# Release 1.3's sign-off run and the own checks on its layout and views.
 ECO_CHECKS := eco-scan-shift eco-xprop eco-check-final eco-liberty-check eco-lef-check
 
 .PHONY: $(ECO_CHECKS)

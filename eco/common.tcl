@@ -20,6 +20,14 @@ proc read_list {path} {
     return $items
 }
 
+# Release 1.0's extracted parasitics at the slow corner, for its own timing and clock arrivals.
+proc released_parasitics {} {
+    if {![info exists ::env(RELEASED_PARASITICS)]} { fail "RELEASED_PARASITICS must name release 1.0's slow parasitics" }
+    set path [file normalize $::env(RELEASED_PARASITICS)]
+    if {![file exists $path]} { fail "release 1.0's parasitics $path are missing" }
+    return $path
+}
+
 # Cells and nets that the ECO added: every one not in the released database, whose names the netlist stage keeps.
 proc load_released {} {
     set ::released_cells {}
@@ -56,16 +64,55 @@ proc loads {net} {
 }
 
 
+# CLOCK ARRIVALS
+
+proc slow_arrival {iterm} {
+    set vertex [lindex [[sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] vertices] 0]
+    set arrivals [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $arrivals clk_core]} { return "" }
+    return [dict get $arrivals clk_core slow]
+}
+# The registers behind a clock gate copy, through its drive buffer.
+proc gated_registers {gate} {
+    set registers {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            foreach load [[[$inst findITerm X] getNet] getITerms] { if {[$load isInputSignal]} { lappend registers $load } }
+        } else {
+            lappend registers $iterm
+        }
+    }
+    return $registers
+}
+# The clock arrivals at slow of the registers behind a branch's clock gate copies.
+proc branch_arrivals {gates} {
+    set arrivals {}
+    foreach gate $gates {
+        foreach iterm [gated_registers $gate] {
+            set arrival [slow_arrival $iterm]
+            if {$arrival eq ""} { fail "[[$iterm getInst] getName] takes no clock through [$gate getName]" }
+            lappend arrivals $arrival
+        }
+    }
+    return $arrivals
+}
+
+proc mean {values} { return [expr {[tcl::mathfunc::double [tcl::mathop::+ {*}$values]] / [llength $values]}] }
+
 # REPAIR SCOPE
 
 # Released cells keep their size and released nets their loads, so that repair acts on the new nets alone. The
 # gate outputs that feed released pins only, at the pixel abort, the read data, the scan chain's end and a tap
 # that took over a released load, and that tap's buffer, are held too, since a buffer there would sit in front of
-# released cells. So are the clock nets of the test module's clock gates, whose copies are placed for their delay.
+# released cells. So are the clock nets of the test module's clock gates and their branches from the released tree,
+# which are placed for their delay and whose taps' input load the released nets must not see grow.
 proc hold_released {} {
     set cells 0
     foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] isBlock] || ([eco_cell $inst] && ![string match eco_tap_*_released [$inst getName]])} continue
+        set name [$inst getName]
+        if {[[$inst getMaster] isBlock] || ([eco_cell $inst] && ![string match eco_tap_*_released $name] && ![string match eco_clock_* $name])} continue
         $inst setDoNotTouch 1
         incr cells
     }
@@ -108,15 +155,200 @@ proc set_layer_adjustments {} {
     set_global_routing_layer_adjustment Metal5 0.15
 }
 
-# Detailed routing with up to three rounds of antenna repair; returns the nets still in violation.
+# Detailed routing with up to three rounds of antenna repair; returns the nets still in violation. Around the
+# routing blockages the router stops after 20 rounds, since a marker against a blockage can stand to the end.
 proc route_detailed {drc_report antenna_report} {
-    detailed_route -output_drc $drc_report -verbose 1
+    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 20
     set rounds 0
     while {[check_antennas] && $rounds < 3} {
         incr rounds
         repair_antennas
-        detailed_route -output_drc $drc_report -verbose 1
+        detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 20
     }
     puts "ECO: $rounds antenna repair rounds"
     return [check_antennas -report_file $antenna_report]
+}
+
+proc markers {drc_report} {
+    set channel [open $drc_report]
+    set count [llength [regexp -all -inline -line {^\s*violation type:} [read $channel]]]
+    close $channel
+    return $count
+}
+
+# Once the blockages are gone, any marker left is routed again without them.
+proc clean_markers {drc_report} {
+    set count [markers $drc_report]
+    puts "ECO: $count router markers once the blockages are gone"
+    if {$count} { detailed_route -output_drc $drc_report -verbose 1 }
+}
+
+# ROUTING PROTECTION
+
+# While the ECO routes, the free tracks beside release 1.0's clock wires and beside the wires of its paths near
+# the worst setup carry routing blockages on Metal2 to Metal5, so that no new or rerouted wire runs next to them
+# and raises their coupling. The trunk's nets, which every register's clock passes, keep two tracks free on each
+# side. A blockage keeps the layer's spacing from every shape on its track and past its ends, and none lies over
+# a macro or over the Metal2 and Metal3 of a cell whose pins are still to be routed, where the router reaches
+# the pins. The blockages go again before the stage saves. The new nets found on those tracks are listed in
+# ::adjacent_nets.
+proc occupy {layer box {net ""}} {
+    lassign $box x1 y1 x2 y2
+    for {set bin_x [expr {$x1 / 5000}]} {$bin_x <= $x2 / 5000} {incr bin_x} {
+        for {set bin_y [expr {$y1 / 5000}]} {$bin_y <= $y2 / 5000} {incr bin_y} {
+            lappend ::occupied($layer,$bin_x,$bin_y) [list {*}$box $net]
+        }
+    }
+}
+
+proc protect_wires {protected_names} {
+    set tech [ord::get_db_tech]
+    set layers {}
+    foreach name {Metal2 Metal3 Metal4 Metal5} { dict set layers $name [$tech findLayer $name] }
+    array unset ::occupied
+    set ::adjacent_nets {}
+
+    # Every shape on the four layers.
+    set protected_shapes {}
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net [$::block getNets] {
+        set net_name [$net getName]
+        set protected [dict exists $protected_names $net_name]
+        set tracks [expr {[string match clock_trunk_* $net_name] || [string match clock_tap_* $net_name] ? 2 : 1}]
+        if {[$net isSpecial]} {
+            foreach swire [$net getSWires] {
+                foreach sbox [$swire getWires] {
+                    set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                    if {[$sbox isVia]} {
+                        set via [$sbox getTechVia]
+                        if {$via eq "NULL"} { set via [[$sbox getBlockVia] getTechVia] }
+                        set names [expr {$via eq "NULL" ? [dict keys $layers] : [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]}]
+                    } else {
+                        set names [list [[$sbox getTechLayer] getName]]
+                    }
+                    foreach name $names { if {[dict exists $layers $name]} { occupy $name $box } }
+                }
+            }
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set owner [expr {[eco_net $net] ? $net_name : ""}]
+        $iterator begin $wire
+        while {[$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    set names [expr {$via eq "NULL" ? [dict keys $layers] : [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]}]
+                    foreach name $names { if {[dict exists $layers $name]} { occupy $name $box $owner } }
+                } else {
+                    set name [[$path_shape cget -layer] getName]
+                    if {![dict exists $layers $name]} continue
+                    occupy $name $box $owner
+                    if {$protected} { lappend protected_shapes [list $name $tracks {*}$box] }
+                }
+            }
+        }
+    }
+    foreach inst [$::block getInsts] {
+        set box [$inst getBBox]
+        set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[[$inst getMaster] isBlock]} {
+            foreach name [dict keys $layers] { occupy $name $bounds }
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] ne "NULL"} continue
+            lassign $bounds x1 y1 x2 y2
+            foreach name {Metal2 Metal3} { occupy $name [list [expr {$x1 - 1000}] [expr {$y1 - 1000}] [expr {$x2 + 1000}] [expr {$y2 + 1000}]] }
+            break
+        }
+    }
+
+    # A blockage on each free stretch of the tracks beside each protected segment along its layer's direction.
+    set blockages {}
+    set seen {}
+    foreach segment $protected_shapes {
+        lassign $segment name tracks x1 y1 x2 y2
+        set layer [dict get $layers $name]
+        set width [$layer getWidth]
+        set spacing [$layer getSpacing]
+        set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+        set pitch [expr {$horizontal ? [$layer getPitchY] : [$layer getPitchX]}]
+        if {$horizontal} {
+            lassign [list $x1 $x2 [expr {($y1 + $y2) / 2}]] from to centre
+        } else {
+            lassign [list $y1 $y2 [expr {($x1 + $x2) / 2}]] from to centre
+        }
+        if {$to - $from < 1000} continue
+        foreach offset [lrange {-1 1 -2 2} 0 [expr {2 * $tracks - 1}]] {
+            set track [expr {$centre + $offset * $pitch}]
+            set low [expr {$track - $width / 2}]
+            set high [expr {$low + $width}]
+            set key "$name,$horizontal,$track,$from,$to"
+            if {[dict exists $seen $key]} continue
+            dict set seen $key 1
+            # The spans of the track that other shapes take, widened by the spacing, up to a spacing past the ends.
+            set taken {}
+            set reach [expr {$width / 2 + $spacing}]
+            set near [expr {$spacing + $width}]
+            set box [expr {$horizontal ? [list [expr {$from - $near}] [expr {$track - $reach}] [expr {$to + $near}] [expr {$track + $reach}]] \
+                : [list [expr {$track - $reach}] [expr {$from - $near}] [expr {$track + $reach}] [expr {$to + $near}]]}]
+            lassign $box bx1 by1 bx2 by2
+            for {set bin_x [expr {$bx1 / 5000}]} {$bin_x <= $bx2 / 5000} {incr bin_x} {
+                for {set bin_y [expr {$by1 / 5000}]} {$bin_y <= $by2 / 5000} {incr bin_y} {
+                    if {![info exists ::occupied($name,$bin_x,$bin_y)]} continue
+                    foreach other $::occupied($name,$bin_x,$bin_y) {
+                        lassign $other ox1 oy1 ox2 oy2 owner
+                        if {$ox1 >= $bx2 || $ox2 <= $bx1 || $oy1 >= $by2 || $oy2 <= $by1} continue
+                        lappend taken [expr {$horizontal ? [list [expr {$ox1 - $spacing}] [expr {$ox2 + $spacing}]] : [list [expr {$oy1 - $spacing}] [expr {$oy2 + $spacing}]]}]
+                        if {$owner ne "" && abs($offset) == 1} { dict set ::adjacent_nets $owner 1 }
+                    }
+                }
+            }
+            set start $from
+            foreach span [lsort -integer -index 0 $taken] {
+                lassign $span span_from span_to
+                if {$span_from - $start >= 1000} { lappend blockages [list $layer $horizontal $start $span_from $low $high] }
+                set start [expr {max($start, $span_to)}]
+            }
+            if {$to - $start >= 1000} { lappend blockages [list $layer $horizontal $start $to $low $high] }
+        }
+    }
+    array unset ::occupied
+    puts "ECO: [llength $blockages] routing blockages beside [dict size $protected_names] protected released nets; [dict size $::adjacent_nets] new nets beside them"
+    return [place_blockages $blockages]
+}
+
+# Returns the blockages placed, each with its outline, so that they can be placed again after a save.
+proc place_blockages {blockages} {
+    set placed {}
+    foreach blockage $blockages {
+        lassign $blockage layer horizontal from to low high
+        if {$horizontal} {
+            set obstruction [odb::dbObstruction_create $::block $layer $from $low $to $high]
+        } else {
+            set obstruction [odb::dbObstruction_create $::block $layer $low $from $high $to]
+        }
+        lappend placed [list $obstruction $blockage]
+    }
+    return $placed
+}
+
+proc protected_nets {} {
+    set names {}
+    foreach name [read_list $::build_dir/protected_nets.txt] { dict set names $name 1 }
+    if {![dict size $names]} { fail "no released net is listed for protection" }
+    return $names
+}
+
+proc unprotect_wires {placed} {
+    foreach entry $placed { odb::dbObstruction_destroy [lindex $entry 0] }
+    puts "ECO: [llength $placed] routing blockages removed"
+    return [lmap entry $placed { lindex $entry 1 }]
 }

@@ -9,6 +9,34 @@ write_list $build_dir/released_cells.txt [lmap inst [$block getInsts] { $inst ge
 write_list $build_dir/released_nets.txt [lmap net [$block getNets] { $net getName }]
 load_released
 
+# RELEASED PATHS NEAR THE WORST SETUP
+
+# The routing stages keep new wires off the tracks beside release 1.0's clock nets and beside the nets of its
+# paths within 0.3 ns of its worst setup at func slow, which are read here before anything changes. Sign-off's
+# worst is +0.125 ns, and this extraction reads up to 0.035 ns apart from it, so every path up to 0.5 ns counts,
+# each endpoint with its paths from every startpoint.
+set ::clock_tree_built 1
+read_views
+read_constraints func
+read_spef -corner slow [released_parasitics]
+set worst [slack_ns [lindex [find_timing_paths -scenes slow -path_delay max -sort_by_slack] 0]]
+set window 0.5
+set protected {}
+foreach net [$block getNets] { if {[$net getSigType] eq "CLOCK"} { dict set protected [$net getName] 1 } }
+set clock_nets [dict size $protected]
+set paths 0
+foreach path [find_timing_paths -scenes slow -path_delay max -slack_max $window -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+    incr paths
+    foreach point [[$path path] pins] {
+        set pin [sta::sta_to_db_pin $point]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+        dict set protected [[$pin getNet] getName] 1
+    }
+}
+write_list $build_dir/protected_nets.txt [dict keys $protected]
+puts [format "ECO: worst setup of release 1.0 %.3f ns; %d clock nets and %d nets of %d paths up to %.1f ns protected" \
+    $worst $clock_nets [expr {[dict size $protected] - $clock_nets}] $paths $window]
+
 # FILL
 
 # The fill cells go, so that the new cells find room; the route stage fills the rows again.

@@ -243,30 +243,13 @@ foreach inst [$block getInsts] {
 }
 set touched {}
 
-# Clock leaves of the ungated trunk: nets that drive only register clock pins under a trunk tap.
-set clock_root_net [[$block findBTerm clk_core] getNet]
-set leaves {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || $net eq $clock_root_net} continue
-    set driver [clock_driver $net]
-    if {$driver eq "NULL" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} continue
-    set flops_only 1
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} { set flops_only 0 }
-    }
-    if {!$flops_only} continue
-    if {![string match clock_tap_* [clock_root [$driver findITerm A]]]} continue
-    lappend leaves $net
-}
-set clock_pins {}
+# Every new register takes its clock through a clock gate copy, which joins the tree through a branch below.
 foreach inst $new_cells {
     set iterm [$inst findITerm CLK]
     if {$iterm ne "NULL" && [$iterm getNet] eq "NULL" && $inst ni $clock_gates && ![dict exists $macro_gates $inst]} {
-        lappend clock_pins $iterm
+        fail "new register [$inst getName] has no clock gate"
     }
 }
-attach $clock_pins $leaves
-puts "ECO: [llength $clock_pins] new registers clocked from [llength $leaves] ungated leaves"
 
 # Each BIST clock gate takes its macro's functional clock, the early branch that the macro's hold needs.
 dict for {gate macro} $macro_gates {
@@ -329,113 +312,153 @@ foreach {label root pin} [list reset $reset_net RESET_B scan_enable [$block find
     puts "ECO: [llength $pins] $label pins joined to the $label tree behind $groups buffers"
 }
 
-# A clock gate copy is slower than a leaf buffer, so it takes its clock from a net up to two levels above the
-# leaves whose arrival plus the gate's delay comes nearest the registers' mean arrival. The released nets' arrivals
-# come from release 1.0's extracted parasitics; the placement estimates read them 0.2 ns late. The first choice
-# assumes a delay, the next ones use the copy's own, measured with its registers. Each released net takes at most
-# two copies, within 200 um, because a net higher in the tree would shift hundreds of registers.
-if {![info exists ::env(RELEASED_PARASITICS)]} { fail "RELEASED_PARASITICS must name release 1.0's slow parasitics" }
-set released_parasitics [file normalize $::env(RELEASED_PARASITICS)]
-if {![file exists $released_parasitics]} { fail "release 1.0's parasitics $released_parasitics are missing" }
+# CLOCK BRANCHES
+
+# The clock gate copies take their clock where release 1.0's own gate copies do, from the gate feed of their trunk
+# region, through one branch of the ECO's own for each region. The branch starts at a tap, a buf_1 beside an
+# existing pin of the feed, so that the released net gains one 2.1 fF input on a short stub and the released
+# registers keep their arrival. A chain of buf_2 stages behind the tap delays the branch, as release 1.0's balance
+# buffers do, and a buf_8 at the copies' centre drives them. The released arrivals come from release 1.0's
+# extracted parasitics, since placement estimates read them 0.2 ns late. Each pass sets a chain's length from the
+# last pass's delays, so that the copies' registers come to the released registers' mean; the repair stage sets
+# it again from the routed layout's parasitics.
+set released_parasitics [released_parasitics]
 proc clock_parasitics {} {
     estimate_parasitics -placement
     read_spef -corner slow $::released_parasitics
     ::clock_arrival::measure clk_core
 }
+
 lassign [clock_parasitics] name pins means
 set target [dict get $means slow]
-proc parents {nets} {
-    set found {}
-    foreach net $nets {
-        set driver [clock_driver $net]
-        if {$driver eq "NULL" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} continue
-        set parent [[$driver findITerm A] getNet]
-        if {$parent ne "NULL" && [$parent getSigType] eq "CLOCK" && $parent ne $::clock_root_net} { dict set found $parent 1 }
-    }
-    return [dict keys $found]
+
+# Each copy goes to the region whose gate feed is nearest along the strip.
+set feeds {}
+for {set region 0} {[set feed [$block findNet clock_tap_gates_${region}_net]] ne "NULL"} {incr region} {
+    dict set feeds $region $feed
 }
-proc slow_arrival {iterm} {
-    set vertex [lindex [[sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] vertices] 0]
-    set arrivals [::clock_arrival::at_vertex $vertex rise]
-    if {![dict exists $arrivals clk_core]} { return "" }
-    return [dict get $arrivals clk_core slow]
-}
-# The registers behind a clock gate copy, through its drive buffer.
-proc gated_registers {gate} {
-    set registers {}
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
-            foreach load [[[$inst findITerm X] getNet] getITerms] { if {[$load isInputSignal]} { lappend registers $load } }
-        } else {
-            lappend registers $iterm
+if {![dict size $feeds]} { fail "release 1.0's trunk has no gate feeds" }
+set regions {}
+foreach gate $clock_gates {
+    lassign [pin_point [$gate findITerm CLK]] x y
+    set best ""
+    dict for {region feed} $feeds {
+        lassign [location [clock_driver $feed]] feed_x feed_y
+        set distance [expr {abs([to_dbu $feed_x] - $x)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $region
+            set best_distance $distance
         }
     }
-    return $registers
+    dict lappend regions $best $gate
 }
-proc gated_arrival {gate} {
-    set arrivals {}
-    foreach iterm [gated_registers $gate] {
-        set arrival [slow_arrival $iterm]
-        if {$arrival eq ""} { fail "[[$iterm getInst] getName] takes no clock through [$gate getName]" }
-        lappend arrivals $arrival
+
+proc place_at {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {round($y) - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    dict set ::point $inst [list [expr {round($x)}] [expr {round($y)}]]
+}
+proc clock_cell {master name input} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    return $inst
+}
+
+set branches {}
+dict for {region gates} $regions {
+    set feed [dict get $feeds $region]
+    set sum_x 0
+    set sum_y 0
+    foreach gate $gates {
+        lassign [pin_point [$gate findITerm CLK]] x y
+        incr sum_x $x
+        incr sum_y $y
     }
-    return $arrivals
-}
-set levels [list $leaves]
-lappend levels [parents $leaves]
-lappend levels [parents [lindex $levels end]]
-set trunk {}
-foreach net [concat {*}$levels] {
-    if {[loads $net] >= 8} continue
+    set centre_x [expr {$sum_x / [llength $gates]}]
+    set centre_y [expr {$sum_y / [llength $gates]}]
+    # The tap stands at the feed's pin nearest the copies.
     set sink ""
-    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { set sink $iterm } }
-    if {$sink eq ""} continue
-    set arrival [slow_arrival $sink]
-    if {$arrival ne ""} { dict set trunk $net $arrival }
-}
-puts "ECO: [dict size $trunk] tree nets with room for a clock gate, [join [lmap level $levels { llength $level }] {, }] nets from the leaves up"
-set delay {}
-foreach gate $clock_gates { dict set delay $gate 0.3e-9 }
-foreach pass {first second third} {
-    set taken {}
-    foreach gate $clock_gates {
-        set iterm [$gate findITerm CLK]
-        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    foreach iterm [$feed getITerms] {
+        if {![$iterm isInputSignal]} continue
         lassign [pin_point $iterm] x y
-        set best ""
-        set best_cost 0
-        dict for {net arrival} $trunk {
-            if {[loads $net] >= 8 || ([dict exists $taken $net] && [dict get $taken $net] >= 2)} continue
-            set distance 1e12
-            foreach other [$net getITerms] {
-                lassign [pin_point $other] other_x other_y
-                set distance [expr {min($distance, abs($other_x - $x) + abs($other_y - $y))}]
-            }
-            if {[microns $distance] > 200} continue
-            # Half a picosecond for each micron of new clock wire.
-            set cost [expr {abs($arrival + [dict get $delay $gate] - $target) + 0.5e-12 * [microns $distance]}]
-            if {$best eq "" || $cost < $best_cost} {
-                set best $net
-                set best_cost $cost
-            }
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$sink eq "" || $distance < $sink_distance} {
+            set sink $iterm
+            set sink_distance $distance
         }
-        if {$best eq ""} { fail "no ungated tree net has room for [$gate getName]" }
-        $iterm connect $best
-        dict incr taken $best
-        dict set touched [$best getName] 1
     }
-    # The arrivals are read from the timing graph, which the measure brings up to date.
+    set tap [clock_cell sg13g2_buf_1 eco_clock_tap_$region $feed]
+    lassign [pin_point $sink] tap_x tap_y
+    place_at $tap $tap_x $tap_y
+    set drive [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_clock_drive_$region]
+    set drive_net [odb::dbNet_create $block eco_clock_drive_${region}_net]
+    $drive_net setSigType CLOCK
+    [$drive findITerm X] connect $drive_net
+    foreach gate $gates { [$gate findITerm CLK] connect $drive_net }
+    place_at $drive $centre_x $centre_y
+    lappend new_cells $tap $drive
+    dict set touched [$feed getName] 1
+    dict set touched [[[$tap findITerm X] getNet] getName] 1
+    dict set touched [$drive_net getName] 1
+    dict set branches $region [dict create tap $tap drive $drive gates $gates stages 5 chain {} x [list $tap_x $centre_x] y [list $tap_y $centre_y]]
+}
+
+# The chain between the tap and the drive buffer, its stages spread evenly along the way.
+proc build_chain {region} {
+    set branch [dict get $::branches $region]
+    foreach inst [dict get $branch chain] {
+        set net [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    set tap [dict get $branch tap]
+    set drive [dict get $branch drive]
+    set input [$drive findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    lassign [dict get $branch x] from_x to_x
+    lassign [dict get $branch y] from_y to_y
+    set stages [dict get $branch stages]
+    set previous [[$tap findITerm X] getNet]
+    set chain {}
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set inst [clock_cell sg13g2_buf_2 eco_clock_branch_${region}_$stage $previous]
+        set share [expr {($stage + 1.0) / ($stages + 1)}]
+        place_at $inst [expr {$from_x + $share * ($to_x - $from_x)}] [expr {$from_y + $share * ($to_y - $from_y)}]
+        lappend chain $inst
+        set previous [[$inst findITerm X] getNet]
+    }
+    $input connect $previous
+    dict set ::branches $region chain $chain
+}
+
+set measured {}
+foreach pass {first second third fourth} {
+    dict for {region branch} $measured {
+        lassign $branch stages step registers_mean
+        dict set branches $region stages [expr {max(0, $stages + round(($target - $registers_mean) / $step))}]
+    }
+    foreach region [dict keys $branches] { build_chain $region }
     clock_parasitics
-    foreach gate $clock_gates {
-        set arrivals [gated_arrival $gate]
-        set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
-        dict set delay $gate [expr {$mean - [slow_arrival [$gate findITerm CLK]]}]
-        puts [format "ECO: %s pass, %s from %s, %d registers at %.3f to %.3f ns, the gate %.3f ns, the mean %.3f ns" $pass \
-            [$gate getName] [[[$gate findITerm CLK] getNet] getName] [llength $arrivals] [expr {1e9 * [tcl::mathfunc::min {*}$arrivals]}] \
-            [expr {1e9 * [tcl::mathfunc::max {*}$arrivals]}] [expr {1e9 * [dict get $delay $gate]}] [expr {1e9 * $target}]]
+    dict for {region branch} $branches {
+        set arrivals [branch_arrivals [dict get $branch gates]]
+        set stages [dict get $branch stages]
+        set chain_start [slow_arrival [[dict get $branch tap] findITerm A]]
+        set chain_end [slow_arrival [[dict get $branch drive] findITerm A]]
+        puts [format "ECO: %s pass, region %d, %d copies, tap at %.3f ns, %d chain stages to %.3f ns, %d registers at %.3f to %.3f ns, the mean %.3f ns" \
+            $pass $region [llength [dict get $branch gates]] [expr {1e9 * $chain_start}] $stages [expr {1e9 * $chain_end}] [llength $arrivals] \
+            [expr {1e9 * [tcl::mathfunc::min {*}$arrivals]}] [expr {1e9 * [tcl::mathfunc::max {*}$arrivals]}] [expr {1e9 * $target}]]
+        # A stage with its share of the wire takes about 0.1 ns, which the first measure refines.
+        set step [expr {$stages ? ($chain_end - $chain_start) / ($stages + 1) : 0.1e-9}]
+        dict set measured $region [list $stages $step [mean $arrivals]]
     }
+}
+dict for {region branch} $branches {
+    lappend new_cells {*}[dict get $branch chain]
+    foreach inst [dict get $branch chain] { dict set touched [[[$inst findITerm X] getNet] getName] 1 }
 }
 
 # SCAN CHAIN

@@ -30,20 +30,12 @@ proc stronger {master} {
 
 set resized {}
 
-# CLOCK GATE RETIMING
+# CLOCK BRANCH LENGTHS
 
-# The clock gate copies were joined to the tree by placement estimates, and their registers arrived up to 0.3 ns
-# later extracted (run 014's development layout). With the extracted parasitics of the routed layout, a copy whose
-# registers fall outside the released registers' arrivals moves to the tree net nearby, up to three levels above
-# the leaves, that brings them nearest the released mean. Both nets are routed again with the sized gates.
-proc slow_arrival {pin_name} {
-    set pin [sta::find_pin $pin_name]
-    if {$pin eq "NULL" || $pin eq ""} { return "" }
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict exists $arrivals clk_core]} { return "" }
-    return [dict get $arrivals clk_core slow]
-}
-proc iterm_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+# Placement estimates read the ECO's own clock nets fast: on the development layout of run 016 the branches'
+# registers came 0.25 to 0.5 ns later extracted than placed. With the extracted parasitics of the routed layout,
+# each branch's chain loses or gains buf_2 stages at its end, so that its registers' mean comes near the middle of
+# the released registers' arrivals. Only the branch's own nets are routed again.
 lassign [::clock_arrival::measure clk_core] name pins means
 set released_arrivals {}
 dict for {pin corners} $pins {
@@ -53,93 +45,87 @@ dict for {pin corners} $pins {
 if {![llength $released_arrivals]} { fail "no released register has a clock arrival" }
 set earliest [tcl::mathfunc::min {*}$released_arrivals]
 set latest [tcl::mathfunc::max {*}$released_arrivals]
-set middle [expr {([tcl::mathop::+ {*}$released_arrivals]) / [llength $released_arrivals]}]
-puts [format "ECO: released registers at %.3f to %.3f ns, mean %.3f" [expr {1e9 * $earliest}] [expr {1e9 * $latest}] [expr {1e9 * $middle}]]
+set middle [expr {($earliest + $latest) / 2}]
+puts [format "ECO: released registers at %.3f to %.3f ns, the middle %.3f ns" [expr {1e9 * $earliest}] [expr {1e9 * $latest}] [expr {1e9 * $middle}]]
 
-set clock_root_net [[$block findBTerm clk_core] getNet]
-set candidates {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || $net eq $clock_root_net || [eco_net $net]} continue
-    set driver [clock_driver $net]
-    if {$driver eq "NULL" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} continue
-    if {![string match clock_tap_* [clock_root [$driver findITerm A]]]} continue
-    set sink ""
-    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { set sink $iterm } }
-    if {$sink eq ""} continue
-    # Up to three levels above the leaves: every load a register, a clock gate or a buffer of such nets.
-    set level 0
-    set frontier [list $net]
-    while {$level < 4} {
-        set next {}
-        foreach tree_net $frontier {
-            foreach iterm [$tree_net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set master [[$iterm getInst] getMaster]
-                if {[string match sg13g2_buf* [$master getName]]} { lappend next [[[$iterm getInst] findITerm X] getNet] }
-            }
-        }
-        if {![llength $next]} break
-        set frontier $next
-        incr level
-    }
-    if {$level > 3} continue
-    set arrival [slow_arrival [iterm_name $sink]]
-    if {$arrival ne ""} { dict set candidates $net $arrival }
-}
-
-set moved 0
-foreach gate [$block getInsts] {
-    if {![eco_cell $gate] || [[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
-    set clock [$gate findITerm CLK]
-    set net [$clock getNet]
-    # The registers hang behind the copy's drive buffer; the macros' BIST gates drive no register.
-    set flops {}
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
-        foreach load [[[$inst findITerm X] getNet] getITerms] {
-            if {[$load isInputSignal]} { lappend flops [slow_arrival [iterm_name $load]] }
-        }
-    }
-    if {![llength $flops] || "" in $flops} continue
-    set gate_in [slow_arrival [iterm_name $clock]]
-    set first [tcl::mathfunc::min {*}$flops]
-    set last [tcl::mathfunc::max {*}$flops]
-    if {$first >= $earliest + 20e-12 && $last <= $latest - 20e-12} continue
-    set delay [expr {$last - $gate_in}]
-    set box [$gate getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_cost 0
-    dict for {candidate arrival} $candidates {
-        if {[loads $candidate] >= 8 || $candidate eq $net} continue
-        set distance 1e12
-        foreach iterm [$candidate getITerms] {
-            set other [$iterm getBBox]
-            set distance [expr {min($distance, abs(([$other xMin] + [$other xMax]) / 2 - $x) + abs(([$other yMin] + [$other yMax]) / 2 - $y))}]
-        }
-        if {[microns $distance] > 150} continue
-        set cost [expr {abs($arrival + $delay - $middle) + 0.5e-12 * [microns $distance]}]
-        if {$best eq "" || $cost < $best_cost} {
-            set best $candidate
+set branch_changes {}
+foreach drive [$block getInsts] {
+    if {![regexp {^eco_clock_drive_(\d+)$} [$drive getName] -> region]} continue
+    set tap [$block findInst eco_clock_tap_$region]
+    set chain {}
+    while {[set stage [$block findInst eco_clock_branch_${region}_[llength $chain]]] ne "NULL"} { lappend chain $stage }
+    set gates {}
+    foreach iterm [[[$drive findITerm X] getNet] getITerms] { if {[$iterm isInputSignal]} { lappend gates [$iterm getInst] } }
+    set arrivals [branch_arrivals $gates]
+    set start [slow_arrival [$tap findITerm A]]
+    set end [slow_arrival [$drive findITerm A]]
+    set step [expr {($end - $start) / ([llength $chain] + 1)}]
+    # Of the two stage counts nearest the middle, the one that widens the spread of every register least, and of
+    # two alike the nearer.
+    set first [tcl::mathfunc::min {*}$arrivals]
+    set last [tcl::mathfunc::max {*}$arrivals]
+    set ideal [expr {($middle - [mean $arrivals]) / $step}]
+    set change ""
+    foreach candidate [list [expr {int(floor($ideal))}] [expr {int(ceil($ideal))}]] {
+        set candidate [expr {max($candidate, -[llength $chain])}]
+        set spread [expr {max($latest, $last + $candidate * $step) - min($earliest, $first + $candidate * $step)}]
+        set cost [expr {$spread + 0.001 * abs($ideal - $candidate) * $step}]
+        if {$change eq "" || $cost < $best_cost} {
+            set change $candidate
             set best_cost $cost
         }
     }
-    if {$best eq "" || [dict get $candidates $best] + $delay > $latest - 20e-12} {
-        puts [format "ECO: %s keeps %s, registers at %.3f to %.3f ns" [$gate getName] [$net getName] [expr {1e9 * $first}] [expr {1e9 * $last}]]
-        continue
-    }
-    $clock disconnect
-    $clock connect $best
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    dict set resized $gate 1
-    incr moved
-    puts [format "ECO: %s moves from %s to %s, registers at %.3f ns, about %.3f ns after" [$gate getName] [$net getName] \
-        [$best getName] [expr {1e9 * $last}] [expr {1e9 * ([dict get $candidates $best] + $delay)}]]
+    puts [format "ECO: region %d, %d chain stages of %.3f ns, registers at %.3f to %.3f ns, %+d stages" $region [llength $chain] \
+        [expr {1e9 * $step}] [expr {1e9 * $first}] [expr {1e9 * $last}] $change]
+    dict set branch_changes $region [list $drive $tap $chain $change]
 }
-puts "ECO: $moved clock gate copies joined to another tree net"
+# The netlist changes only after every branch is measured.
+set branch_stages 0
+dict for {region entry} $branch_changes {
+    lassign $entry drive tap chain change
+    if {!$change} continue
+    set input [$drive findITerm A]
+    $input disconnect
+    set keep [expr {[llength $chain] + min($change, 0)}]
+    foreach stage [lrange $chain $keep end] {
+        set net [[$stage findITerm X] getNet]
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $net
+    }
+    set previous [expr {$keep ? [[[lindex $chain $keep-1] findITerm X] getNet] : [[$tap findITerm X] getNet]}]
+    lassign [$drive getLocation] x y
+    for {set stage $keep} {$stage < $keep + max($change, 0)} {incr stage} {
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] eco_clock_branch_${region}_$stage]
+        set net [odb::dbNet_create $block eco_clock_branch_${region}_${stage}_net]
+        $net setSigType CLOCK
+        [$inst findITerm A] connect $previous
+        [$inst findITerm X] connect $net
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        dict set resized $inst 1
+        set previous $net
+    }
+    $input connect $previous
+    dict set resized $drive 1
+    incr branch_stages $change
+}
+puts "ECO: clock branches changed by $branch_stages stages in all"
+
+# HOLD
+
+# The shorter branches bring the test's registers earlier, which takes hold margin from their paths into the
+# macros' BIST pins; the new nets get hold buffers with the released flow's margin.
+hold_released
+set instances_before {}
+foreach inst [$block getInsts] { dict set instances_before [$inst getName] 1 }
+set hold_before [rsz::hold_buffer_count]
+repair_hold
+set hold_buffers [expr {[rsz::hold_buffer_count] - $hold_before}]
+free_released
+foreach inst [$block getInsts] {
+    if {![dict exists $instances_before [$inst getName]]} { dict set resized $inst 1 }
+}
+puts "ECO: hold buffers inserted on the routed layout: $hold_buffers"
 
 set places {}
 foreach inst [$block getInsts] {
@@ -238,9 +224,28 @@ foreach inst [dict keys $resized] {
     }
 }
 puts "ECO: [dict size $resized] gates sized or moved, [dict size $rerouted] nets to route again"
-set hold_buffers 0
-# Only the nets of the sized gates are routed here, among the released wires, which the global router counts as
-# full; a few of its cells can read over capacity (GRT-0116), and the detailed router then resolves them.
+
+# NEW WIRES BESIDE PROTECTED ONES
+
+# Released clock nets that the ECO joined were routed again in the route stage without blockages beside them,
+# so new nets can run next to them. Every new net on a track beside a protected wire is routed again here, with
+# the blockages in place.
+set blockages [protect_wires [protected_nets]]
+set evicted 0
+foreach name [dict keys $::adjacent_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    dict set rerouted $name 1
+    incr evicted
+}
+puts "ECO: $evicted new nets beside protected released wires to route again"
+if {$evicted} {
+    unprotect_wires $blockages
+    set blockages [protect_wires [protected_nets]]
+}
+# Only these nets and those of the sized gates are routed here, among the released wires, which the global router
+# counts as full; a few of its cells can read over capacity (GRT-0116), and the detailed router then resolves them.
 global_route -congestion_report_file $build_dir/repair_congestion.rpt -allow_congestion
 
 # DETAILED ROUTE
@@ -249,6 +254,8 @@ set drc_report $build_dir/repair_drc.rpt
 set start [clock seconds]
 set antenna_nets [route_detailed $drc_report $build_dir/repair_antennas.txt]
 puts "ECO: detailed route after the repair took [expr {[clock seconds] - $start}] s"
+unprotect_wires $blockages
+clean_markers $drc_report
 
 # FILL
 
@@ -276,9 +283,7 @@ report_clock_tree eco_final
 
 report_macro_pins eco_final $hold_buffers
 
-set channel [open $drc_report]
-set markers [llength [regexp -all -inline -line {^\s*violation type:} [read $channel]]]
-close $channel
+set markers [markers $drc_report]
 set added 0
 set fill 0
 foreach inst [$block getInsts] {

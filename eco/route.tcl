@@ -14,6 +14,7 @@ free_released
 
 # The same layer adjustments as the released route stage, on the tracks of its floorplan.
 set_layer_adjustments
+set blockages [protect_wires [protected_nets]]
 # Global routing leaves the detailed wires of the released nets alone; it gives every net its guides and the
 # estimates for repair. A whole global route takes seconds here, and it stops the stage if it leaves overflow.
 global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
@@ -41,7 +42,10 @@ global_route -end_incremental
 global_connect
 estimate_parasitics -global_routing
 report_stage_timing eco_global_route_repaired
+# The saved database holds no blockage.
+set outlines [unprotect_wires $blockages]
 save_stage groute
+set blockages [place_blockages $outlines]
 
 # DETAILED ROUTE
 
@@ -50,6 +54,8 @@ set start [clock seconds]
 route_detailed $build_dir/route_drc.rpt $build_dir/route_antennas.txt
 puts "ECO: detailed route took [expr {[clock seconds] - $start}] s"
 
+unprotect_wires $blockages
+clean_markers $build_dir/route_drc.rpt
 if {![design_is_routed]} { fail "nets are left unrouted" }
 save_stage routed
 
