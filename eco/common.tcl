@@ -156,14 +156,16 @@ proc set_layer_adjustments {} {
 }
 
 # Detailed routing with up to three rounds of antenna repair; returns the nets still in violation. Around the
-# routing blockages the router stops after 20 rounds, since a marker against a blockage can stand to the end.
+# routing blockages the router stops after its ninth round: a marker against a blockage can stand to the end,
+# and on a development layout (run 016) 61 did from the eighth round on, while each later round took longer and
+# more memory.
 proc route_detailed {drc_report antenna_report} {
-    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 20
+    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 8
     set rounds 0
     while {[check_antennas] && $rounds < 3} {
         incr rounds
         repair_antennas
-        detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 20
+        detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 8
     }
     puts "ECO: $rounds antenna repair rounds"
     return [check_antennas -report_file $antenna_report]
