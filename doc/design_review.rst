@@ -9,7 +9,9 @@ and the review of the memory test (release 1.1), before its RTL was written,
 added DR-16 to DR-22. Two reviews of the revised memory test patch of
 release 1.2, before its layout, added DR-23 to DR-26, each shown by a
 failing simulation. DR-27 settles a difference between Icarus and Verilator
-that the second of those reviews saw in its own harness.
+that the second of those reviews saw in its own harness. A review of release
+1.3's clock and routing changes, before its release run, added DR-28 to
+DR-32, each shown on a development layout.
 The state column gives the outcome of the last run of that test on the
 committed design.
 
@@ -297,3 +299,66 @@ committed design.
        fails if the entries differ after release or agree from time zero.
        The same run on the patch's RTL gives the same entries.
      - passes
+   * - DR-28
+     - The branch lengths of the ECO's clock gate copies were set from
+       placement estimates, and their registers came 0.19 to 0.46 ns later
+       once extracted: the final floorplan check read 535 ps of ``clk_core``
+       skew over 4,831 registers on a development layout.
+     - high
+     - The repair stage measures each branch on the routed layout and
+       removes or adds buf_2 stages at its end, taking of the two nearest
+       counts the one that widens the spread of every register least.
+     - Final floorplan check (``make eco-check-final``) in the release run.
+     - see release 1.3
+   * - DR-29
+     - Every released register's clock arrived later than in release 1.0,
+       by 17.8 to 64.4 ps, from the trunk on: new Metal5 wires ran two and
+       three tracks beside the trunk nets (715 um beside
+       ``clock_trunk_entry_net``), where the blockages covered only the
+       adjacent track.
+     - high
+     - The trunk's nets keep two tracks free on each side while the ECO
+       routes.
+     - ``make eco-shift`` in the release run: shift of the released
+       registers and the trunk nets' capacitance.
+     - see release 1.3
+   * - DR-30
+     - Released clock nets that the ECO joins, the gate feeds of regions 0
+       to 3 and both SRAM clock nets, lose their wires and are routed again
+       whole, with no blockage beside them, since a net has no wire when the
+       blockages are laid: ``clock_sram_west_1_net`` went from 618 to
+       1,102 um and from 96 to 187 fF. Each SRAM clock net also takes two
+       BIST clock gates (4.6 fF each, one 28.75 um from the released wire).
+     - high
+     - The repair stage lays the blockages on the routed layout, where those
+       nets have their new wires, and routes again every new net on a track
+       beside a protected wire. The BIST clock gates stay on the SRAM clock
+       nets, one at each macro's clock pin, since their macros' hold needs
+       the early branch.
+     - ``make eco-shift`` in the release run: capacitance of the SRAM clock
+       nets and of the gate feeds, and their neighbours.
+     - see release 1.3
+   * - DR-31
+     - New wires still ran on tracks beside protected released wires:
+       2.07 mm, 1.19 mm of it on Metal2, which was left open, and 0.88 mm on
+       Metal3 over cells whose pins were still to be routed.
+     - high
+     - Metal2 is blocked again, with the fault of DR-32 mended and only
+       over cells with pins to route left open, and the repair stage routes
+       the new nets found beside protected wires again.
+     - Release run: the repair stage's count of new nets beside protected
+       wires, and ``make eco-shift``.
+     - see release 1.3
+   * - DR-32
+     - A blockage could end 0.175 um from a shape just past the end of a
+       protected segment, where Metal2 needs 0.21 um: the search for shapes
+       on the blocked track covered only the segment's own span. 409
+       released shapes were too close, and the router stayed at 82 markers
+       from its 10th round on.
+     - high
+     - The search reaches a spacing and a width past both ends. The router
+       stops after its ninth round around the blockages, and any marker left is
+       routed again once they are gone.
+     - The route and repair stages' marker counts in the release run, and
+       sign-off's routing and DRC checks.
+     - see release 1.3

@@ -151,3 +151,12 @@ slack at the slow corner; hold is not timed before the clock tree.
      - 0
      - 0
      - 651,595 (1.2)
+   * - :doc:`016 <016-eco-development-1.3>`
+     - 4efd6d9 to 3c302a7
+     - release 1.3: development layouts of the ECO
+     - +0.079 to +0.175 (stage)
+     - 0
+     - 0.002 to 0.189 (stage)
+     - 0 (the ECO's global route)
+     - 0 to 82 (blockages)
+     - not recorded
