@@ -343,12 +343,13 @@ committed design.
        2.07 mm, 1.19 mm of it on Metal2, which was left open, and 0.88 mm on
        Metal3 over cells whose pins were still to be routed.
      - high
-     - Metal2 is blocked again, with the fault of DR-32 mended and only
-       over cells with pins to route left open, and the repair stage routes
-       the new nets found beside protected wires again.
+     - The repair stage routes again the new nets found beside protected
+       wires on Metal3 to Metal5. Metal2 stays open: blocked again with the
+       fault of DR-32 mended, it left 61 markers against pin access from the
+       router's eighth round on, which no round removed (run 016).
      - Release run: the repair stage's count of new nets beside protected
        wires, and ``make eco-shift``.
-     - see release 1.3
+     - open on Metal2; see release 1.3
    * - DR-32
      - A blockage could end 0.175 um from a shape just past the end of a
        protected segment, where Metal2 needs 0.21 um: the search for shapes
@@ -356,9 +357,11 @@ committed design.
        released shapes were too close, and the router stayed at 82 markers
        from its 10th round on.
      - high
-     - The search reaches a spacing and a width past both ends. The router
-       stops after its ninth round around the blockages, and any marker left is
-       routed again once they are gone.
+     - The search reaches a spacing and a width past both ends, and the
+       router stops after its ninth round around the blockages. It keeps a
+       session's blockages after they leave the database, so the stages count
+       the markers between nets apart from those against a blockage, which
+       the saved layout no longer has.
      - The route and repair stages' marker counts in the release run, and
        sign-off's routing and DRC checks.
      - see release 1.3

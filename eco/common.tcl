@@ -157,8 +157,7 @@ proc set_layer_adjustments {} {
 
 # Detailed routing with up to three rounds of antenna repair; returns the nets still in violation. Around the
 # routing blockages the router stops after its ninth round: a marker against a blockage can stand to the end,
-# and on a development layout (run 016) 61 did from the eighth round on, while each later round took longer and
-# more memory.
+# and each later round took longer and more memory on a development layout (run 016).
 proc route_detailed {drc_report antenna_report} {
     detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 8
     set rounds 0
@@ -171,29 +170,30 @@ proc route_detailed {drc_report antenna_report} {
     return [check_antennas -report_file $antenna_report]
 }
 
-proc markers {drc_report} {
+# The router's markers, all of them or only those between nets, which a blockage has no part in. The router keeps
+# the blockages of its session after they leave the database, so a marker against one stays in every later
+# round of that session but is gone from the saved layout.
+proc markers {drc_report {between_nets 0}} {
     set channel [open $drc_report]
-    set count [llength [regexp -all -inline -line {^\s*violation type:} [read $channel]]]
+    set entries [lrange [split [regsub -all -line {^\s*violation type:} [read $channel] \x01] \x01] 1 end]
     close $channel
-    return $count
+    if {!$between_nets} { return [llength $entries] }
+    return [llength [lsearch -all -inline -not $entries *obstruction*]]
 }
 
-# Once the blockages are gone, any marker left is routed again without them.
-proc clean_markers {drc_report} {
-    set count [markers $drc_report]
-    puts "ECO: $count router markers once the blockages are gone"
-    if {$count} { detailed_route -output_drc $drc_report -verbose 1 }
+proc report_markers {drc_report} {
+    puts "ECO: [markers $drc_report] router markers, [markers $drc_report 1] of them between nets"
 }
-
 # ROUTING PROTECTION
 
 # While the ECO routes, the free tracks beside release 1.0's clock wires and beside the wires of its paths near
-# the worst setup carry routing blockages on Metal2 to Metal5, so that no new or rerouted wire runs next to them
+# the worst setup carry routing blockages on Metal3 to Metal5, so that no new or rerouted wire runs next to them
 # and raises their coupling. The trunk's nets, which every register's clock passes, keep two tracks free on each
 # side. A blockage keeps the layer's spacing from every shape on its track and past its ends, and none lies over
-# a macro or over the Metal2 and Metal3 of a cell whose pins are still to be routed, where the router reaches
-# the pins. The blockages go again before the stage saves. The new nets found on those tracks are listed in
-# ::adjacent_nets.
+# a macro or over the Metal3 of a cell whose pins are still to be routed. Metal2 stays open: the router reaches
+# the cells' pins from it, and blockages there left over a hundred markers against pin access that no round
+# removed (run 016). The blockages go again before the stage saves. The new nets found on those tracks are listed
+# in ::adjacent_nets.
 proc occupy {layer box {net ""}} {
     lassign $box x1 y1 x2 y2
     for {set bin_x [expr {$x1 / 5000}]} {$bin_x <= $x2 / 5000} {incr bin_x} {
@@ -206,11 +206,11 @@ proc occupy {layer box {net ""}} {
 proc protect_wires {protected_names} {
     set tech [ord::get_db_tech]
     set layers {}
-    foreach name {Metal2 Metal3 Metal4 Metal5} { dict set layers $name [$tech findLayer $name] }
+    foreach name {Metal3 Metal4 Metal5} { dict set layers $name [$tech findLayer $name] }
     array unset ::occupied
     set ::adjacent_nets {}
 
-    # Every shape on the four layers.
+    # Every shape on the three layers.
     set protected_shapes {}
     set iterator [odb::dbWirePathItr]
     set path [odb::dbWirePath]
@@ -267,7 +267,7 @@ proc protect_wires {protected_names} {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial] || [$net getWire] ne "NULL"} continue
             lassign $bounds x1 y1 x2 y2
-            foreach name {Metal2 Metal3} { occupy $name [list [expr {$x1 - 1000}] [expr {$y1 - 1000}] [expr {$x2 + 1000}] [expr {$y2 + 1000}]] }
+            occupy Metal3 [list [expr {$x1 - 1000}] [expr {$y1 - 1000}] [expr {$x2 + 1000}] [expr {$y2 + 1000}]]
             break
         }
     }

@@ -255,7 +255,7 @@ set start [clock seconds]
 set antenna_nets [route_detailed $drc_report $build_dir/repair_antennas.txt]
 puts "ECO: detailed route after the repair took [expr {[clock seconds] - $start}] s"
 unprotect_wires $blockages
-clean_markers $drc_report
+report_markers $drc_report
 
 # FILL
 
@@ -283,7 +283,7 @@ report_clock_tree eco_final
 
 report_macro_pins eco_final $hold_buffers
 
-set markers [markers $drc_report]
+set markers [markers $drc_report 1]
 set added 0
 set fill 0
 foreach inst [$block getInsts] {
@@ -295,7 +295,7 @@ foreach inst [$block getInsts] {
 }
 write_report eco_summary.txt [list \
     "ECO layout" \
-    "  router markers after the last detailed route: $markers" \
+    "  router markers between nets after the last detailed route: $markers" \
     "  nets with antenna violations: $antenna_nets" \
     "  hold buffers inserted on the routed layout: $hold_buffers" \
     "  cells added, fill aside: $added; fill cells: $fill"]

@@ -55,7 +55,7 @@ route_detailed $build_dir/route_drc.rpt $build_dir/route_antennas.txt
 puts "ECO: detailed route took [expr {[clock seconds] - $start}] s"
 
 unprotect_wires $blockages
-clean_markers $build_dir/route_drc.rpt
+report_markers $build_dir/route_drc.rpt
 if {![design_is_routed]} { fail "nets are left unrouted" }
 save_stage routed
 

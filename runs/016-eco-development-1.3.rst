@@ -106,9 +106,14 @@ blockage and a shape of a net just past the end of a protected segment,
 where Metal2 needs 0.21 um: the search for shapes on the blocked track
 covered only the segment's own span. It now reaches a spacing and a width
 past both ends. Markers against blockages still stood on the third layout,
-where Metal2 is blocked again, so the router stops after its ninth round
-while the blockages stand, and the markers left are routed again once they
-are gone.
+where Metal2 was blocked again, so the router stops after its ninth round
+while the blockages stand. A first release run at commit 3c302a7 then showed
+that the router keeps a session's blockages after they leave the database:
+with 159 markers left, 154 of them against blockages on Metal2, a detailed
+route without blockages in the same session read 208 markers in each of
+eight rounds. That run was stopped at 19:44 UTC, Metal2 is open again, and
+the stages count the markers between nets apart from those against a
+blockage, which the saved layout does not have.
 
 The second layout's remaining coupling: ``clock_sram_west_1_net`` rose from
 96 to 187 fF. It was routed again whole, from 618 to 1,102 um of wire,
