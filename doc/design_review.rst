@@ -309,7 +309,7 @@ committed design.
        removes or adds buf_2 stages at its end, taking of the two nearest
        counts the one that widens the spread of every register least.
      - Final floorplan check (``make eco-check-final``) in the release run.
-     - see release 1.3
+     - passes: 170 ps over 4,831 registers (run 017)
    * - DR-29
      - Every released register's clock arrived later than in release 1.0,
        by 17.8 to 64.4 ps, from the trunk on: new Metal5 wires ran two and
@@ -321,7 +321,7 @@ committed design.
        routes.
      - ``make eco-shift`` in the release run: shift of the released
        registers and the trunk nets' capacitance.
-     - see release 1.3
+     - passes: released registers +2.2 to +30.2 ps, trunk entry net +7.8 fF (run 017)
    * - DR-30
      - Released clock nets that the ECO joins, the gate feeds of regions 0
        to 3 and both SRAM clock nets, lose their wires and are routed again
@@ -337,7 +337,7 @@ committed design.
        the early branch.
      - ``make eco-shift`` in the release run: capacitance of the SRAM clock
        nets and of the gate feeds, and their neighbours.
-     - see release 1.3
+     - open: ``clock_sram_west_1_net`` +65.3 fF (run 017)
    * - DR-31
      - New wires still ran on tracks beside protected released wires:
        2.07 mm, 1.19 mm of it on Metal2, which was left open, and 0.88 mm on
@@ -349,7 +349,7 @@ committed design.
        router's eighth round on, which no round removed (run 016).
      - Release run: the repair stage's count of new nets beside protected
        wires, and ``make eco-shift``.
-     - open on Metal2; see release 1.3
+     - open on Metal2; 446 new nets routed again (run 017)
    * - DR-32
      - A blockage could end 0.175 um from a shape just past the end of a
        protected segment, where Metal2 needs 0.21 um: the search for shapes
@@ -364,4 +364,4 @@ committed design.
        the saved layout no longer has.
      - The route and repair stages' marker counts in the release run, and
        sign-off's routing and DRC checks.
-     - see release 1.3
+     - passes: 0 markers in both stages (run 017)

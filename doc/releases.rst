@@ -1,7 +1,7 @@
 Lenoir-BOA releases
 ===================
 
-Release 1.0 is the block as frozen for chip integration. Releases 1.1 and 1.2
+Release 1.0 is the block as frozen for chip integration. Releases 1.1 to 1.3
 add the memory test (specification, "Memory test") by an ECO on release 1.0's
 routed database. The released RTL, testbench and flow stay as they are, and
 ``make signoff`` still rebuilds release 1.0 with run 008's routed DEF beside
@@ -32,6 +32,10 @@ every own check passed.
      - 11998c9
      - 015
      - not signed off (SIGNOFF PASS, final floorplan check fails on skew)
+   * - 1.3
+     - d65f675
+     - 017
+     - signed off; power target of the ECO missed by 0.020 mW
 
 Release 1.0
 -----------
@@ -174,4 +178,63 @@ Release 1.3
 -----------
 
 Release 1.3 is the ECO on release 1.0 with the memory test's clocks and wires
-kept off the released tree and paths.
+kept off the released tree and paths. It is commit d65f675, and its run of
+record is run 017 (`record of run 017 <../runs/017-release-1.3.rst>`__), one
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from an empty build of that
+commit:
+
+::
+
+    SIGNOFF PASS lenoir_boa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    make signoff-release: the sign-off run of release 1.0 and every own check passed
+    SIGNOFF PASS lenoir_boa-memtest: 30 passed; not applicable: rebuilt, levels, faults, record
+    make signoff-eco: the sign-off run of the memory test ECO and every own check passed
+
+Release 1.3 is signed off: one run gave SIGNOFF PASS in both configurations
+and every own check passed, the final floorplan check with 170 ps of
+``clk_core`` skew. Release 1.0's routed DEF is run 008's. One target of the
+ECO's own is missed (below).
+
+What changed against release 1.2, with the same RTL patch (record of run 016
+for the development):
+
+- The clock gate copies take their clock where release 1.0's own gate copies
+  do, from the gate feed of their trunk region, through one branch of the
+  ECO's own a region: a buf_1 tap beside the feed's pin nearest the copies, a
+  chain of buf_2 stages and a buf_8 that drives the copies. No copy joins a
+  released tree net, and the repair stage's retiming of copies onto other
+  released nets is gone.
+- The place stage sets each chain's length from placement estimates and the
+  repair stage sets it again from the routed layout's parasitics, so that the
+  new registers come near the middle of the released registers' arrivals.
+  The repair stage then repairs hold on the new nets.
+- While the ECO routes, routing blockages on Metal3 to Metal5 keep new and
+  rerouted wires off the tracks beside release 1.0's clock wires and beside
+  the wires of its paths up to 0.5 ns of setup slack at func slow, two tracks
+  on each side of the trunk. The repair stage routes again the new nets found
+  beside them.
+- ``make eco-shift`` reports the released registers' clock shift, the new
+  registers against the released mean, the capacitance change of the
+  released nets with their new neighbours, and the test's paths to the
+  released registers with their common clock pessimism.
+- The ECO's final floorplan check writes its parasitics to a folder of its
+  own, and ``make signoff`` writes the figures even after a failed check.
+
+In run 017 setup at func slow was +0.140 ns and hold at func fast +0.015 ns,
+against release 1.0's +0.125 and +0.015 ns. The released registers' clocks
+came +2.2 to +30.2 ps later than in release 1.0 (+69.7 to +213.4 ps in 1.2),
+and the new registers within -59 to +74 ps of the released mean. The ECO
+added 1,413 cells, removed 372, resized and moved none, and rerouted 1,673
+released nets.
+
+What was missed, in run 017:
+
+- Power on the workload 57.302 mW, 0.320 mW above release 1.0 against the
+  0.3 mW target (signoff/pending). The ECO's clock branches, copies and
+  their drive buffers take 0.240 mW.
+- ``clock_sram_west_1_net`` gained 65 fF (+68%): the BIST clock gates join
+  it, so it is routed again whole, before any blockage can lie beside it
+  (DR-30).
+- Metal2 carries no blockage, so new wires can still run beside protected
+  released wires there (DR-31). The released signal nets' capacitance rose
+  +13.6% at the 90th percentile and +54.0% at the 99th, as in 1.2.

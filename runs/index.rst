@@ -160,3 +160,12 @@ slack at the slow corner; hold is not timed before the clock tree.
      - 0 (the ECO's global route)
      - 0 to 82 (blockages)
      - not recorded
+   * - :doc:`017 <017-release-1.3>`
+     - d65f675
+     - GDS, whole sign-off runs of release 1.0 (PASS) and 1.3 (PASS)
+     - 0.140 (1.3)
+     - 0
+     - 0.015
+     - 0
+     - 0
+     - 651,930 (1.3)

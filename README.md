@@ -24,52 +24,56 @@ A release is signed off only where one run gave `SIGNOFF PASS` and every own
 check passed. Release 1.0's figures are those of run 008, the run of record,
 `make signoff` from an empty build of commit 6ee136c, which ended in SIGNOFF
 PASS. Runs 009 and 010 repeated it from empty builds with the same routed
-layout and figures, run 010 at the release commit d715fd7. Release 1.2's
-figures are those of run 015, one `make signoff` from an empty build of
-commit 11998c9. The figures come from each run's sign-off report and record
+layout and figures, run 010 at the release commit d715fd7. Release 1.3's
+figures are those of run 017, one `make signoff` from an empty build of
+commit d65f675. The figures come from each run's sign-off report and record
 and from `runs/signoff.csv` as the run wrote it.
 
-| Target | Required | Source | Release 1.0 (run 008) | Release 1.2 (run 015) |
+| Target | Required | Source | Release 1.0 (run 008) | Release 1.3 (run 017) |
 |---|---|---|---|---|
 | Every sign-off check | SIGNOFF PASS | signoff | 29 passed | 30 passed |
-| Core clock, slow corner with 5% OCV | 7.30 ns, slack >= 0; the ECO no worse than release 1.0 | signoff slack | setup +0.125 ns (func, slow) | +0.047 ns (func, slow), missed |
-| Hold, every corner | 50 ps uncertainty, slack >= 0; the ECO no worse than release 1.0 | signoff slack | +0.015 ns (func, fast); shift +0.067 ns | +0.023 ns (func, fast), met; shift +0.023 ns |
-| Register port and scan shift clocks | 20 ns, 40 ns, slack >= 0 | signoff slack | met in both modes; shift setup +2.793 ns | met in both modes; shift setup +2.210 ns |
-| Port delays and budgets | pix 2.9 ns in; prof, rec, drv 3.3 ns; reg 10 ns | signoff | sdc, constrained, exceptions and clocks pass; port skew 74 ps (at most 500) | sdc, constrained, exceptions and clocks pass |
+| Core clock, slow corner with 5% OCV | 7.30 ns, slack >= 0; the ECO no worse than release 1.0 | signoff slack | setup +0.125 ns (func, slow) | +0.140 ns (func, slow), met |
+| Hold, every corner | 50 ps uncertainty, slack >= 0; the ECO no worse than release 1.0 | signoff slack | +0.015 ns (func, fast); shift +0.067 ns | +0.015 ns (func, fast), met; shift +0.067 ns |
+| Register port and scan shift clocks | 20 ns, 40 ns, slack >= 0 | signoff slack | met in both modes; shift setup +2.793 ns | met in both modes; shift setup +2.131 ns |
+| Port delays and budgets | pix 2.9 ns in; prof, rec, drv 3.3 ns; reg 10 ns | signoff | sdc, constrained, exceptions and clocks pass; port skew 74 ps (at most 500) | sdc, constrained, exceptions and clocks pass; port skew 83 ps |
 | Frame time | 16,384 cycles | signoff bench | 16,384 cycles | 16,384 cycles |
 | Tracking and filtering | within the following frame | signoff bench | drive update 292 cycles after the last pixel | 292 cycles |
 | Profile latency | constant per lane, at most 15 | signoff bench | 10 + lane, at most 13 | at most 13 |
 | Bit-exact against the model | every run, RTL and netlists | signoff bench, gatesim | 10 of 10 runs on RTL; gatesim on both netlists | bench and gatesim pass |
 | March C-, two backgrounds, every word | every read as the model's | signoff bench | no memory test | 1,066,369 core cycles, 48,653 accesses; RTL and both netlists |
 | Outline | 5:1, 53% starting utilization | floorplan stage, signoff goals | 2,547.30 x 509.46 um (5.0000), 53.0% by the specification's formula | frozen |
-| Signoff's utilisation | release 1.0 at most 70%; the ECO held instead to routing with no overflow and no marker (specification, "Floorplan") | final floorplan check | 69.1% | 70.61%, not held; no overflow, 0 markers |
-| Placed cells | about 33,000 | signoff size | 37,559 standard cells after the tree and repairs, 633,057 um2; 28,065 logic cells | cell area 651,595 um2 |
-| Cells added (goal) | at most 1,906 | signoff frozen | no ECO | 1,389; 372 removed, 0 resized, 0 moved; 2,918 nets rerouted |
+| Signoff's utilisation | release 1.0 at most 70%; the ECO held instead to routing with no overflow and no marker (specification, "Floorplan") | final floorplan check | 69.1% | 70.63%, not held; no overflow, 0 markers |
+| Placed cells | about 33,000 | signoff size | 37,559 standard cells after the tree and repairs, 633,057 um2; 28,065 logic cells | 38,643 placed cells, cell area 651,930 um2 |
+| Cells added (goal) | at most 1,906 | signoff frozen | no ECO | 1,413; 372 removed, 0 resized, 0 moved; 1,673 released nets rerouted |
 | Pin edges, layers | pix north; prof, rec, drv south; rest west; signals Metal1 to Metal5; nothing on TopMetal2 | final floorplan check | every item passes | every item passes |
-| Full scan, clock gating | every flop on a chain | scan shift, final floorplan check | 9 chains, 4,792 flops (core 590 to 593, clk_reg 67), each shifts the pattern back; 7 clock gates | 9 chains, 4,898 flops (core 603 to 604, clk_reg 67); 18 clock gates added |
-| Static IR drop | 3% per rail | signoff ir | 0.154% (1.85 mV), fed as the integration notes require | passes |
-| Clock skew | 200 ps over every `clk_core` register at slow (specification, "Power and clock structure") | final floorplan check | 177 ps (signoff's clock_skew_ns 0.180) | 303 ps, missed (clock_skew_ns 0.322) |
+| Full scan, clock gating | every flop on a chain | scan shift, final floorplan check | 9 chains, 4,792 flops (core 590 to 593, clk_reg 67), each shifts the pattern back; 7 clock gates | scan shift passes; 18 clock gates added |
+| Static IR drop | 3% per rail | signoff ir | 0.154% (1.85 mV), fed as the integration notes require | 0.154% (1.84 mV) |
+| Clock skew | 200 ps over every `clk_core` register at slow (specification, "Power and clock structure") | final floorplan check | 177 ps (signoff's clock_skew_ns 0.180) | 170 ps, met (clock_skew_ns 0.172) |
 | Slew, capacitance, fanout | Liberty and SDC limits | signoff electrical | every pin within | every pin within |
-| DRC, LVS | no marker, no fault | signoff drc, lvs | 0 markers (862 rules of the kit's main and extra decks), clean | pass |
-| Power | reported; the ECO within 0.3 mW of release 1.0 | signoff power | 56.982 mW on the workload at 7.30 ns | 57.247 mW (+0.265), met |
-| Routed wire | reported | signoff | 1,586 mm | 1,991 mm |
+| DRC, LVS | no marker, no fault | signoff drc, lvs | 0 markers (862 rules of the kit's main and extra decks), clean | 0 markers (862 rules), clean |
+| Power | reported; the ECO within 0.3 mW of release 1.0 | signoff power | 56.982 mW on the workload at 7.30 ns | 57.302 mW (+0.320), missed |
+| Routed wire | reported | signoff | 1,586 mm | 1,994 mm |
 | Mutants, coverage | 85% and 70%; 90% lines and branches | signoff mutants, coverage | 29 of 30, 18 of 20; 100% lines, 98.6% branches | 29 of 30, 17 of 20; 100% lines, 98.7% branches |
 | Liberty models | agree with the layout | liberty check | largest difference 0.8 ps over 726 arcs a corner | pass, with the strict read |
 
 The per-stage slack table, the worst paths of each mode and the cloned
 registers are in the record of [run 008](runs/008-run-of-record.rst), and
-release 1.2's figures in the record of [run 015](runs/015-release-1.2.rst).
+release 1.3's figures in the record of [run 017](runs/017-release-1.3.rst).
 
 ## State
 
 Release 1.0 (commit d715fd7) is signed off by run 010. Its figures come from
-commit 6ee136c (run 008), whose routed layout runs 009, 010, 012, 013 and 015
-rebuild exactly. Release 1.1 (commit ae78a3a) is not signed off, because the
+commit 6ee136c (run 008), whose routed layout runs 009, 010, 012, 013, 015
+and 017 rebuild exactly. Release 1.1 (commit ae78a3a) is not signed off, because the
 ECO's run gave SIGNOFF FAIL (run 013). Release 1.2 (commit 11998c9, run 015)
 gave SIGNOFF PASS in both configurations but is not signed off, because its
-final floorplan check fails on `clk_core` skew (303 ps against 200 ps). The
+final floorplan check fails on `clk_core` skew (303 ps against 200 ps).
+Release 1.3 (commit d65f675, run 017) is signed off: SIGNOFF PASS in both
+configurations and every own check passed, with 170 ps of skew. It misses
+the ECO's own power target by 0.020 mW (signoff/pending). The
 [release notes](doc/releases.rst) give each release's verdicts, changes and
-misses.
+misses; the commits after d65f675 add only run records, documents,
+signoff/pending and runs/signoff.csv.
 
 Closed: the specification, interface, integration notes and review table;
 the reference model and its test runs; the RTL, frozen at commit 8d2cff4;
@@ -139,13 +143,17 @@ Open items and known weaknesses:
   file's settings kept 0 (design review, DR-27). With the reset asserted
   after the synchronizers have released, both simulators give the model's
   entries (`make simulators`).
-- Release 1.2 is not signed off. Its final floorplan check reads 303 ps of
-  `clk_core` skew against 200 ps (run 015, signoff/pending), because the
-  test registers' clock gates join the released tree above its leaves and
-  shift the released registers below them. It also misses setup, +0.047 ns
-  at func slow against release 1.0's +0.125 ns, on release 1.0's own path,
-  slowed by the ECO's wires beside its nets. Its utilisation of 70.61% is not
-  held for the ECO (specification, "Floorplan").
+- Release 1.3 misses the ECO's power target: 57.302 mW on the workload,
+  0.320 mW above release 1.0 against 0.3 mW (run 017, signoff/pending). The
+  ECO's clock branches, gate copies and their drive buffers take 0.240 mW,
+  toggling on every core cycle while the test is idle.
+- In release 1.3 the SRAM clock net `clock_sram_west_1_net` gains 65 fF,
+  since the BIST clock gates join it and it is routed again whole (DR-30),
+  and Metal2 carries no routing blockage, so new wires can run beside
+  protected released wires there (DR-31).
+- Release 1.2 is not signed off: its final floorplan check reads 303 ps of
+  `clk_core` skew against 200 ps (run 015), and its setup at func slow is
+  +0.047 ns against release 1.0's +0.125 ns.
 - Release 1.1 is not signed off. In run 013, 14 of bank A's `A_DOUT` pins
   are over their 64 fF limit (worst 157 fF), and its final floorplan check
   misses the 70% utilisation and 200 ps skew bars (71.1%, 224 ps).
