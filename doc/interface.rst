@@ -396,7 +396,9 @@ registers are cleared to their reset values by the core reset.
      - 8:0
      - 0
      - bits 7:0 word address, bit 8 write; a write of this register while
-       ACTIVE is high reads or writes that word of the selected macro
+       ACTIVE is high reads or writes that word of the selected macro;
+       MEM_ACCESS and MEM_DATA0 to MEM_DATA2 take writes only while ENABLE is
+       set (release 1.4)
    * - 0x1A
      - MEM_DATA0
      - RW
@@ -492,7 +494,9 @@ Where requests meet
        queue macros, so a reader that never takes a record keeps ACTIVE low
        while more than three are committed.
    * - MEM_ACCESS written while ACTIVE is low
-     - The address and flag are stored; no macro is accessed.
+     - With ENABLE set, the address and flag are stored and no macro is
+       accessed. With ENABLE clear, the write is not stored (as for MEM_DATA0
+       to MEM_DATA2).
    * - MEMTEST written with SELECT changed while ACTIVE is high
      - ACTIVE stays high. The next access and MEM_READ_LOW and MEM_READ_HIGH
        refer to the new macro.

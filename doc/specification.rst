@@ -477,9 +477,11 @@ cycle. The word read is in the macro's read register three cycles after the
 write is performed, well before the next access can be performed.
 MEM_READ_LOW and MEM_READ_HIGH show the read register of the selected macro,
 that is, the word of that macro's last read; a test write leaves it unchanged.
-While ACTIVE is low, writes of MEM_ACCESS and MEM_DATA0 to MEM_DATA2 are stored
-and start nothing, and reads of MEM_READ_LOW and MEM_READ_HIGH return zero;
-what counts is the value of ACTIVE in the cycle that the read is performed. SELECT may be
+While ENABLE is set and ACTIVE is low, writes of MEM_ACCESS and MEM_DATA0 to
+MEM_DATA2 are stored and start nothing. While ENABLE is clear they are not
+stored, and these registers keep their values (zero after a core reset). Reads
+of MEM_READ_LOW and MEM_READ_HIGH return zero while ACTIVE is low; what counts
+is the value of ACTIVE in the cycle that the read is performed. SELECT may be
 changed while ACTIVE is high; the next access and the read registers then
 refer to the newly selected macro.
 
@@ -507,10 +509,38 @@ selects to the register file are constrained over two cycles. The
 ``read_word_held`` assertion of the test module holds this in every
 simulation.
 
-The test registers take their clock through a clock gate of their own. It is
-open while ENABLE is set, and in the cycle of a register access to 0x18 to
-0x1E and the cycle after a read of one of them. The drain count keeps its
-value while the gate is closed, and the write that sets ENABLE clears it.
+The test's clock network is still while the test is idle. Two clock gates
+serve it, both open in shift (``scan_en`` high):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Open
+     - Registers behind it
+   * - entry gate, on the core clock
+     - while ENABLE is set, in the cycle of a register access to 0x18 to 0x1E
+       and in the cycle after a read of one of them
+     - ENABLE, SELECT and the read-back flag
+   * - branch gate
+     - while ENABLE is set
+     - every other test register (MEM_ACCESS, MEM_DATA0 to MEM_DATA2, the
+       drain count, ACTIVE, the macro enables, the selects and the read flag)
+       and the gate of the read registers beside the macros
+
+The registers that the write setting ENABLE must reach, and those that a
+read of MEMTEST passes through, are behind the entry gate, so the test can
+be entered, and MEMTEST read back, while the branch gate is closed. The
+write that clears ENABLE is the last edge that the branch gate passes, and
+on it ACTIVE, the macro enables and the selects take zero and the drain
+count clears, so the test is left in the state from which the next write of
+ENABLE starts it. The branch gate's enable is the ENABLE register itself, so
+its enable path is timed like that of any other gate. In the layout the
+branch gate is copied to the head of each of the test's clock branches,
+right behind the tap on the region's gate feed, so that the whole branch is
+still while ENABLE is clear, and to each group of at most eight registers,
+as every gate of the test is. The entry gate takes an ungated branch of its
+own from the nearest tap.
 
 ACTIVE switches each macro between its two ports through A_BIST_EN, which the
 macro's Liberty view gives no timing check. A_BIST_EN is a quasi-static mode
@@ -651,7 +681,7 @@ reset is held until the synchronizer releases, and is then performed once.
 The new registers are scan flops on ``clk_core``. They join the ends of the
 eight core chains, shared so that the chains stay within one flop of each
 other, and their clock comes from the existing ``clk_core`` tree, through the
-test module's clock gate for the test registers.
+entry and branch gates of the test module.
 
 Clocks, resets and modes
 ------------------------

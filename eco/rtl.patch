@@ -1,7 +1,7 @@
 diff -ruN a/rtl/lenoir_boa.sv b/rtl/lenoir_boa.sv
 --- rtl/lenoir_boa.sv
 +++ rtl/lenoir_boa.sv
-@@ -63,6 +63,35 @@
+@@ -63,6 +63,36 @@
      .rst_out_n (reg_rst_n)
    );
  
@@ -14,6 +14,7 @@ diff -ruN a/rtl/lenoir_boa.sv b/rtl/lenoir_boa.sv
 +  logic [15:0] access_data;
 +  logic [31:0] read_extra;
 +  logic        bist_clock;
++  logic        test_clock;
 +  logic        test_active;
 +  logic [3:0]  test_enable;
 +  logic        test_write;
@@ -37,7 +38,7 @@ diff -ruN a/rtl/lenoir_boa.sv b/rtl/lenoir_boa.sv
    // REGISTER PORT AND FILE
    logic        core_req;
    logic        core_ack;
-@@ -110,7 +139,7 @@
+@@ -110,7 +140,7 @@
      if (!core_rst_n) begin
        frame_start <= 1'b0;
      end else begin
@@ -46,7 +47,7 @@ diff -ruN a/rtl/lenoir_boa.sv b/rtl/lenoir_boa.sv
      end
    end
  
-@@ -138,7 +167,12 @@
+@@ -138,7 +168,12 @@
      .drv_amplitude    (drv_amplitude),
      .threshold        (threshold),
      .start_center     (start_center),
@@ -60,7 +61,7 @@ diff -ruN a/rtl/lenoir_boa.sv b/rtl/lenoir_boa.sv
    );
  
    // ROW LANES
-@@ -163,7 +197,7 @@
+@@ -163,7 +198,7 @@
  
      clock_gate u_lane_gate (
        .clk       (clk_core),
@@ -69,7 +70,7 @@ diff -ruN a/rtl/lenoir_boa.sv b/rtl/lenoir_boa.sv
        .scan_en   (scan_en),
        .gated_clk (lane_clk)
      );
-@@ -176,7 +210,7 @@
+@@ -176,7 +211,7 @@
        .pix_row_last    (pix_row_last),
        .pix_frame_first (pix_frame_first),
        .pix_frame_last  (pix_frame_last),
@@ -78,7 +79,7 @@ diff -ruN a/rtl/lenoir_boa.sv b/rtl/lenoir_boa.sv
        .threshold       (threshold),
        .start_center    (start_center),
        .center          (center),
-@@ -278,7 +312,19 @@
+@@ -278,7 +313,20 @@
      .result_breakoff  (result_breakoff),
      .result_drops     (result_drops),
      .result_necks     (result_necks),
@@ -86,6 +87,7 @@ diff -ruN a/rtl/lenoir_boa.sv b/rtl/lenoir_boa.sv
 +    .result_neck_min  (result_neck_min),
 +    .scan_en          (scan_en),
 +    .bist_clock       (bist_clock),
++    .test_clock       (test_clock),
 +    .test_active      (test_active),
 +    .capture_enable   (capture_enable),
 +    .test_enable      (test_enable[1:0]),
@@ -99,7 +101,7 @@ diff -ruN a/rtl/lenoir_boa.sv b/rtl/lenoir_boa.sv
    );
  
    clock_gate u_tracking_gate (
-@@ -333,8 +379,55 @@
+@@ -333,8 +381,56 @@
      .rec_valid    (rec_valid),
      .rec_data     (rec_data),
      .rec_ready    (rec_ready),
@@ -148,6 +150,7 @@ diff -ruN a/rtl/lenoir_boa.sv b/rtl/lenoir_boa.sv
 +    .capture_enable (capture_enable),
 +    .macro_word     (macro_word),
 +    .bist_clock     (bist_clock),
++    .test_clock     (test_clock),
 +    .test_active    (test_active),
 +    .test_enable    (test_enable),
 +    .test_write     (test_write),
@@ -160,7 +163,7 @@ diff -ruN a/rtl/lenoir_boa.sv b/rtl/lenoir_boa.sv
 diff -ruN a/rtl/memory_test.sv b/rtl/memory_test.sv
 --- rtl/memory_test.sv
 +++ rtl/memory_test.sv
-@@ -0,0 +1,217 @@
+@@ -0,0 +1,242 @@
 +// Memory test mode: register access to every word of the four macros through their BIST ports.
 +module memory_test (
 +  input  logic        clk,
@@ -190,6 +193,7 @@ diff -ruN a/rtl/memory_test.sv b/rtl/memory_test.sv
 +
 +  // BIST PORTS
 +  output logic        bist_clock,
++  output logic        test_clock,       // the branch clock: runs while ENABLE is set, and in shift
 +  output logic        test_active,
 +  output logic [3:0]  test_enable,      // bank A, bank B, queue low, queue high
 +  output logic        test_write,
@@ -210,22 +214,32 @@ diff -ruN a/rtl/memory_test.sv b/rtl/memory_test.sv
 +  // A frame whose last pixel meets the ENABLE write swaps at most LANES + 12 cycles later.
 +  localparam logic [4:0] DRAIN_CYCLES = 5'd31;
 +
-+  // CLOCK GATE
-+  // The test registers take a clock only in the mode and for accesses to their own addresses. Outside the mode
-+  // the drain count is left where it stopped; the write that sets ENABLE clears it, and ACTIVE waits for ENABLE
-+  // to be set before it looks at the count.
++  // CLOCK GATES
++  // ENABLE, SELECT and the read-back flag take their clock through the entry gate, on the core clock. It is open
++  // while ENABLE is set, in the cycle of a register access to 0x18 to 0x1E and in the cycle after a read of one,
++  // so that the write that sets ENABLE, and any access while it is clear, finds these registers clocked.
++  // Every other test register, and the gate of the read registers beside the macros, takes its clock through the
++  // branch gate, which is open only while ENABLE is set, so that the test's clock network is still while the test
++  // is idle. Both gates are open in shift.
 +  logic enable;
 +  logic merge;
 +  logic own_access;
-+  logic register_clock;
++  logic entry_clock;
 +
 +  assign own_access = perform && access_address >= ADDR_MEMTEST && access_address <= ADDR_MEM_READ_HIGH;
 +
-+  clock_gate u_gate (
++  clock_gate u_entry_gate (
 +    .clk       (clk),
 +    .enable    (enable || own_access || merge),
 +    .scan_en   (scan_en),
-+    .gated_clk (register_clock)
++    .gated_clk (entry_clock)
++  );
++
++  clock_gate u_branch_gate (
++    .clk       (clk),
++    .enable    (enable),
++    .scan_en   (scan_en),
++    .gated_clk (test_clock)
 +  );
 +
 +  // The macros' BIST clock runs while ENABLE is set, from before ACTIVE rises until it has fallen, so that the
@@ -250,19 +264,25 @@ diff -ruN a/rtl/memory_test.sv b/rtl/memory_test.sv
 +  assign enable_next = (write_access && access_address == ADDR_MEMTEST) ? access_data[0] : enable;
 +  assign queue_idle = fetch_pointer == commit_pointer && !read_request && !flight_macro && !flight_capture;
 +
-+  always_ff @(posedge register_clock or negedge rst_n) begin
++  always_ff @(posedge entry_clock or negedge rst_n) begin
 +    if (!rst_n) begin
 +      enable <= 1'b0;
 +      select <= '0;
++    end else if (write_access && access_address == ADDR_MEMTEST) begin
++      enable <= access_data[0];
++      select <= access_data[2:1];
++    end
++  end
++
++  // MEM_ACCESS and MEM_DATA0 to MEM_DATA2 are stored only while ENABLE is set, since their registers are behind
++  // the branch gate; while it is clear they keep their values.
++  always_ff @(posedge test_clock or negedge rst_n) begin
++    if (!rst_n) begin
 +      test_address <= '0;
 +      test_write <= 1'b0;
 +      test_data <= '0;
 +    end else if (write_access) begin
 +      case (access_address)
-+        ADDR_MEMTEST: begin
-+          enable <= access_data[0];
-+          select <= access_data[2:1];
-+        end
 +        ADDR_MEM_ACCESS: begin
 +          test_address <= access_data[7:0];
 +          test_write <= access_data[8];
@@ -286,12 +306,14 @@ diff -ruN a/rtl/memory_test.sv b/rtl/memory_test.sv
 +  assign capture_enable = active_next;
 +  assign select_next = (write_access && access_address == ADDR_MEMTEST) ? access_data[2:1] : select;
 +
-+  always_ff @(posedge register_clock or negedge rst_n) begin
++  // The drain count clears on the edge of the write that clears ENABLE, the last edge that the branch gate
++  // passes, so it is zero when the write that sets ENABLE again is performed.
++  always_ff @(posedge test_clock or negedge rst_n) begin
 +    if (!rst_n) begin
 +      drain <= '0;
 +      test_active <= 1'b0;
 +    end else begin
-+      if (!enable) begin
++      if (!enable_next) begin
 +        drain <= '0;
 +      end else if (drain != DRAIN_CYCLES) begin
 +        drain <= drain + 5'd1;
@@ -306,7 +328,7 @@ diff -ruN a/rtl/memory_test.sv b/rtl/memory_test.sv
 +
 +  // ACCESS STROBES
 +  // Each macro's enable has a register of its own, so a core reset can only end an access, never start one.
-+  always_ff @(posedge register_clock or negedge rst_n) begin
++  always_ff @(posedge test_clock or negedge rst_n) begin
 +    if (!rst_n) begin
 +      test_enable <= '0;
 +    end else begin
@@ -323,7 +345,7 @@ diff -ruN a/rtl/memory_test.sv b/rtl/memory_test.sv
 +
 +  // The selects are registered copies of ACTIVE and SELECT, decoded, so that each starts at a register beside
 +  // its macro's read registers.
-+  always_ff @(posedge register_clock or negedge rst_n) begin
++  always_ff @(posedge test_clock or negedge rst_n) begin
 +    if (!rst_n) begin
 +      read_select <= '0;
 +    end else begin
@@ -338,12 +360,18 @@ diff -ruN a/rtl/memory_test.sv b/rtl/memory_test.sv
 +  // registers took their values.
 +  logic word_read;
 +
-+  always_ff @(posedge register_clock or negedge rst_n) begin
++  always_ff @(posedge entry_clock or negedge rst_n) begin
 +    if (!rst_n) begin
 +      merge <= 1'b0;
-+      word_read <= 1'b0;
 +    end else begin
 +      merge <= own_access && !access_write;
++    end
++  end
++
++  always_ff @(posedge test_clock or negedge rst_n) begin
++    if (!rst_n) begin
++      word_read <= 1'b0;
++    end else begin
 +      word_read <= own_access && !access_write && test_active
 +                   && (access_address == ADDR_MEM_READ_LOW || access_address == ADDR_MEM_READ_HIGH);
 +    end
@@ -381,7 +409,7 @@ diff -ruN a/rtl/memory_test.sv b/rtl/memory_test.sv
 diff -ruN a/rtl/profile_banks.sv b/rtl/profile_banks.sv
 --- rtl/profile_banks.sv
 +++ rtl/profile_banks.sv
-@@ -34,7 +34,21 @@
+@@ -34,7 +34,22 @@
    output logic [8:0]              result_breakoff,
    output logic [7:0]              result_drops,
    output logic [7:0]              result_necks,
@@ -391,6 +419,7 @@ diff -ruN a/rtl/profile_banks.sv b/rtl/profile_banks.sv
 +  // MEMORY TEST
 +  input  logic                    scan_en,
 +  input  logic                    bist_clock,
++  input  logic                    test_clock,       // the test's branch clock, running while ENABLE is set
 +  input  logic                    test_active,
 +  input  logic                    capture_enable,
 +  input  logic [1:0]              test_enable,      // this unit's macros
@@ -404,7 +433,7 @@ diff -ruN a/rtl/profile_banks.sv b/rtl/profile_banks.sv
  );
  
    // BANK STATE
-@@ -150,7 +164,14 @@
+@@ -150,7 +165,14 @@
      .write      (bank_a_write),
      .address    (bank_a_address),
      .write_data (word[ENTRY_BITS-1:0]),
@@ -420,7 +449,7 @@ diff -ruN a/rtl/profile_banks.sv b/rtl/profile_banks.sv
    );
  
    sram_256x48 u_bank_b (
-@@ -159,17 +180,66 @@
+@@ -159,17 +181,67 @@
      .write      (bank_b_write),
      .address    (bank_b_address),
      .write_data (word[ENTRY_BITS-1:0]),
@@ -441,13 +470,14 @@ diff -ruN a/rtl/profile_banks.sv b/rtl/profile_banks.sv
 -    capture_a <= bank_a_data;
 -    capture_b <= bank_b_data;
 +  // Only the memory test reads the strength and the found and start-center flags (bits 47 and 45:32), so
-+  // their read registers take a clock in the mode alone, from the edge on which ACTIVE rises.
++  // their read registers take a clock in the mode alone, from the edge on which ACTIVE rises, through a gate on
++  // the test's branch clock.
 +  localparam logic [ENTRY_BITS-1:0] TEST_ONLY_BITS = 48'hBFFF_0000_0000;
 +
 +  logic capture_clk;
 +
 +  clock_gate u_capture_gate (
-+    .clk       (clk),
++    .clk       (test_clock),
 +    .enable    (capture_enable),
 +    .scan_en   (scan_en),
 +    .gated_clk (capture_clk)

@@ -43,7 +43,7 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
  
    // BENCH STATE
    int             mismatches;
-@@ -150,6 +166,11 @@
+@@ -150,6 +166,15 @@
    int             writes_cleared;
    int             restarted_accesses;
    int             status_index;
@@ -52,10 +52,14 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
 +  realtime        acknowledge_times [int];    // by access number
 +  logic [31:0]    acknowledged_reads [int];
 +  int             read_hold_acknowledges;     // counted by the read data hold check where it is bound
++  int             branch_still_cycles;        // counted by the branch clock check where it is bound
++  int             branch_test_cycles;
++  int             branch_shift_cycles;
++  int             shift_cycles;               // scan_en cycles at the end of memtest_modes
  
    assign reg_req = master_req && rst_reg_n;
  
-@@ -289,6 +310,31 @@
+@@ -289,6 +314,31 @@
      end
      $display("case %s: %0d cycles, %0d profile words, %0d records, %0d drive updates, %0d reads",
               test_name, stimulus_count, profile_count, record_count, drive_count, read_count);
@@ -87,7 +91,7 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
    endtask
  
    // CLOCKS
-@@ -468,6 +514,8 @@
+@@ -468,6 +518,8 @@
          end
        end else if (drive_mode == DRIVE_TRAFFIC) begin
          apply_traffic();
@@ -96,15 +100,19 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
        end else begin
          apply_idle();
        end
-@@ -724,6 +772,7 @@
+@@ -724,7 +776,11 @@
      access.address = address;
      access.data = data;
      access.own = own;
 +    access.poll = 1'b0;
      access_queue.push_back(access);
++    if (write) begin
++      store_test_write(address, data);
++    end
      if (own) begin
        own_accesses++;
-@@ -732,6 +781,20 @@
+     end
+@@ -732,6 +788,20 @@
      return accesses_queued - 1;
    endfunction
  
@@ -125,7 +133,7 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
    function automatic bit master_idle();
      return access_queue.size() == 0 && accesses_done == accesses_queued;
    endfunction
-@@ -742,14 +805,19 @@
+@@ -742,14 +812,19 @@
      logic [15:0] expected;
      logic [67:0] line;
  
@@ -147,7 +155,7 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
        end
      end else if (access.own) begin
        expected = rst_core_n ? shadow[register_index(access.address)] : shadow_before_reset[register_index(access.address)];
-@@ -1053,6 +1121,726 @@
+@@ -1053,6 +1128,745 @@
      end
    end
  
@@ -185,6 +193,28 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
 +  int          test_selected;
 +  int          memory_resets;
 +  int          words_checked;
++  bit          test_enabled;          // ENABLE as the queued writes leave it
++  logic [8:0]  access_word;           // MEM_ACCESS as stored
++  logic [47:0] data_word;             // MEM_DATA0 to MEM_DATA2 as stored
++
++  // A write of MEM_ACCESS or MEM_DATA0 to MEM_DATA2 is stored only while ENABLE is set, since their registers take
++  // no clock otherwise. The queue performs accesses in order, so each write counts when it is queued, and a core
++  // reset clears all three.
++  function automatic void store_test_write(logic [7:0] address, logic [31:0] data);
++    if (address == MEMTEST_ADDRESS) begin
++      test_enabled = data[0];
++    end else if (test_enabled && address == MEM_ACCESS_ADDRESS) begin
++      access_word = data[8:0];
++    end else if (test_enabled && address >= MEM_DATA_ADDRESS && address < MEM_DATA_ADDRESS + 8'd3) begin
++      data_word[16 * int'(address - MEM_DATA_ADDRESS) +: 16] = data[15:0];
++    end
++  endfunction
++
++  always @(negedge rst_core_n) begin
++    test_enabled = 1'b0;
++    access_word = '0;
++    data_word = '0;
++  end
 +
 +  function automatic logic [7:0] test_address(int macro, int index);
 +    return index == 0 ? 8'(17 + 61 * macro) : 8'(230 - 37 * macro);
@@ -279,8 +309,9 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
 +    pulse_reset(kind);
 +
 +    if (kind == RESET_CORE) begin
-+      // MEMTEST is clear after the reset, so this test write starts nothing
++      // MEMTEST is clear after the reset, so this test write is not stored and starts nothing
 +      void'(queue_access(1'b1, MEM_ACCESS_ADDRESS, {23'd0, 1'b1, test_address(macro, 1)}, 1'b1));
++      void'(queue_access(1'b0, MEM_ACCESS_ADDRESS, 32'(access_word), 1'b1));
 +      void'(queue_access(1'b0, MEM_READ_LOW_ADDRESS, 32'd0, 1'b1));
 +      void'(queue_access(1'b0, MEMTEST_ADDRESS, 32'd0, 1'b1));
 +      for (int part = 0; part < 3; part++) begin
@@ -341,7 +372,6 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
 +  // These accesses are queued and left to run back to back, each read carrying its expected value,
 +  // and the sequence waits only where a read decides what follows.
 +  logic [47:0] last_read [MACROS];    // word of each macro's last test read
-+  logic [47:0] data_word;             // MEM_DATA0 to MEM_DATA2 as written
 +  int          drain_reads;
 +
 +  function automatic logic [31:0] memtest_word(bit enable, int macro, bit active);
@@ -376,7 +406,6 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
 +      queue_own(1'b1, MEM_DATA_ADDRESS + 8'(part), 32'(word[16 * part +: 16]));
 +    end
 +    queue_own(1'b1, MEM_ACCESS_ADDRESS, {23'd0, 1'b1, address});
-+    data_word = word;
 +  endfunction
 +
 +  function automatic void test_read_word(int macro, logic [7:0] address, logic [47:0] word);
@@ -396,13 +425,14 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
 +  function automatic logic [31:0] register_readback(int index, logic [31:0] value, bit active);
 +    case (index)
 +      0: return (value & 32'h006) | (active ? 32'h101 : 32'h000);
-+      1: return value & 32'h1FF;
-+      default: return value & 32'hFFFF;
++      1: return 32'(access_word);
++      default: return 32'(data_word[16 * (index - 2) +: 16]);
 +    endcase
 +  endfunction
 +
 +  // Every test register written, then read back, with ENABLE kept as it is. In the mode the
-+  // MEM_ACCESS writes start accesses, so the read registers are set again afterwards.
++  // MEM_ACCESS writes start accesses, so the read registers are set again afterwards. Outside it
++  // the other registers keep the values stored in the mode.
 +  function automatic void test_register_readback(bit active);
 +    for (int pattern = 0; pattern < 2; pattern++) begin
 +      for (int index = 0; index < TEST_REGISTERS; index++) begin
@@ -413,9 +443,6 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
 +      end
 +    end
 +    test_selected = int'(register_readback(0, register_pattern(1, 0), 1'b0) >> 1);
-+    for (int part = 0; part < 3; part++) begin
-+      data_word[16 * part +: 16] = 16'(register_pattern(1, 2 + part));
-+    end
 +  endfunction
 +
 +  function automatic void reset_value_reads();
@@ -564,9 +591,9 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
 +    expect_read_registers(48'd0);
 +    queue_own(1'b0, MEMTEST_ADDRESS, memtest_word(1'b0, 1, 1'b0));
 +
-+    // A test write stored while ACTIVE is low starts nothing
++    // A test write while ENABLE is clear is not stored and starts nothing
 +    test_write_word(address[1], 48'h0F0F_F0F0_3C3C);
-+    queue_own(1'b0, MEM_ACCESS_ADDRESS, {23'd0, 1'b1, address[1]});
++    queue_own(1'b0, MEM_ACCESS_ADDRESS, 32'(access_word));
 +
 +    // Re-entry: zero inside the drain, then the words of the last test reads
 +    enter_after_drain(1, '{1'b1}, MEM_READ_HIGH_ADDRESS);
@@ -874,17 +901,23 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
    // WATCHDOG
    always @(posedge clk_core) begin
      if (driver_on && cycle > watchdog_cycles) begin
-@@ -1097,6 +1885,9 @@
+@@ -1097,6 +1911,15 @@
      shadow_before_reset = shadow;
      watch_releases = 1'b0;
      transfer_cycles = 0;
 +    poll_value = 32'd0;
 +    log_acknowledges = 1'b0;
++    test_enabled = 1'b0;
++    access_word = '0;
++    data_word = '0;
 +    read_hold_acknowledges = 0;
++    branch_still_cycles = 0;
++    branch_test_cycles = 0;
++    branch_shift_cycles = 0;
      writes_kept = 0;
      writes_cleared = 0;
      restarted_accesses = 0;
-@@ -1135,6 +1926,9 @@
+@@ -1135,6 +1958,9 @@
      traffic_force_image = 1'b0;
      traffic_image_ends = 0;
      status_index = 0;
@@ -894,16 +927,21 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
  
      if (!$value$plusargs("test=%s", test_name)) begin
        test_name = "";
-@@ -1145,7 +1939,7 @@
+@@ -1143,9 +1969,12 @@
+     if (!$value$plusargs("cases=%s", cases_root)) begin
+       cases_root = "tests/cases";
      end
++    if (!$value$plusargs("shift_cycles=%d", shift_cycles)) begin
++      shift_cycles = 0;
++    end
      case_folder = {cases_root, "/", test_name, "/"};
      load_cases();
 -    watchdog_cycles = stimulus_count + TAIL_LIMIT + OWN_PHASE_CYCLES;
-+    watchdog_cycles = stimulus_count + TAIL_LIMIT + OWN_PHASE_CYCLES + script_count * SCRIPT_ACCESS_CYCLES;
++    watchdog_cycles = stimulus_count + TAIL_LIMIT + OWN_PHASE_CYCLES + script_count * SCRIPT_ACCESS_CYCLES + shift_cycles;
  
      // Power-up. The clocks run with both resets high for a few cycles first, because a reset
      // synchronizer that starts low gives its registers no falling edge to reset on.
-@@ -1156,6 +1950,10 @@
+@@ -1156,6 +1985,10 @@
      #100;
      powerup_reset = 1'b0;
      repeat (20) @(posedge clk_core);
@@ -914,7 +952,7 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
      file_checks = 1'b1;
      driver_on = 1'b1;
  
-@@ -1167,6 +1965,9 @@
+@@ -1167,6 +2000,9 @@
      wait (file_applied);
      drive_mode = DRIVE_IDLE;
      watch_releases = 1'b0;
@@ -924,7 +962,7 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
  
      // Idle tail for late outputs
      begin
-@@ -1195,6 +1996,17 @@
+@@ -1195,6 +2031,28 @@
        repeat (8) @(posedge clk_core);
      end
  
@@ -937,12 +975,23 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
 +      memory_test_registers();
 +      active_rise_sweep();
 +      repeat (8) @(posedge clk_core);
++
++      // Shift with the test idle, which the branch clock check must see running. scan_en moves just after a
++      // rising edge, as ENABLE does.
++      if (shift_cycles > 0) begin
++        #1;
++        scan_en = 1'b1;
++        repeat (shift_cycles) @(posedge clk_core);
++        #1;
++        scan_en = 1'b0;
++        repeat (8) @(posedge clk_core);
++      end
 +    end
 +
      // Figures
      if (test_name == "workload") begin
        close_tally();
-@@ -1215,6 +2027,11 @@
+@@ -1215,6 +2073,17 @@
        $display("own transfers: %0d writes kept and %0d cleared by a reset in mid-transfer, %0d restarted after a port reset",
                 writes_kept, writes_cleared, restarted_accesses);
      end
@@ -951,10 +1000,16 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
 +    end else begin
 +      $display("note: read data hold check not bound in this run");
 +    end
++    if (branch_still_cycles + branch_test_cycles + branch_shift_cycles != 0) begin
++      $display("branch clock: still in %0d cycles, running in %0d cycles of the test and %0d of shift",
++               branch_still_cycles, branch_test_cycles, branch_shift_cycles);
++    end else begin
++      $display("note: branch clock check not bound in this run");
++    end
      $display("checked %0d profile words, %0d records, %0d drive updates, %0d reads, %0d own register accesses in %0d cycles",
               profile_index, record_index, drive_index, read_index, own_accesses, cycle + 1);
      if (mismatches != 0) begin
-@@ -1225,3 +2042,37 @@
+@@ -1225,3 +2094,84 @@
    end
  
  endmodule
@@ -990,5 +1045,52 @@ diff -ruN a/tb/lenoir_boa_tb.sv b/tb/lenoir_boa_tb.sv
 +  always @(core_rdata) begin
 +    read_hold : assert (!armed)
 +      else $error("read_hold: core_rdata changed to %h while reg_port's synchronized acknowledge was high", core_rdata);
++  end
++endmodule
++
++// The memory test's branch clock must rise in a core clock cycle exactly when ENABLE or scan_en was high before
++// the rising edge. Both move only just after a rising edge, so they are sampled on the falling edge before it,
++// and the cycle is judged on the falling edge after it. Cycles before the first core reset and those that a core
++// reset meets are not judged. Like the read data hold check, this is bound into memory_test only by the
++// assertions check.
++module branch_clock_check (
++  input logic clk,
++  input logic rst_n,
++  input logic scan_en,
++  input logic enable,
++  input logic test_clock
++);
++  int edges;
++  bit reset_seen;
++  bit armed;
++  bit enable_before;
++  bit scan_before;
++
++  always @(posedge test_clock) begin
++    edges++;
++  end
++
++  always @(negedge rst_n) begin
++    reset_seen = 1'b1;
++    armed = 1'b0;
++  end
++
++  always @(negedge clk) begin
++    if (armed && rst_n) begin
++      branch_clock : assert (edges == int'(enable_before || scan_before))
++        else $error("branch_clock: test_clock rose %0d times in a cycle with ENABLE %b and scan_en %b before its edge",
++                    edges, enable_before, scan_before);
++      if (scan_before) begin
++        lenoir_boa_tb.branch_shift_cycles++;
++      end else if (enable_before) begin
++        lenoir_boa_tb.branch_test_cycles++;
++      end else begin
++        lenoir_boa_tb.branch_still_cycles++;
++      end
++    end
++    edges = 0;
++    enable_before = enable;
++    scan_before = scan_en;
++    armed = rst_n && reset_seen;
 +  end
 +endmodule

@@ -386,6 +386,9 @@ class MemoryTest:
             self.enable = bool(value & 1)
             self.select = value >> 1
             self.active = self.active and self.enable
+        elif not self.enable:
+            # MEM_ACCESS and MEM_DATA0 to MEM_DATA2 take writes only while ENABLE is set (release 1.4)
+            return
         elif address == MEM_ACCESS:
             self.address = value & 0xFF
             self.write_flag = bool(value >> 8)

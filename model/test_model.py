@@ -117,6 +117,12 @@ def test_memory_test_registers():
     assert memory.read(model.MEM_READ_LOW) == 0
     assert memory.read(0x1F) == 0
 
+    # With ENABLE clear, MEM_ACCESS and MEM_DATA0 to MEM_DATA2 keep their values
+    memory.write(model.MEMTEST, 0x006)
+    memory.write(model.MEM_ACCESS, 0x012)
+    memory.write(model.MEM_DATA2, 0x5678)
+    assert (memory.read(model.MEMTEST), memory.read(model.MEM_ACCESS), memory.read(model.MEM_DATA2)) == (0x006, 0x1FF, 0x2345)
+
 
 def test_memory_test_access():
     memory = model.MemoryTest()
@@ -181,6 +187,7 @@ def test_march_c_minus():
 
     # Every read finds the word that March C- last wrote there
     memory = model.MemoryTest()
+    memory.enable = True
     memory.active = True
     wanted = []
     for background in cases.BACKGROUNDS:

@@ -16,22 +16,36 @@ ROOT = run_bench.ROOT
 ECO_DESIGN = json.loads((ROOT / "eco" / "design.json").read_text())
 PATCHES = [ROOT / "eco" / "rtl.patch", ROOT / "eco" / "tb.patch"]
 RUN = "memtest_modes"
+SHIFT_CYCLES = 64
 ERROR_LIMIT = 50
-FIRED = {name: re.compile(rf".*Assertion failed in \S+\.{name}\b.*") for name in ("change_over", "read_word_held")}
+SHOWN = 4
+FIRED = {name: re.compile(rf".*Assertion failed in \S+\.{name}\b.*")
+         for name in ("change_over", "read_word_held", "branch_clock")}
 HELD = re.compile(r"read data hold: held through (\d+) acknowledges")
+BRANCH = re.compile(r"branch clock: still in (\d+) cycles, running in (\d+) cycles of the test and (\d+) of shift")
 
-# The bench's read data hold check, which sign-off's own bench runs may not bind into the design
+# The bench's read data hold and branch clock checks, which sign-off's own bench runs may not bind into the design
+CHECKERS = ("read_hold_check", "branch_clock_check")
 BIND = """
 bind reg_port read_hold_check u_read_hold_check (
   .rst_n      (rst_n),
   .ack_seen   (ack_seen),
   .core_rdata (core_rdata)
 );
+
+bind memory_test branch_clock_check u_branch_clock_check (
+  .clk        (clk),
+  .rst_n      (rst_n),
+  .scan_en    (scan_en),
+  .enable     (enable),
+  .test_clock (test_clock)
+);
 """
 
 # Each copy breaks the rule of one assertion, which must then fire: ACTIVE may rise in the cycle after ENABLE is
-# set, while a pass reads the banks or a record is fetched; or the selects change every cycle in the mode, so the
-# selected word changes in the cycle before it joins the register file.
+# set, while a pass reads the banks or a record is fetched; the selects change every cycle in the mode, so the
+# selected word changes in the cycle before it joins the register file; or the branch clock runs while the test
+# is idle.
 SCENARIOS = [
     ("change_over", "drain wait zero, pass_busy and queue_idle dropped from the rise of ACTIVE", [
         (r"(localparam\s+logic\s*\[4:0\]\s*DRAIN_CYCLES\s*=\s*)5'd\d+", r"\g<1>5'd0"),
@@ -40,6 +54,9 @@ SCENARIOS = [
     ("read_word_held", "the read selects toggle in every cycle of the mode", [
         (r"(read_select\[macro\]\s*<=\s*active_next\s*&&\s*select_next\s*==\s*2'\(macro\));",
          r"\g<1> && !read_select[macro];"),
+    ]),
+    ("branch_clock", "the branch gate's enable tied high", [
+        (r"(clock_gate\s+u_branch_gate\s*\(\s*\.clk\s*\(clk\),\s*\.enable\s*)\(enable\)", r"\g<1>(1'b1)"),
     ]),
 ]
 
@@ -63,8 +80,9 @@ def patched_copy(folder, patches):
         if done.returncode != 0:
             return check("sources", False, f"{patch.name} does not apply: {(done.stdout + done.stderr).strip()}")
     bench = folder / "tb" / "lenoir_boa_tb.sv"
-    if "module read_hold_check" not in bench.read_text():
-        return check("sources", False, "the patched bench has no read_hold_check module to bind")
+    missing = [name for name in CHECKERS if f"module {name}" not in bench.read_text()]
+    if missing:
+        return check("sources", False, f"the patched bench has no {' or '.join(missing)} module to bind")
     with open(bench, "a") as text:
         text.write(BIND)
     return check("sources", True, f"{', '.join(patch.name for patch in patches)} applied in {os.path.relpath(folder, ROOT)}")
@@ -103,8 +121,8 @@ def crash(code):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Show the change_over and read_word_held assertions fire on RTL "
-                                                 "copies that break their rules.")
+    parser = argparse.ArgumentParser(description="Show the change_over, read_word_held and branch_clock assertions "
+                                                 "fire on RTL copies that break their rules.")
     parser.add_argument("--build", default=str(ROOT / "build"), help="folder for the temporary copies")
     parser.add_argument("--patches", nargs="+", type=Path, default=PATCHES, help="patches applied to rtl/ and tb/")
     parser.add_argument("--keep", action="store_true", help="keep the copies when every check passes")
@@ -133,24 +151,33 @@ def main():
                     _, line = run_bench.verdict(output, code)
                     check(f"{RUN} on the {name} copy", False, f"no {name} assertion fired, last line: {line}")
                 else:
-                    for message in fired:
+                    for message in fired[:SHOWN]:
                         print(f"      {message}")
+                    if len(fired) > SHOWN:
+                        print(f"      and {len(fired) - SHOWN} more")
                     check(f"{RUN} on the {name} copy", True, f"{len(fired)} {name} assertions fired")
 
-            output, code = run_copy(released, [])
+            # The shift at the end of the run lets the branch clock check see the gate open for scan_en
+            output, code = run_copy(released, [f"+shift_cycles={SHIFT_CYCLES}"])
             passed, line = run_bench.verdict(output, code if code is not None else -1)
-            fired = FIRED["change_over"].search(output) or FIRED["read_word_held"].search(output)
+            fired = next((match for pattern in FIRED.values() if (match := pattern.search(output))), None)
             held = HELD.search(output)
+            branch = BRANCH.search(output)
             if crash(code):
                 check(f"{RUN} on the patched copy", False, f"run crashed: {crash(code)}")
             elif fired:
                 check(f"{RUN} on the patched copy", False, fired.group(0).strip())
             elif passed and not held:
                 check(f"{RUN} on the patched copy", False, "the read data hold check did not run")
+            elif passed and not branch:
+                check(f"{RUN} on the patched copy", False, "the branch clock check did not run")
+            elif passed and min(int(count) for count in branch.groups()) == 0:
+                check(f"{RUN} on the patched copy", False, f"the branch clock check saw no cycle of a kind: {branch.group(0)}")
             else:
                 check(f"{RUN} on the patched copy", passed, line)
-                if held:
-                    print(f"      {held.group(0)}")
+                for found in (held, branch):
+                    if found:
+                        print(f"      {found.group(0)}")
     except run_bench.BuildError as error:
         check("bench build", False, str(error))
     except OSError as error:
