@@ -366,9 +366,10 @@ check-final: $(BUILD)/final.odb
 
 # From a clean checkout this builds release 1.0's layout and views, runs the sign-off command and then the project's
 # own checks and the routed timing reports; beside it, once release 1.0 is routed, the memory test ECO builds
-# release 1.3 on that database and signs it off in the same way. A failed verdict stops none of the checks, and
+# release 1.4 on that database and signs it off in the same way. A failed verdict stops none of the checks, and
 # the target fails at the end if anything failed in either. The power breakdown, the ECO's wiring and its clock
-# shift and coupling follow in any case. SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
+# shift and coupling follow in any case, and the ECO counts as signed off only with signoff/pending empty.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 OWN_CHECKS := scan-shift xprop check-final liberty-check lef-check reports
 SIGNOFF_ARGS ?=
 
@@ -380,7 +381,9 @@ signoff:
 	$(MAKE) --no-print-directory -j 2 signoff-release signoff-eco || failed="sign-off"; \
 	$(MAKE) --no-print-directory power-breakdown eco-wiring eco-shift || failed="$$failed figures"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
-	echo "make signoff: release 1.0 and the memory test ECO signed off, and every own check passed"
+	open=$$(grep -c . signoff/pending 2>/dev/null || true); \
+	if [ "$${open:-0}" != 0 ]; then echo "make signoff: every run and own check passed, but signoff/pending lists $$open open items, so the ECO is not signed off"; exit 1; fi; \
+	echo "make signoff: release 1.0 and the memory test ECO signed off, every own check passed and signoff/pending is empty"
 
 signoff-release: $(BUILD)/final.gds $(BUILD)/final.png views
 	@failed=""; \
@@ -389,7 +392,7 @@ signoff-release: $(BUILD)/final.gds $(BUILD)/final.png views
 	if [ -n "$$failed" ]; then echo "make signoff-release: failed: $$failed"; exit 1; fi; \
 	echo "make signoff-release: the sign-off run of release 1.0 and every own check passed"
 
-# MEMORY TEST ECO (RELEASE 1.3)
+# MEMORY TEST ECO (RELEASE 1.4)
 
 # The released RTL and testbench stay as they are. The ECO's patches apply to copies in build/eco/src, which the
 # ECO's design file and sign-off configuration name.
@@ -397,7 +400,7 @@ ECO_SRC := build/eco/src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_RTL = $(ECO_SRC)/rtl/lenoir_pkg.sv $(filter-out %/lenoir_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 
-.PHONY: eco-sources verify-eco lanes-eco assertions eco-synth eco-netlist eco-place eco-route eco-repair eco-gds eco-views signoff-eco
+.PHONY: eco-sources verify-eco lanes-eco assertions eco-synth eco-netlist eco-place eco-joined eco-route eco-repair eco-gds eco-views signoff-eco
 
 eco-sources: $(ECO_SRC)/stamp
 
@@ -412,7 +415,8 @@ $(ECO_SRC)/stamp: $(ECO_PATCHES) $(RTL) tb/lenoir_boa_tb.sv
 lanes-eco: eco-sources
 	python3 tests/lanes_memtest.py
 
-# The change_over and read_word_held assertions must fire on copies of the ECO's RTL that break their rules.
+# The change_over, read_word_held and branch_clock assertions must fire on copies of the ECO's RTL that break
+# their rules.
 assertions: eco-sources
 	python3 tests/assertions.py
 
@@ -438,7 +442,10 @@ $(ECO)/netlist.stamp: $(ECO)/synth.stamp $(BUILD)/route.stamp FORCE
 $(ECO)/place.stamp: $(ECO)/netlist.stamp FORCE
 	$(call stamp,$@,$< eco/place.tcl)
 
-$(ECO)/route.stamp: $(ECO)/place.stamp FORCE
+$(ECO)/joined.stamp: $(ECO)/place.stamp FORCE
+	$(call stamp,$@,$< eco/joined.tcl)
+
+$(ECO)/route.stamp: $(ECO)/joined.stamp FORCE
 	$(call stamp,$@,$< eco/route.tcl eco/memtest.sdc)
 
 $(ECO)/repair.stamp: $(ECO)/route.stamp FORCE
@@ -465,7 +472,10 @@ $(ECO)/netlist.odb: $(ECO)/netlist.stamp $(ECO)/synth.done | $(BUILD)/final.odb 
 $(ECO)/place.odb: $(ECO)/place.stamp | $(ECO)/netlist.odb $(VIEWS_DIR)/lenoir_boa_slow.spef
 	RELEASED_PARASITICS=$(VIEWS_DIR)/lenoir_boa_slow.spef $(TIMED) $(ECO_OPENROAD) eco/place.tcl 2>&1 | tee $(ECO)/logs/place.log
 
-$(ECO)/routed.odb: $(ECO)/route.stamp | $(ECO)/place.odb
+$(ECO)/joined.odb: $(ECO)/joined.stamp | $(ECO)/place.odb
+	$(TIMED) $(ECO_OPENROAD) eco/joined.tcl 2>&1 | tee $(ECO)/logs/joined.log
+
+$(ECO)/routed.odb: $(ECO)/route.stamp | $(ECO)/joined.odb
 	$(TIMED) $(ECO_OPENROAD) eco/route.tcl 2>&1 | tee $(ECO)/logs/route.log
 
 $(ECO)/final.odb: $(ECO)/repair.stamp | $(ECO)/routed.odb
@@ -485,11 +495,12 @@ $(ECO)/final.gds: $(ECO)/repair.stamp | $(ECO)/final.odb
 eco-synth: $(ECO)/synth.done
 eco-netlist: $(ECO)/netlist.odb
 eco-place: $(ECO)/place.odb
+eco-joined: $(ECO)/joined.odb
 eco-route: $(ECO)/routed.odb
 eco-repair: $(ECO)/final.odb
 eco-gds: $(ECO)/final.gds
 
-# The hand-off views of release 1.3, one session for each as in release 1.0.
+# The hand-off views of release 1.4, one session for each as in release 1.0.
 ECO_VIEW = VIEWS_ODB=$(ECO)/final.odb VIEWS_SDC=eco/memtest.sdc VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW=$(1) $(TIMED) $(ECO_OPENROAD) flow/views.tcl 2>&1 | tee $(ECO)/logs/views_$(1).log
 
 $(ECO_VIEWS_DIR)/views.done: $(ECO)/views.stamp $(ECO)/final.gds | $(ECO)/final.odb
@@ -500,7 +511,7 @@ $(ECO_VIEWS_DIR)/views.done: $(ECO)/views.stamp $(ECO)/final.gds | $(ECO)/final.
 
 eco-views: $(ECO_VIEWS_DIR)/views.done
 
-# Release 1.3's sign-off run and the own checks on its layout and views.
+# Release 1.4's sign-off run and the own checks on its layout and views.
 ECO_CHECKS := eco-scan-shift eco-xprop eco-check-final eco-liberty-check eco-lef-check
 
 .PHONY: $(ECO_CHECKS)

@@ -72,10 +72,20 @@ proc slow_arrival {iterm} {
     if {![dict exists $arrivals clk_core]} { return "" }
     return [dict get $arrivals clk_core slow]
 }
-# The registers behind a clock gate copy, through its drive buffer.
+# A clock cell's clock input and output: a gate's CLK and GCLK, a buffer's A and X.
+proc clock_input {inst} {
+    set iterm [$inst findITerm CLK]
+    return [expr {$iterm ne "NULL" ? $iterm : [$inst findITerm A]}]
+}
+proc clock_output {inst} {
+    set iterm [$inst findITerm GCLK]
+    return [expr {$iterm ne "NULL" ? $iterm : [$inst findITerm X]}]
+}
+
+# The registers behind a branch's leaf, a clock gate copy through its drive buffer or a leaf buffer.
 proc gated_registers {gate} {
     set registers {}
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    foreach iterm [[[clock_output $gate] getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
@@ -86,7 +96,7 @@ proc gated_registers {gate} {
     }
     return $registers
 }
-# The clock arrivals at slow of the registers behind a branch's clock gate copies.
+# The clock arrivals at slow of the registers behind a branch's leaves.
 proc branch_arrivals {gates} {
     set arrivals {}
     foreach gate $gates {
@@ -147,10 +157,15 @@ proc legalize {} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 
-# The global router's layer adjustments of the released route stage.
-proc set_layer_adjustments {} {
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.5
+# The global router routes only the nets that have no wire and counts none of the released wires, while the
+# blockages already take the tracks beside the protected ones. With the released route stage's adjustments
+# (0.65 on Metal2, 0.5 on Metal3) 11 gcells at the east end of bank A's row stayed over capacity after 50 extra
+# rounds (run 018's development layout), so Metal2 and Metal3 keep less in reserve here. The repair stage keeps
+# less again: its global route of the resized and evicted nets left 4 gcells in the memory test's area over by
+# one at 0.5 and 0.3, and the detailed router takes no congested guides (DRT-0352).
+proc set_layer_adjustments {{metal2 0.5} {metal3 0.3}} {
+    set_global_routing_layer_adjustment Metal2 $metal2
+    set_global_routing_layer_adjustment Metal3 $metal3
     set_global_routing_layer_adjustment Metal4 0.15
     set_global_routing_layer_adjustment Metal5 0.15
 }

@@ -121,11 +121,12 @@ legalize
 
 # CLOCK GATE COPIES
 
-# The test module's clock gate drives every test register, far more than the fanout limit of eight. It is copied
-# so that each copy drives at most eight registers, the groups cut in halves across their longer side, and each
-# copy stands at its group's centre with a buf_8 that drives the registers. The gate alone is weak: with eight
-# registers it was up to 0.8 ns slow, and with three its registers' clock slew reached 225 ps at typical, over
-# sign-off's 150 ps.
+# The test module's entry and branch gates and the read registers' gate drive far more registers than the fanout
+# limit of eight. Each is copied so that each copy drives at most eight registers, the groups cut in halves across
+# their longer side, and each copy stands at its group's centre with a buf_8 that drives the registers. The gate
+# alone is weak: with eight registers it was up to 0.8 ns slow, and with three its registers' clock slew reached
+# 225 ps at typical, over sign-off's 150 ps. The branch gate's copies at the leaves give every leaf the delay of
+# the read registers' gate copies, which share the branches; its copies at the branches' heads come below.
 proc split_groups {pins} {
     if {[llength $pins] <= 8} { return [list $pins] }
     set xs [lmap iterm $pins { lindex [pin_point $iterm] 0 }]
@@ -142,7 +143,11 @@ foreach inst [$block getInsts] {
     dict set point $inst [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 set clock_gates {}
+set entry_gates {}
 set macro_gates {}
+set branch_gate [$block findInst u_memtest.u_branch_gate.u_cell]
+set entry_gate [$block findInst u_memtest.u_entry_gate.u_cell]
+if {$branch_gate eq "NULL" || $entry_gate eq "NULL"} { fail "the test module's branch or entry clock gate is missing" }
 foreach inst $new_cells {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     set gated [[$inst findITerm GCLK] getNet]
@@ -199,13 +204,16 @@ foreach inst $new_cells {
         }
         if {$on_macros} {
             dict set macro_gates $gate [[lindex $members 0] getInst]
+        } elseif {$inst eq $entry_gate} {
+            lappend entry_gates $gate
         } else {
             lappend clock_gates $gate
         }
         incr group
     }
 }
-puts "ECO: [llength $clock_gates] clock gates for the new registers, [dict size $macro_gates] for the macros' BIST clocks"
+
+puts "ECO: [llength $clock_gates] clock gate copies on the branches, [llength $entry_gates] entry gate, [dict size $macro_gates] gates for the macros' BIST clocks"
 legalize
 
 # CLOCK, RESET AND SCAN ENABLE
@@ -246,7 +254,7 @@ set touched {}
 # Every new register takes its clock through a clock gate copy, which joins the tree through a branch below.
 foreach inst $new_cells {
     set iterm [$inst findITerm CLK]
-    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL" && $inst ni $clock_gates && ![dict exists $macro_gates $inst]} {
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL" && $inst ni $clock_gates && $inst ni $entry_gates && ![dict exists $macro_gates $inst]} {
         fail "new register [$inst getName] has no clock gate"
     }
 }
@@ -257,6 +265,134 @@ dict for {gate macro} $macro_gates {
     [$gate findITerm CLK] connect $clock
     dict set touched [$clock getName] 1
 }
+
+# CLOCK BRANCHES
+
+# The test's clock takes its clock where release 1.0's own gate copies do, from the gate feed of their trunk
+# region, through one branch of the ECO's own for each region. The branch starts at a tap, a buf_1 beside an
+# existing pin of the feed, so that the released net gains one 2.1 fF input on a short stub and the released
+# registers keep their arrival. A copy of the branch gate follows the tap, so that the rest of the branch is still
+# while ENABLE is clear. A chain of buf_2 stages behind it delays the branch, as release 1.0's balance buffers do,
+# and a buf_8 at the leaves' centre drives the leaf buffers and the read registers' gate copies. The entry gate,
+# which must run to set ENABLE, takes an ungated chain of its own from the nearest region's tap. The released
+# arrivals come from release 1.0's extracted parasitics, since placement estimates read them 0.2 ns late. Each pass
+# sets a chain's length from the last pass's delays, so that the branch's registers come to the released
+# registers' mean; the repair stage sets it again from the routed layout's parasitics.
+set released_parasitics [released_parasitics]
+proc clock_parasitics {} {
+    estimate_parasitics -placement
+    read_spef -corner slow $::released_parasitics
+    ::clock_arrival::measure clk_core
+}
+
+lassign [clock_parasitics] name pins means
+set target [dict get $means slow]
+
+# Each leaf goes to the region whose gate feed is nearest along the strip.
+set feeds {}
+for {set region 0} {[set feed [$block findNet clock_tap_gates_${region}_net]] ne "NULL"} {incr region} {
+    dict set feeds $region $feed
+}
+if {![dict size $feeds]} { fail "release 1.0's trunk has no gate feeds" }
+proc nearest_region {iterm} {
+    lassign [pin_point $iterm] x y
+    set best ""
+    dict for {region feed} $::feeds {
+        lassign [location [clock_driver $feed]] feed_x feed_y
+        set distance [expr {abs([to_dbu $feed_x] - $x)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $region
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+set regions {}
+foreach leaf $clock_gates { dict lappend regions [nearest_region [clock_input $leaf]] $leaf }
+
+proc place_at {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {round($y) - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    dict set ::point $inst [list [expr {round($x)}] [expr {round($y)}]]
+}
+proc clock_cell {master name input} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    return $inst
+}
+proc centre {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [pin_point $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+proc branch_drive {name master leaves} {
+    set drive [odb::dbInst_create $::block [[ord::get_db] findMaster $master] eco_clock_drive_$name]
+    set net [odb::dbNet_create $::block eco_clock_drive_${name}_net]
+    $net setSigType CLOCK
+    [$drive findITerm X] connect $net
+    foreach leaf $leaves { [clock_input $leaf] connect $net }
+    lappend ::new_cells $drive
+    return $drive
+}
+
+set branches {}
+dict for {region leaves} $regions {
+    set feed [dict get $feeds $region]
+    lassign [centre [lmap leaf $leaves { clock_input $leaf }]] centre_x centre_y
+    # The tap stands at the feed's pin nearest the leaves.
+    set sink ""
+    foreach iterm [$feed getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [pin_point $iterm] x y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$sink eq "" || $distance < $sink_distance} {
+            set sink $iterm
+            set sink_distance $distance
+        }
+    }
+    set tap [clock_cell sg13g2_buf_1 eco_clock_tap_$region $feed]
+    lassign [pin_point $sink] tap_x tap_y
+    place_at $tap $tap_x $tap_y
+    set head [odb::dbInst_create $block [$branch_gate getMaster] "[$branch_gate getName]_head_$region"]
+    [$head findITerm GATE] connect [[$branch_gate findITerm GATE] getNet]
+    set net [odb::dbNet_create $block "[$branch_gate getName]_head_${region}_net"]
+    $net setSigType CLOCK
+    [$head findITerm GCLK] connect $net
+    [$head findITerm CLK] connect [[$tap findITerm X] getNet]
+    place_at $head $tap_x $tap_y
+    lappend new_cells $head
+    set drive [branch_drive $region sg13g2_buf_8 $leaves]
+    place_at $drive $centre_x $centre_y
+    lappend new_cells $tap
+    dict set touched [$feed getName] 1
+    dict set branches $region [dict create tap $tap head $head drive $drive gates $leaves stages 5 chain {} x [list $tap_x $centre_x] y [list $tap_y $centre_y]]
+}
+# The entry gate's chain starts at the tap of the region nearest to it, ahead of that region's branch gate.
+if {[llength $entry_gates] != 1} { fail "the entry gate drives [llength $entry_gates] groups, expected one" }
+lassign [pin_point [clock_input $entry_gate]] entry_x entry_y
+set entry_region ""
+dict for {region branch} $branches {
+    lassign [pin_point [[dict get $branch tap] findITerm A]] x y
+    if {$entry_region eq "" || abs($x - $entry_x) < $entry_distance} {
+        set entry_region $region
+        set entry_distance [expr {abs($x - $entry_x)}]
+    }
+}
+set tap [dict get $branches $entry_region tap]
+set drive [branch_drive entry sg13g2_buf_2 $entry_gates]
+place_at $drive $entry_x $entry_y
+lassign [pin_point [$tap findITerm A]] tap_x tap_y
+dict set branches entry [dict create tap $tap head $tap drive $drive gates $entry_gates stages 5 chain {} x [list $tap_x $entry_x] y [list $tap_y $entry_y]]
+puts "ECO: [expr {[dict size $branches] - 1}] gated branches, and the entry gate's chain from the tap of region $entry_region"
 
 # The reset and scan enable trees were buffered to the fanout limit, so the new pins come in groups of eight
 # along the strip, each behind a buffer of its own on the nearest net that has room.
@@ -312,153 +448,56 @@ foreach {label root pin} [list reset $reset_net RESET_B scan_enable [$block find
     puts "ECO: [llength $pins] $label pins joined to the $label tree behind $groups buffers"
 }
 
-# CLOCK BRANCHES
-
-# The clock gate copies take their clock where release 1.0's own gate copies do, from the gate feed of their trunk
-# region, through one branch of the ECO's own for each region. The branch starts at a tap, a buf_1 beside an
-# existing pin of the feed, so that the released net gains one 2.1 fF input on a short stub and the released
-# registers keep their arrival. A chain of buf_2 stages behind the tap delays the branch, as release 1.0's balance
-# buffers do, and a buf_8 at the copies' centre drives them. The released arrivals come from release 1.0's
-# extracted parasitics, since placement estimates read them 0.2 ns late. Each pass sets a chain's length from the
-# last pass's delays, so that the copies' registers come to the released registers' mean; the repair stage sets
-# it again from the routed layout's parasitics.
-set released_parasitics [released_parasitics]
-proc clock_parasitics {} {
-    estimate_parasitics -placement
-    read_spef -corner slow $::released_parasitics
-    ::clock_arrival::measure clk_core
-}
-
-lassign [clock_parasitics] name pins means
-set target [dict get $means slow]
-
-# Each copy goes to the region whose gate feed is nearest along the strip.
-set feeds {}
-for {set region 0} {[set feed [$block findNet clock_tap_gates_${region}_net]] ne "NULL"} {incr region} {
-    dict set feeds $region $feed
-}
-if {![dict size $feeds]} { fail "release 1.0's trunk has no gate feeds" }
-set regions {}
-foreach gate $clock_gates {
-    lassign [pin_point [$gate findITerm CLK]] x y
-    set best ""
-    dict for {region feed} $feeds {
-        lassign [location [clock_driver $feed]] feed_x feed_y
-        set distance [expr {abs([to_dbu $feed_x] - $x)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $region
-            set best_distance $distance
-        }
-    }
-    dict lappend regions $best $gate
-}
-
-proc place_at {inst x y} {
-    set master [$inst getMaster]
-    $inst setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {round($y) - [$master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
-    dict set ::point $inst [list [expr {round($x)}] [expr {round($y)}]]
-}
-proc clock_cell {master name input} {
-    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $::block ${name}_net]
-    $net setSigType CLOCK
-    [$inst findITerm A] connect $input
-    [$inst findITerm X] connect $net
-    return $inst
-}
-
-set branches {}
-dict for {region gates} $regions {
-    set feed [dict get $feeds $region]
-    set sum_x 0
-    set sum_y 0
-    foreach gate $gates {
-        lassign [pin_point [$gate findITerm CLK]] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set centre_x [expr {$sum_x / [llength $gates]}]
-    set centre_y [expr {$sum_y / [llength $gates]}]
-    # The tap stands at the feed's pin nearest the copies.
-    set sink ""
-    foreach iterm [$feed getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [pin_point $iterm] x y
-        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-        if {$sink eq "" || $distance < $sink_distance} {
-            set sink $iterm
-            set sink_distance $distance
-        }
-    }
-    set tap [clock_cell sg13g2_buf_1 eco_clock_tap_$region $feed]
-    lassign [pin_point $sink] tap_x tap_y
-    place_at $tap $tap_x $tap_y
-    set drive [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_clock_drive_$region]
-    set drive_net [odb::dbNet_create $block eco_clock_drive_${region}_net]
-    $drive_net setSigType CLOCK
-    [$drive findITerm X] connect $drive_net
-    foreach gate $gates { [$gate findITerm CLK] connect $drive_net }
-    place_at $drive $centre_x $centre_y
-    lappend new_cells $tap $drive
-    dict set touched [$feed getName] 1
-    dict set touched [[[$tap findITerm X] getNet] getName] 1
-    dict set touched [$drive_net getName] 1
-    dict set branches $region [dict create tap $tap drive $drive gates $gates stages 5 chain {} x [list $tap_x $centre_x] y [list $tap_y $centre_y]]
-}
-
-# The chain between the tap and the drive buffer, its stages spread evenly along the way.
-proc build_chain {region} {
-    set branch [dict get $::branches $region]
+# The chain between the branch's head and its drive buffer, its stages spread evenly along the way.
+proc build_chain {name} {
+    set branch [dict get $::branches $name]
     foreach inst [dict get $branch chain] {
         set net [[$inst findITerm X] getNet]
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
     }
-    set tap [dict get $branch tap]
     set drive [dict get $branch drive]
     set input [$drive findITerm A]
     if {[$input getNet] ne "NULL"} { $input disconnect }
     lassign [dict get $branch x] from_x to_x
     lassign [dict get $branch y] from_y to_y
     set stages [dict get $branch stages]
-    set previous [[$tap findITerm X] getNet]
+    set previous [[clock_output [dict get $branch head]] getNet]
     set chain {}
     for {set stage 0} {$stage < $stages} {incr stage} {
-        set inst [clock_cell sg13g2_buf_2 eco_clock_branch_${region}_$stage $previous]
+        set inst [clock_cell sg13g2_buf_2 eco_clock_branch_${name}_$stage $previous]
         set share [expr {($stage + 1.0) / ($stages + 1)}]
         place_at $inst [expr {$from_x + $share * ($to_x - $from_x)}] [expr {$from_y + $share * ($to_y - $from_y)}]
         lappend chain $inst
         set previous [[$inst findITerm X] getNet]
     }
     $input connect $previous
-    dict set ::branches $region chain $chain
+    dict set ::branches $name chain $chain
 }
 
 set measured {}
 foreach pass {first second third fourth} {
-    dict for {region branch} $measured {
+    dict for {name branch} $measured {
         lassign $branch stages step registers_mean
-        dict set branches $region stages [expr {max(0, $stages + round(($target - $registers_mean) / $step))}]
+        dict set branches $name stages [expr {max(0, $stages + round(($target - $registers_mean) / $step))}]
     }
-    foreach region [dict keys $branches] { build_chain $region }
+    foreach name [dict keys $branches] { build_chain $name }
     clock_parasitics
-    dict for {region branch} $branches {
+    dict for {name branch} $branches {
         set arrivals [branch_arrivals [dict get $branch gates]]
         set stages [dict get $branch stages]
-        set chain_start [slow_arrival [[dict get $branch tap] findITerm A]]
+        set chain_start [slow_arrival [clock_output [dict get $branch head]]]
         set chain_end [slow_arrival [[dict get $branch drive] findITerm A]]
-        puts [format "ECO: %s pass, region %d, %d copies, tap at %.3f ns, %d chain stages to %.3f ns, %d registers at %.3f to %.3f ns, the mean %.3f ns" \
-            $pass $region [llength [dict get $branch gates]] [expr {1e9 * $chain_start}] $stages [expr {1e9 * $chain_end}] [llength $arrivals] \
+        puts [format "ECO: %s pass, branch %s, %d leaves, head at %.3f ns, %d chain stages to %.3f ns, %d registers at %.3f to %.3f ns, the mean %.3f ns" \
+            $pass $name [llength [dict get $branch gates]] [expr {1e9 * $chain_start}] $stages [expr {1e9 * $chain_end}] [llength $arrivals] \
             [expr {1e9 * [tcl::mathfunc::min {*}$arrivals]}] [expr {1e9 * [tcl::mathfunc::max {*}$arrivals]}] [expr {1e9 * $target}]]
         # A stage with its share of the wire takes about 0.1 ns, which the first measure refines.
-        set step [expr {$stages ? ($chain_end - $chain_start) / ($stages + 1) : 0.1e-9}]
-        dict set measured $region [list $stages $step [mean $arrivals]]
+        set step [expr {$stages ? ($chain_end - $chain_start) / $stages : 0.1e-9}]
+        dict set measured $name [list $stages $step [mean $arrivals]]
     }
 }
-dict for {region branch} $branches {
+dict for {name branch} $branches {
     lappend new_cells {*}[dict get $branch chain]
-    foreach inst [dict get $branch chain] { dict set touched [[[$inst findITerm X] getNet] getName] 1 }
 }
 
 # SCAN CHAIN

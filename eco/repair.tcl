@@ -35,7 +35,8 @@ set resized {}
 # Placement estimates read the ECO's own clock nets fast: on the development layout of run 016 the branches'
 # registers came 0.25 to 0.5 ns later extracted than placed. With the extracted parasitics of the routed layout,
 # each branch's chain loses or gains buf_2 stages at its end, so that its registers' mean comes near the middle of
-# the released registers' arrivals. Only the branch's own nets are routed again.
+# the released registers' arrivals; the arrivals pass the branch gate, so its delay is counted. Only the branch's
+# own nets are routed again.
 lassign [::clock_arrival::measure clk_core] name pins means
 set released_arrivals {}
 dict for {pin corners} $pins {
@@ -50,16 +51,16 @@ puts [format "ECO: released registers at %.3f to %.3f ns, the middle %.3f ns" [e
 
 set branch_changes {}
 foreach drive [$block getInsts] {
-    if {![regexp {^eco_clock_drive_(\d+)$} [$drive getName] -> region]} continue
-    set tap [$block findInst eco_clock_tap_$region]
+    if {![regexp {^eco_clock_drive_(\w+)$} [$drive getName] -> name]} continue
     set chain {}
-    while {[set stage [$block findInst eco_clock_branch_${region}_[llength $chain]]] ne "NULL"} { lappend chain $stage }
+    while {[set stage [$block findInst eco_clock_branch_${name}_[llength $chain]]] ne "NULL"} { lappend chain $stage }
+    set head [clock_driver [[[expr {[llength $chain] ? [lindex $chain 0] : $drive}] findITerm A] getNet]]
     set gates {}
     foreach iterm [[[$drive findITerm X] getNet] getITerms] { if {[$iterm isInputSignal]} { lappend gates [$iterm getInst] } }
     set arrivals [branch_arrivals $gates]
-    set start [slow_arrival [$tap findITerm A]]
+    set start [slow_arrival [clock_output $head]]
     set end [slow_arrival [$drive findITerm A]]
-    set step [expr {($end - $start) / ([llength $chain] + 1)}]
+    set step [expr {[llength $chain] ? ($end - $start) / [llength $chain] : 0.1e-9}]
     # Of the two stage counts nearest the middle, the one that widens the spread of every register least, and of
     # two alike the nearer.
     set first [tcl::mathfunc::min {*}$arrivals]
@@ -75,14 +76,14 @@ foreach drive [$block getInsts] {
             set best_cost $cost
         }
     }
-    puts [format "ECO: region %d, %d chain stages of %.3f ns, registers at %.3f to %.3f ns, %+d stages" $region [llength $chain] \
-        [expr {1e9 * $step}] [expr {1e9 * $first}] [expr {1e9 * $last}] $change]
-    dict set branch_changes $region [list $drive $tap $chain $change]
+    puts [format "ECO: branch %s from %s, %d chain stages of %.3f ns, registers at %.3f to %.3f ns, %+d stages" $name [$head getName] \
+        [llength $chain] [expr {1e9 * $step}] [expr {1e9 * $first}] [expr {1e9 * $last}] $change]
+    dict set branch_changes $name [list $drive $head $chain $change]
 }
 # The netlist changes only after every branch is measured.
 set branch_stages 0
-dict for {region entry} $branch_changes {
-    lassign $entry drive tap chain change
+dict for {name entry} $branch_changes {
+    lassign $entry drive head chain change
     if {!$change} continue
     set input [$drive findITerm A]
     $input disconnect
@@ -92,11 +93,11 @@ dict for {region entry} $branch_changes {
         odb::dbInst_destroy $stage
         odb::dbNet_destroy $net
     }
-    set previous [expr {$keep ? [[[lindex $chain $keep-1] findITerm X] getNet] : [[$tap findITerm X] getNet]}]
+    set previous [expr {$keep ? [[[lindex $chain $keep-1] findITerm X] getNet] : [[clock_output $head] getNet]}]
     lassign [$drive getLocation] x y
     for {set stage $keep} {$stage < $keep + max($change, 0)} {incr stage} {
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] eco_clock_branch_${region}_$stage]
-        set net [odb::dbNet_create $block eco_clock_branch_${region}_${stage}_net]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] eco_clock_branch_${name}_$stage]
+        set net [odb::dbNet_create $block eco_clock_branch_${name}_${stage}_net]
         $net setSigType CLOCK
         [$inst findITerm A] connect $previous
         [$inst findITerm X] connect $net
@@ -209,7 +210,7 @@ for {set round 1} {$round <= 6} {incr round} {
     # A sized gate may be wider; the next round's report then refers to the legal places.
     legalize
 }
-set_layer_adjustments
+set_layer_adjustments 0.4 0.2
 # The legaliser may have moved neighbours of a sized gate; their nets are routed again too.
 dict for {inst place} $places {
     if {[$inst getLocation] ne $place} { dict set resized $inst 1 }

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. flow backend.tcl]
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage place
+load_stage joined
 read_sdc $project_root/eco/memtest.sdc
 scale_estimates
 set block [ord::get_db_block]

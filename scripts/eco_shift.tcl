@@ -582,6 +582,29 @@ proc rise_rows {title records} {
     }
     return $rows
 }
+# Released clock nets that gained a pin of a new cell: the branch taps on the gate feeds and the BIST clock gates on
+# the SRAM clock nets.
+set row "  %-32s %6s %9s %9s %8s %9s %9s %8s"
+set joined_rows {}
+foreach net [$base_block getNets] {
+    set eco_net [$block findNet [$net getName]]
+    if {$eco_net eq "NULL" || [$eco_net getSigType] ne "CLOCK"} continue
+    set added 0
+    foreach iterm [$eco_net getITerms] { if {![dict exists $released_cells [[$iterm getInst] getName]]} { incr added } }
+    if {!$added} continue
+    set name [plain [$net getName]]
+    set before_length [wire_length [lindex [dict get $base_wires [$net getName]] 0]]
+    set after_length [wire_length [lindex [dict get $eco_wires [$net getName]] 0]]
+    set before [dict get $base_caps $name]
+    set after [dict get $eco_caps $name]
+    lappend joined_rows [format $row $name $added [um $before_length] [um $after_length] \
+        [format %+.1f%% [expr {100.0 * ($after_length - $before_length) / $before_length}]] [ff $before] [ff $after] \
+        [format %+.1f%% [expr {100.0 * ($after - $before) / $before}]]]
+}
+if {![llength $joined_rows]} { fail "no released clock net gained a pin of a new cell" }
+lappend lines "" "RELEASED CLOCK NETS THAT THE ECO JOINS (wire in um, capacitance in fF)" \
+    [format $row net "new" "wire 1.0" "wire ECO" change "cap 1.0" "cap ECO" change] {*}$joined_rows
+
 lappend lines {*}[rise_rows "CLOCK NETS WITH THE LARGEST RISE (fF)" $clock_rises]
 lappend lines {*}[rise_rows "SIGNAL NETS WITH THE LARGEST RISE (fF)" $signal_rises]
 
