@@ -4,7 +4,7 @@ design = "eco/design.json"
 
 patience = 3
 
-# Release 1.2: the memory test, brought into release 1.0's routed database by the ECO in eco/.
+# The memory test, brought into release 1.0's routed database by the ECO in eco/ (release 1.4).
 # A run of record can judge a copy of the ECO's results: -D layout=build/NAME
 [vars]
 layout = "build/eco/flow"
@@ -157,3 +157,22 @@ max = 1906
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The ECO may add at most 0.3 mW of workload power, and its worst setup and hold slack may be no worse than
+# release 1.0's. The bounds are release 1.0's figures from its run of record (run 008: power 56.982078 mW, setup
+# +0.125092 ns at func slow, hold +0.014828 ns at func fast), which every rebuild of release 1.0 repeats exactly.
+[[goal]]
+figure = "power_mw"
+max = 57.282078
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.125092
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.014828
