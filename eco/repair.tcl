@@ -128,6 +128,32 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: hold buffers inserted on the routed layout: $hold_buffers"
 
+# SLEW
+
+# The new nets' slews read about a fifth over their placement estimates once extracted, and sign-off's extraction
+# reads a few percent slower again: bank A's A_BIST_REN came to 0.596 ns against its 0.595 ns limit on run 018's
+# development layout. With the routed layout's parasitics, the new nets within a fifth of a slew or load limit
+# are buffered or their drivers sized, with the place stage's settings; released cells and nets stay held.
+hold_released
+set masters_before {}
+foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
+unset_case_analysis [get_ports scan_en]
+set repeaters_left_out [get_lib_cells {sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate*}]
+set_dont_use $repeaters_left_out
+repair_design -max_wire_length 1400 -slew_margin 20 -cap_margin 20
+unset_dont_use $repeaters_left_out
+set_case_analysis 0 [get_ports scan_en]
+free_released
+set slew_changes 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} continue
+    dict set resized $inst 1
+    incr slew_changes
+}
+if {$slew_changes} { legalize }
+puts "ECO: $slew_changes cells added or sized for slew and load on the routed layout"
+
 set places {}
 foreach inst [$block getInsts] {
     if {[eco_cell $inst]} { dict set places $inst [$inst getLocation] }
