@@ -128,32 +128,6 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: hold buffers inserted on the routed layout: $hold_buffers"
 
-# SLEW
-
-# The new nets' slews read about a fifth over their placement estimates once extracted, and sign-off's extraction
-# reads a few percent slower again: bank A's A_BIST_REN came to 0.596 ns against its 0.595 ns limit on run 018's
-# development layout. With the routed layout's parasitics, the new nets within a fifth of a slew or load limit
-# are buffered or their drivers sized, with the place stage's settings; released cells and nets stay held.
-hold_released
-set masters_before {}
-foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
-unset_case_analysis [get_ports scan_en]
-set repeaters_left_out [get_lib_cells {sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate*}]
-set_dont_use $repeaters_left_out
-repair_design -max_wire_length 1400 -slew_margin 20 -cap_margin 20
-unset_dont_use $repeaters_left_out
-set_case_analysis 0 [get_ports scan_en]
-free_released
-set slew_changes 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} continue
-    dict set resized $inst 1
-    incr slew_changes
-}
-if {$slew_changes} { legalize }
-puts "ECO: $slew_changes cells added or sized for slew and load on the routed layout"
-
 set places {}
 foreach inst [$block getInsts] {
     if {[eco_cell $inst]} { dict set places $inst [$inst getLocation] }
@@ -236,6 +210,51 @@ for {set round 1} {$round <= 6} {incr round} {
     # A sized gate may be wider; the next round's report then refers to the legal places.
     legalize
 }
+
+# SLEW
+
+# The new nets' slews read about a fifth over their placement estimates once extracted, and sign-off's extraction
+# reads a few percent slower again: bank A's A_BIST_REN came to 0.596 ns against its 0.595 ns limit on run 018's
+# development layout. With the routed layout's parasitics, the driver of each new net with a macro input pin over
+# 0.5 ns goes up a size, in up to three rounds. 0.5 ns is 84% of those pins' limit at slow (0.595 ns in the macros'
+# Liberty views); every other pin of a new net has twice the room.
+set_max_transition 0.5 [current_design]
+set slew_report $build_dir/repair_slew.rpt
+for {set round 1} {$round <= 3} {incr round} {
+    report_check_types -max_slew -violators -digits 4 > $slew_report
+    set channel [open $slew_report]
+    set lines [split [read $channel] \n]
+    close $channel
+    set drivers {}
+    set over 0
+    set parsed 0
+    foreach line $lines {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+        incr parsed
+        set pin [sta::find_pin $pin_name]
+        if {$pin eq "NULL" || $pin eq ""} { fail "slew report names an unknown pin $pin_name" }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq "" || ![[[$iterm getInst] getMaster] isBlock]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![eco_net $net]} continue
+        incr over
+        set driver [clock_driver $net]
+        if {$driver ne "NULL" && [eco_cell $driver] && ![[$driver getMaster] isBlock]} { dict set drivers $driver 1 }
+    }
+    if {$parsed != [llength [lsearch -all $lines *VIOLATED*]]} { fail "$slew_report has violations in a form that was not read" }
+    set changed 0
+    foreach driver [dict keys $drivers] {
+        set master [stronger [[$driver getMaster] getName]]
+        if {$master eq ""} continue
+        $driver swapMaster $master
+        dict set resized $driver 1
+        incr changed
+    }
+    puts "ECO: slew round $round: $over macro input pins on new nets over 0.5 ns, $changed drivers sized"
+    if {!$changed} break
+    legalize
+}
+
 set_layer_adjustments 0.4 0.2
 # The legaliser may have moved neighbours of a sized gate; their nets are routed again too.
 dict for {inst place} $places {
