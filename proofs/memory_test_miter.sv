@@ -81,6 +81,7 @@ module memory_test_miter
     .capture_enable (capture_enable),
     .macro_word     (dut.u_memtest.macro_word),
     .bist_clock     (),
+    .test_clock     (),
     .test_active    (test_active),
     .test_enable    (test_enable),
     .test_write     (test_write),
@@ -90,12 +91,13 @@ module memory_test_miter
   );
 
   // OUTPUTS OF THE MEMORY TEST
-  // The BIST clock is compared at its gate's enable, since both gates see the same clock.
+  // The BIST and branch clocks are compared at their gates' enables, since every gate sees the same clock.
   assign outputs_equal = read_extra == dut.u_memtest.read_extra
                       && hold_pixels == dut.u_memtest.hold_pixels
                       && read_select == dut.u_memtest.read_select
                       && capture_enable == dut.u_memtest.capture_enable
                       && u_mutant.u_bist_gate.enable == dut.u_memtest.u_bist_gate.enable
+                      && u_mutant.u_branch_gate.enable == dut.u_memtest.u_branch_gate.enable
                       && test_active == dut.u_memtest.test_active
                       && test_enable == dut.u_memtest.test_enable
                       && test_write == dut.u_memtest.test_write
@@ -191,11 +193,13 @@ module memory_test_miter
 
   // TEST MODE
   // ENABLE closes the pixel port, so after n cycles of ENABLE lane 0 holds no row end in its first n stages and
-  // the frame-done delay is empty from stage 10 on. ACTIVE rises only when the drain count has ended, no pass
-  // runs and the queue is idle, and so it stays, since no frame can end and no record can come.
+  // the frame-done delay is empty from stage 10 on. While ENABLE is clear the branch clock is stopped, and the
+  // drain count holds the zero it took on the edge that cleared ENABLE. ACTIVE rises only when the drain count has
+  // ended, no pass runs and the queue is idle, and so it stays, since no frame can end and no record can come.
   logic       enable;
   logic [4:0] drain;
   logic       queue_idle;
+  logic       drain_cleared;
   logic       lane_drained;
   logic       mode_held;
 
@@ -204,6 +208,7 @@ module memory_test_miter
   assign queue_idle = dut.u_records.fetch_pointer == dut.u_records.commit_pointer && !dut.u_records.read_request
                    && !dut.u_records.flight_macro && !dut.u_records.flight_capture;
 
+  assign drain_cleared = enable || drain == '0;
   assign lane_drained = (!(enable && drain >= 5'd1) || dut.g_lane[0].u_lane.s1_abort)
                      && (!(enable && drain >= 5'd2) || !dut.g_lane[0].u_lane.s2_row_end)
                      && (!(enable && drain >= 5'd3) || !dut.g_lane[0].u_lane.s3_row_end)
@@ -221,7 +226,7 @@ module memory_test_miter
 
   assign mode_held = !dut.u_memtest.test_active || (enable && drain == 5'd31 && !pass_busy && queue_idle);
 
-  assign lemmas_hold = test_equal && pass_ordered && lane_drained && mode_held;
+  assign lemmas_hold = test_equal && pass_ordered && drain_cleared && lane_drained && mode_held;
 
   always_comb begin
     outputs : assert (outputs_equal);

@@ -53,6 +53,15 @@ MITERS = {
         "clock": "clk",
         "cuts": [],
     },
+    "eco_banks": {
+        "top": "eco_banks_miter",
+        "rtl": ECO_RTL,
+        "files": ["lenoir_pkg.sv", "clock_gate.sv", "sram_256x48.sv", "edge_lane.sv", "profile_out.sv",
+                  "profile_banks.sv"],
+        "mutated": "profile_banks",
+        "clock": "clk",
+        "cuts": [],
+    },
     "memory_test": {
         "top": "memory_test_miter",
         "rtl": ECO_RTL,
@@ -74,16 +83,21 @@ CASES = {
                   "release 1.0 survivor 107: row_valid stuck at 1 in the logic of u_tracker.width_row "
                   "(neck_tracker.sv:64)"),
     "active_hold": ("memory_test", "active_hold_zero", True,
-                    "release 1.2 survivor 107: test_active stuck at 0 in active_next (memory_test.sv:122)"),
+                    "release 1.2 survivor 107: test_active stuck at 0 in active_next (memory_test.sv:139)"),
+    "eco_filling_rows": ("eco_banks", "eco_filling_rows_no_reset", True,
+                         "release 1.2 survivor 0: the ECO's u_banks.filling_rows is never reset (profile_banks.sv:66)"),
     "next_row_inverted": ("tracking", "next_row_inverted", False,
                           "release 1.0 mutant 105, killed by test=backpressure: row_valid inverted as the condition "
                           "of the next_row count (neck_tracker.sv:56)"),
     "swap_inverted": ("banks", "swap_inverted", False,
                       "release 1.0 mutant 104, killed by test=backpressure: frame_done inverted in swap "
                       "(profile_banks.sv:49)"),
+    "eco_swap_inverted": ("eco_banks", "eco_swap_inverted", False,
+                          "release 1.2 mutant 104, killed by test=backpressure: frame_done inverted in the ECO's swap "
+                          "(profile_banks.sv:64)"),
     "select_bit0_zero": ("memory_test", "select_bit0_zero", False,
                          "release 1.2 mutant 4, killed by test=memtest_modes: select[0] stuck at 0 in "
-                         "'select == 2'(macro)' (memory_test.sv:151)"),
+                         "'select == 2'(macro)' (memory_test.sv:170)"),
 }
 
 
@@ -160,6 +174,9 @@ def proof_script(miter, mutant, models, depth, lemmas=True, search=False):
         lines.append("chformal -remove c:lemmas")
     lines += [
         "chformal -lower",
+        # The ECO's capture gate is clocked by the memory test's branch gate, so a second pass is needed to bring
+        # the capture registers from the branch clock to the core clock.
+        "formalff -declockgate",
         "formalff -declockgate",
         "opt_expr -mux_undef",
         "async2sync",
