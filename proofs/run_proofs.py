@@ -28,6 +28,10 @@ ECO_FILES = ["lenoir_pkg.sv", "sync_2ff.sv", "reset_sync.sv", "clock_gate.sv", "
              "drop_labeler.sv", "record_queue.sv", "kalman_update.sv", "reg_port.sv", "reg_file.sv",
              "memory_test.sv", "lenoir_boa.sv"]
 
+# The register port, register file and memory test, with their synchronizers and clock gates.
+REGISTER_FILES = ["lenoir_pkg.sv", "sync_2ff.sv", "reset_sync.sv", "clock_gate.sv", "reg_port.sv", "reg_file.sv",
+                  "memory_test.sv"]
+
 # Outputs of the parts of the block that the memory test's miter leaves out. Each becomes a free input.
 LANE_OUTPUTS = ["busy", "frame_discarded", "s9_row_end", "s9_row_valid", "s9_row", "s9_pair", "s9_midpoint",
                 "s9_frame_first", "s9_frame_last", "s9_start_center", "row_word", "s10_valid", "s10_word"]
@@ -40,7 +44,7 @@ MITERS = {
         "top": "tracking_miter",
         "rtl": RELEASE_RTL,
         "files": ["lenoir_pkg.sv", "neck_tracker.sv", "drop_labeler.sv"],
-        "mutated": "neck_tracker",
+        "mutated": ["neck_tracker"],
         "clock": "clk",
         "cuts": [],
     },
@@ -49,7 +53,7 @@ MITERS = {
         "rtl": RELEASE_RTL,
         "files": ["lenoir_pkg.sv", "clock_gate.sv", "sram_256x48.sv", "edge_lane.sv", "profile_out.sv",
                   "profile_banks.sv"],
-        "mutated": "profile_banks",
+        "mutated": ["profile_banks"],
         "clock": "clk",
         "cuts": [],
     },
@@ -58,7 +62,7 @@ MITERS = {
         "rtl": ECO_RTL,
         "files": ["lenoir_pkg.sv", "clock_gate.sv", "sram_256x48.sv", "edge_lane.sv", "profile_out.sv",
                   "profile_banks.sv"],
-        "mutated": "profile_banks",
+        "mutated": ["profile_banks"],
         "clock": "clk",
         "cuts": [],
     },
@@ -66,9 +70,17 @@ MITERS = {
         "top": "memory_test_miter",
         "rtl": ECO_RTL,
         "files": ECO_FILES,
-        "mutated": "memory_test",
+        "mutated": ["memory_test"],
         "clock": "clk_core",
         "cuts": ECO_CUTS,
+    },
+    "registers": {
+        "top": "registers_miter",
+        "rtl": ECO_RTL,
+        "files": REGISTER_FILES,
+        "mutated": ["reg_file", "memory_test"],
+        "clock": "clk",
+        "cuts": [],
     },
 }
 
@@ -86,6 +98,9 @@ CASES = {
                     "release 1.2 survivor 107: test_active stuck at 0 in active_next (memory_test.sv:139)"),
     "eco_filling_rows": ("eco_banks", "eco_filling_rows_no_reset", True,
                          "release 1.2 survivor 0: the ECO's u_banks.filling_rows is never reset (profile_banks.sv:66)"),
+    "entry_merge": ("registers", "entry_merge_zero", True,
+                    "release 1.4 survivor 99: merge stuck at 0 in the enable of u_memtest.u_entry_gate "
+                    "(memory_test.sv:67)"),
     "next_row_inverted": ("tracking", "next_row_inverted", False,
                           "release 1.0 mutant 105, killed by test=backpressure: row_valid inverted as the condition "
                           "of the next_row count (neck_tracker.sv:56)"),
@@ -98,6 +113,9 @@ CASES = {
     "select_bit0_zero": ("memory_test", "select_bit0_zero", False,
                          "release 1.2 mutant 4, killed by test=memtest_modes: select[0] stuck at 0 in "
                          "'select == 2'(macro)' (memory_test.sv:170)"),
+    "target_row_always": ("registers", "target_row_always", False,
+                          "release 1.4 mutant 98, killed by test=registers: the case match of ADDR_TARGET_ROW stuck "
+                          "at 1 in the settings write (reg_file.sv:174)"),
 }
 
 
@@ -123,10 +141,11 @@ def mutant_copy(work, miter, patch):
     source = work / "src"
     shutil.rmtree(source, ignore_errors=True)
     (source / "rtl").mkdir(parents=True)
-    original = miter["rtl"] / f"{miter['mutated']}.sv"
-    if not original.is_file():
-        raise ProofError(f"{original} is missing" + (" (make eco-sources)" if miter["rtl"] == ECO_RTL else ""))
-    shutil.copy(original, source / "rtl")
+    for module in miter["mutated"]:
+        original = miter["rtl"] / f"{module}.sv"
+        if not original.is_file():
+            raise ProofError(f"{original} is missing" + (" (make eco-sources)" if miter["rtl"] == ECO_RTL else ""))
+        shutil.copy(original, source / "rtl")
     with open(PROOFS / f"{patch}.patch") as diff:
         try:
             applied = subprocess.run(["patch", "-p0", "--no-backup-if-mismatch", "-d", str(source)], stdin=diff,
@@ -136,23 +155,25 @@ def mutant_copy(work, miter, patch):
     if applied.returncode != 0:
         raise ProofError(f"{patch}.patch does not apply: {applied.stdout.strip()} {applied.stderr.strip()}")
 
-    # The copy is renamed so that both modules stand in one design.
-    mutated = source / "rtl" / original.name
-    text, count = re.subn(rf"^module {miter['mutated']}\b", f"module {miter['mutated']}_mutant",
-                          mutated.read_text(), flags=re.M)
-    if count != 1:
-        raise ProofError(f"module {miter['mutated']} not found in the copy")
-    renamed = mutated.with_name(f"{miter['mutated']}_mutant.sv")
-    renamed.write_text(text)
-    mutated.unlink()
-    return renamed
+    # Each copy is renamed so that both versions of a module stand in one design.
+    copies = []
+    for module in miter["mutated"]:
+        mutated = source / "rtl" / f"{module}.sv"
+        text, count = re.subn(rf"^module {module}\b", f"module {module}_mutant", mutated.read_text(), flags=re.M)
+        if count != 1:
+            raise ProofError(f"module {module} not found in the copy")
+        renamed = mutated.with_name(f"{module}_mutant.sv")
+        renamed.write_text(text)
+        mutated.unlink()
+        copies.append(renamed)
+    return copies
 
 
 # YOSYS SCRIPT
 
-def proof_script(miter, mutant, models, depth, lemmas=True, search=False):
+def proof_script(miter, mutants, models, depth, lemmas=True, search=False):
     files = [str(miter["rtl"] / name) for name in miter["files"]]
-    files += [str(mutant), str(GATE_MODEL), str(PROOFS / f"{miter['top']}.sv")]
+    files += [str(mutant) for mutant in mutants] + [str(GATE_MODEL), str(PROOFS / f"{miter['top']}.sv")]
     libraries = " ".join(f"-v {model}" for model in models)
     boxes = " ".join(f"--blackboxed-module {name}" for name in MACROS)
     cuts = " ".join(f"w:{name}" for name in miter["cuts"])
@@ -265,16 +286,16 @@ def run_case(name, options, models):
     miter = MITERS[miter_name]
     work = BUILD / ("outputs_only" if options.outputs_only else "") / name
     work.mkdir(parents=True, exist_ok=True)
-    mutant = mutant_copy(work, miter, patch)
+    mutants = mutant_copy(work, miter, patch)
 
-    script = proof_script(miter, mutant, models, options.depth, lemmas=not options.outputs_only)
+    script = proof_script(miter, mutants, models, options.depth, lemmas=not options.outputs_only)
     text, returncode, seconds = run_yosys(work, "induction", script)
     result, length, detail = induction_verdict(text, returncode)
 
     # A proof that does not close is followed by a search for a trace on which the outputs differ.
     differs = False
     if result != "proven" and not options.outputs_only:
-        script = proof_script(miter, mutant, models, SEARCH_DEPTH, lemmas=False, search=True)
+        script = proof_script(miter, mutants, models, SEARCH_DEPTH, lemmas=False, search=True)
         text, returncode, search_seconds = run_yosys(work, "search", script)
         differs, found = search_verdict(text, returncode, SEARCH_DEPTH)
         detail += f"; {found}"
@@ -308,7 +329,8 @@ def main():
 
     lemmas = "outputs alone" if options.outputs_only else "outputs and register correspondence"
     rows = [f"engine: {version}, sat -tempinduct up to length {options.depth}, {SAT_TIMEOUT} s a SAT instance",
-            f"asserted: {lemmas}; start: every register 0 in both copies, reset free in every cycle",
+            f"asserted: {lemmas}; start: every register 0 in both copies, reset free in every cycle unless the miter "
+            "assumes a minimum low time",
             f"{'':6} {'case':18} {'miter':12} {'result':15} {'k':>2} {'time':>9}  detail"]
     failed = []
     for case in results:
