@@ -11,7 +11,8 @@ release 1.2, before its layout, added DR-23 to DR-26, each shown by a
 failing simulation. DR-27 settles a difference between Icarus and Verilator
 that the second of those reviews saw in its own harness. A review of release
 1.3's clock and routing changes, before its release run, added DR-28 to
-DR-32, each shown on a development layout.
+DR-32, each shown on a development layout. Release 1.4 added DR-33, its
+reason, and DR-34 from the mutation run of its patch.
 The state column gives the outcome of the last run of that test on the
 committed design.
 
@@ -330,14 +331,20 @@ committed design.
        1,102 um and from 96 to 187 fF. Each SRAM clock net also takes two
        BIST clock gates (4.6 fF each, one 28.75 um from the released wire).
      - high
-     - The repair stage lays the blockages on the routed layout, where those
-       nets have their new wires, and routes again every new net on a track
-       beside a protected wire. The BIST clock gates stay on the SRAM clock
-       nets, one at each macro's clock pin, since their macros' hold needs
-       the early branch.
-     - ``make eco-shift`` in the release run: capacitance of the SRAM clock
-       nets and of the gate feeds, and their neighbours.
-     - open: ``clock_sram_west_1_net`` +65.3 fF (run 017)
+     - A joined stage routes every released net that gained a pin alone,
+       before any new net and with no blockage, so that it takes a route
+       like release 1.0's; the route stage then lays the blockages beside
+       those wires too. The BIST clock gates stay on the SRAM clock nets,
+       one at each macro's clock pin, since their macros' hold needs the
+       early branch.
+     - The joined stage's wire of each joined clock net, and ``make
+       eco-shift`` in the release run: wire and capacitance of each joined
+       clock net against release 1.0.
+     - open: wire within 10% of release 1.0's on every joined clock net
+       (``clock_sram_west_1_net`` 637.3 um against 616.1), capacitance not:
+       +30.9% on ``clock_sram_west_1_net`` and +40.4% on
+       ``clock_tap_gates_0_net``, from released nets that the joined stage
+       routed beside them (development layout, run 018)
    * - DR-31
      - New wires still ran on tracks beside protected released wires:
        2.07 mm, 1.19 mm of it on Metal2, which was left open, and 0.88 mm on
@@ -365,3 +372,35 @@ committed design.
      - The route and repair stages' marker counts in the release run, and
        sign-off's routing and DRC checks.
      - passes: 0 markers in both stages (run 017)
+   * - DR-33
+     - The memory test's clock branches ran on every core cycle while the
+       test was idle: the tap, the buf_2 chain, the drive buffer and the
+       clock pins of the gate copies took 0.240 mW of the workload's power
+       (run 017), over the 0.3 mW that the ECO may add with the rest.
+     - high
+     - A branch gate on ENABLE, with ``scan_en`` as its test enable, heads
+       each branch right behind the tap; ENABLE, SELECT and the read-back
+       flag take an entry gate of their own on the core clock, so that the
+       test can be entered and MEMTEST read back while the branches are
+       still.
+     - ``make assertions``: the ``branch_clock`` check on the patched RTL
+       (still while idle, running in the test and in shift) and on a copy
+       whose branch gate is always open, where it must fire; ``make
+       power-breakdown`` in the release run.
+     - passes: ``branch_clock`` still in 55,775 cycles and running in 90,721
+       of the test and 64 of shift, and it fires on the always-open copy;
+       the ECO's clock cells 0.057 mW (development layout, run 018)
+   * - DR-34
+     - The mutation run of the new patch left a survivor: ``merge`` stuck at
+       0 in the entry gate's enable. It differs only while ENABLE is clear,
+       where the read-back flag can stay set after a read, and the register
+       port's read data then cannot differ.
+     - low
+     - No design change. A miter of the register port, file and test module
+       proves that the survivor leaves every output unchanged while at least
+       two core clock edges fall between two register port clock edges and
+       each reset lasts three register port cycles; without those bounds an
+       acknowledge can reach the port an access late, and then it differs.
+     - ``make proofs`` case ``entry_merge``.
+     - passes: proven at induction length 1 under the specification's clock
+       ratio and reset times (``make proofs``)

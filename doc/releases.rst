@@ -1,17 +1,20 @@
 Lenoir-BOA releases
 ===================
 
-Release 1.0 is the block as frozen for chip integration. Releases 1.1 to 1.3
+Release 1.0 is the block as frozen for chip integration. Releases 1.1 to 1.4
 add the memory test (specification, "Memory test") by an ECO on release 1.0's
-routed database. The released RTL, testbench and flow stay as they are, and
-``make signoff`` still rebuilds release 1.0 with run 008's routed DEF beside
-the ECO. eco/ holds the RTL and testbench patches and the ECO's stages
-(netlist, place, route, repair), and signoff/lenoir_boa_memtest.toml is the
-ECO's sign-off configuration, with release 1.0's limits, a ``[frozen]`` table
-against release 1.0's database and goals of its own.
+routed database; release 1.4 has no run of record yet. The released RTL,
+testbench and flow stay as they are, and ``make signoff`` still rebuilds
+release 1.0 with run 008's routed DEF beside the ECO. eco/ holds the RTL and
+testbench patches and the ECO's stages (netlist, place, route, repair), and
+signoff/lenoir_boa_memtest.toml is the ECO's sign-off configuration, with
+release 1.0's limits, a ``[frozen]`` table against release 1.0's database and
+goals of its own.
 
-We call a release signed off only where one run gave ``SIGNOFF PASS`` and
-every own check passed.
+We call a release signed off only where one run gave ``SIGNOFF PASS`` in both
+configurations (release 1.0 and the memory test ECO), every own check passed
+and signoff/pending was empty. Release 1.0 came before the ECO, and its run
+had only its own configuration.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +38,12 @@ every own check passed.
    * - 1.3
      - d65f675
      - 017
-     - signed off; power target of the ECO missed by 0.020 mW
+     - not signed off (SIGNOFF PASS in both configurations and every own check
+       passed, power target of the ECO missed, signoff/pending ``power-eco``)
+   * - 1.4
+     - eac3e7f (intended)
+     - none; run 018 stopped in the ECO's route
+     - not signed off (no run of record)
 
 Release 1.0
 -----------
@@ -55,7 +63,7 @@ with the same MD5. Between the two, commit 3fe1e0a adds the hand-off views,
 the Liberty check and the routed timing reports to ``make signoff``, d715fd7
 drops the separate extra-rules DRC target, and the other commits hold
 documents and run records. The outline and the pins are frozen from this
-commit on, and runs 012, 013 and 015 rebuild the same routed layout.
+commit on, and runs 012, 013, 015 and 017 rebuild the same routed layout.
 
 No target was missed. The kit's density rules were not run, because the
 block is not filled. Found after the release:
@@ -149,8 +157,8 @@ What changed against release 1.1, with the same registers (record of run
 
 In run 015 the ECO added 1,389 cells, removed 372, resized and moved none and
 rerouted 2,918 nets. Power on the workload was 57.247 mW, 0.265 mW above
-release 1.0 and within the 0.3 mW target. The README's table gives the other
-figures.
+release 1.0 and within the 0.3 mW target. The record of run 015 gives the
+other figures.
 
 What was missed, in run 015:
 
@@ -190,10 +198,15 @@ commit:
     SIGNOFF PASS lenoir_boa-memtest: 30 passed; not applicable: rebuilt, levels, faults, record
     make signoff-eco: the sign-off run of the memory test ECO and every own check passed
 
-Release 1.3 is signed off: one run gave SIGNOFF PASS in both configurations
-and every own check passed, the final floorplan check with 170 ps of
-``clk_core`` skew. Release 1.0's routed DEF is run 008's. One target of the
-ECO's own is missed (below).
+Release 1.3 gave SIGNOFF PASS in both configurations and every own check
+passed, the final floorplan check with 170 ps of ``clk_core`` skew. It is not
+signed off, because it misses the ECO's power target. It takes 57.302 mW on
+the workload against release 1.0's 56.982 mW, +0.320 mW against the 0.3 mW the
+ECO may add, and signoff/pending held the row ``power-eco``. The run's last
+line calls release 1.0 and the memory test ECO signed off, which the rule
+above does not allow for the ECO while signoff/pending holds a row. Release
+1.0's routed DEF is run 008's. The commits after d65f675 add only run records,
+documents, signoff/pending and runs/signoff.csv.
 
 What changed against release 1.2, with the same RTL patch (record of run 016
 for the development):
@@ -230,11 +243,185 @@ released nets.
 What was missed, in run 017:
 
 - Power on the workload 57.302 mW, 0.320 mW above release 1.0 against the
-  0.3 mW target (signoff/pending). The ECO's clock branches, copies and
-  their drive buffers take 0.240 mW.
+  0.3 mW target (signoff/pending, ``power-eco``), so release 1.3 is not
+  signed off. The ECO's clock branches, copies and their drive buffers take
+  0.240 mW, toggling on every core cycle while the test is idle.
 - ``clock_sram_west_1_net`` gained 65 fF (+68%): the BIST clock gates join
   it, so it is routed again whole, before any blockage can lie beside it
   (DR-30).
 - Metal2 carries no blockage, so new wires can still run beside protected
   released wires there (DR-31). The released signal nets' capacitance rose
   +13.6% at the 90th percentile and +54.0% at the 99th, as in 1.2.
+
+Release 1.4
+-----------
+
+Release 1.4 stops the memory test's clock branches while the test is idle,
+where release 1.3's toggled on every core cycle and took 0.240 mW (run 017).
+Commit eac3e7f was meant as its release commit, but its release run, run 018
+(`record of run 018 <../runs/018-release-1.4.rst>`__), rebuilt and signed
+off release 1.0 and then stalled in the ECO's second detailed route, after
+the antenna repair, and was stopped. Release 1.4 has no run of record and is
+not signed off. Its figures below come from a development layout of the same
+scripts, built stage by stage at other thread counts and signed off in its
+own build folder.
+
+What changes against release 1.3:
+
+- A copy of the branch gate (``u_memtest.u_branch_gate``, enable ENABLE,
+  test enable ``scan_en``) heads each of the ECO's clock branches right
+  behind its tap, and another drives each group of at most eight registers.
+- ENABLE, SELECT and the read-back flag take the core clock through an entry
+  gate of their own, on an ungated chain from the nearest tap.
+- MEM_ACCESS and MEM_DATA0 to MEM_DATA2 are stored only while ENABLE is set
+  (specification, "Memory test"; interface, registers).
+- The ECO's own targets (power, worst setup and worst hold against release
+  1.0, no resized cell) are goals in signoff/lenoir_boa_memtest.toml.
+- A joined stage routes the released nets that gain a pin alone, ahead of
+  every new net, and the route stage keeps new wires off them (DR-30).
+- The repair stage sizes the drivers of new nets whose macro input pins read
+  over 0.5 ns, and its global route keeps less in reserve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - 1.0 (run 008)
+     - 1.3 (run 017)
+     - 1.4, development layout (run 018)
+   * - verdicts
+     - SIGNOFF PASS in both configurations, every own check, signoff/pending
+       empty
+     - SIGNOFF PASS, every own check
+     - SIGNOFF PASS in both, every own check, ``power-eco`` pending
+     - SIGNOFF PASS (31 checks, with the goals)
+   * - power on the workload
+     - the ECO within 0.3 mW of release 1.0
+     - 56.982 mW
+     - 57.302 mW (+0.320)
+     - 57.114 mW (+0.132)
+   * - of which the ECO's clock cells
+     - under 0.05 mW while idle (aim)
+     - 0
+     - 0.240 mW
+     - 0.057 mW
+   * - setup, func, slow
+     - no worse than release 1.0
+     - +0.125 ns
+     - +0.140 ns
+     - +0.189 ns
+   * - hold, func, fast
+     - no worse than release 1.0
+     - +0.0148 ns
+     - +0.0153 ns
+     - +0.0152 ns
+   * - ``clk_core`` skew (final floorplan check)
+     - 200 ps
+     - 177 ps
+     - 170 ps
+     - 171 ps
+   * - cells added
+     - at most 1,906
+     - no ECO
+     - 1,413
+     - 1,361
+   * - ``clock_sram_west_1_net`` against 1.0 (616.1 um, 96.1 fF)
+     - within 10%
+     - no ECO
+     - 1,103.9 um, +65.3 fF (+67.9%)
+     - 637.3 um (+3.4%), +29.7 fF (+30.9%)
+
+Open in release 1.4:
+
+- No run of record. Run 018 stalled in the route stage's detailed route
+  after the antenna repair, at 6 threads, for 35 minutes in one round; the
+  development layout's route at 8 threads did not stall. The cause is not
+  known.
+- DR-30 is met for wire (every joined clock net within 10% of release 1.0's
+  wire) but not for capacitance: ``clock_sram_west_1_net`` +30.9% and
+  ``clock_tap_gates_0_net`` +40.4% (development layout), mostly from
+  released nets that the joined stage routed beside them on Metal5, since
+  that stage routes every joined net at once with no blockage.
+- The ECO's clock cells take 0.057 mW on the workload, over the 0.05 mW
+  aim: the four taps and branch gate heads, the entry gate's chain and the
+  four BIST clock gates on the SRAM clock nets run on every cycle.
+- DR-31 (Metal2 open) stands as in release 1.3.
+
+signoff/pending is empty: release 1.3's row ``power-eco`` is removed, since
+the committed design meets the power goal on its development layout, and
+the missing run of record is no sign-off item.
+
+Open items
+----------
+
+Release 1.4's open items above stand. The block's other open items and known
+weaknesses follow, with the run each figure comes from.
+
+- Three of release 1.0's mutants survive, and no test at the ports can show
+  them. ``filling_rows`` never reset: it is read only at the swap and by the
+  compare for rows above 0, and every frame's first profile word (lane 0,
+  row 0) loads it with 1 before that frame's end, so the reset value never
+  reaches a swap. ``row_valid`` stuck at 1 for the tracker's ``width`` and
+  ``width_row``: those registers are read only under ``width_valid``, which
+  is ``row_valid`` registered, so every read follows a cycle in which the
+  design loads the same value, and the extra loads of the held SRAM word are
+  overwritten before anything reads them. The bars pass (29 of 30, 18 of 20,
+  run 008).
+- A fourth mutant survives in the ECO's design: ACTIVE's hold term forced to
+  0 (``test_active || ...`` in ``active_next``). In the mode the drain count
+  stays at its end, no pass runs and the queue stays idle, so the other term
+  holds ACTIVE high as well and no port shows the difference. The bars pass
+  (29 of 30, 17 of 20, runs 015 and 017). With release 1.4's patch the ECO's
+  mutation run keeps 29 of 30 and 16 of 20 (``make verify-eco`` on the
+  working tree of commit 1d62279), and its new survivor is ``merge`` stuck at
+  0 in the entry gate's enable (DR-34).
+- ``make proofs`` (outside CI) proves the three survivors and the ECO's
+  fourth equivalent to the original by induction in Yosys. Each miter
+  asserts the unit's outputs equal together with a correspondence between
+  the two copies' registers, and closes at induction length 1 from a start
+  of zeros with the reset free. On the outputs alone no induction closes up
+  to length 20. Each miter also gives a counterexample for a mutant that a
+  test kills (``make proofs MUTANT=next_row_inverted``). For release 1.4 the
+  ECO's own copy of the ``filling_rows`` survivor is proven in a miter of the
+  ECO's bank unit, and the entry gate's survivor in one of the register
+  port, file and test module, under the specification's clock ratio and
+  reset times; both close at length 1.
+- The block is not filled, and its timing holds no fill capacitance. The
+  kit's density rules were not run on it (integration notes, "Metal fill and
+  density"), nor in run 017.
+- The static IR figure (0.154%, 1.85 mV in run 008 and 1.84 mV in run 017)
+  rests on the chip feeding every TopMetal1 strap as the integration notes
+  require. Current density was not checked, in run 017 as for release 1.0.
+- Release 1.0's SRAMs have no structural test, since its BIST ports are tied
+  off. The memory test reaches every word through the BIST ports at
+  register-port speed, and the functional SRAM pins, the write mask and
+  back-to-back accesses at 137 MHz stay untested (integration notes, "SRAM
+  test").
+- The LEF's obstructions now cover the whole die on Metal1 to TopMetal1 less
+  the pins, for both designs, and the LEF check asserts it. Release 1.0's LEF
+  as ``make signoff`` writes it therefore differs in its obstructions from
+  that of runs 008 to 013. Its routed layout does not.
+- The kit's SRAM Liberty views fail the strict read (``when`` and
+  ``sdf_cond`` lines without semicolons), so the strict parser reads only the
+  block's own models.
+- A_BIST_EN is a quasi-static mode select with no timing check in the SRAM's
+  Liberty view and is untimed (eco/memtest.sdc sets nothing on it). The
+  ``change_over`` assertions hold the change-over rule in simulation only.
+- The selected read word's paths to the register file are constrained over
+  two cycles. The ``read_word_held`` assertion holds the premise in every
+  simulation, and no formal proof was run.
+- A read of a test register whose acknowledge meets a core reset in the next
+  cycle returns zero (design review, DR-24, specified). The bench's clocks
+  never reach that cycle.
+- The second review's harness gave different bank entries in Icarus and in
+  Verilator because it held both resets low from time zero. In Verilator,
+  whose variables start at 0, the core reset never fell and the register
+  file's settings kept 0 (design review, DR-27). With the reset asserted
+  after the synchronizers have released, both simulators give the model's
+  entries (``make simulators``). No design change was made.
+- The record port gives three records in five cycles and can dip below one
+  in two briefly while the labeler writes, as the specification says.
+- ``duplicates`` reports shape-alike runs in the divider digits, the
+  clock-gate instances and port lists. They are left as they are, since the
+  RTL is frozen.

@@ -169,3 +169,12 @@ slack at the slow corner; hold is not timed before the clock tree.
      - 0
      - 0
      - 651,930 (1.3)
+   * - :doc:`018 <018-release-1.4>`
+     - eac3e7f
+     - release 1.0 whole sign-off run (PASS); the ECO stopped in its detailed route; 1.4 from a development layout
+     - 0.189 (1.4, development)
+     - 0
+     - 0.015
+     - 0 (the ECO's global route)
+     - 0
+     - 651,473 (1.4, development)
