@@ -400,7 +400,7 @@ ECO_SRC := build/eco/src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_RTL = $(ECO_SRC)/rtl/lenoir_pkg.sv $(filter-out %/lenoir_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 
-.PHONY: eco-sources verify-eco lanes-eco assertions eco-synth eco-netlist eco-place eco-joined eco-route eco-repair eco-gds eco-views signoff-eco
+.PHONY: eco-sources verify-eco lanes-eco assertions eco-synth eco-netlist eco-place eco-joined-clocks eco-joined eco-route eco-repair eco-gds eco-views signoff-eco
 
 eco-sources: $(ECO_SRC)/stamp
 
@@ -442,7 +442,10 @@ $(ECO)/netlist.stamp: $(ECO)/synth.stamp $(BUILD)/route.stamp FORCE
 $(ECO)/place.stamp: $(ECO)/netlist.stamp FORCE
 	$(call stamp,$@,$< eco/place.tcl)
 
-$(ECO)/joined.stamp: $(ECO)/place.stamp FORCE
+$(ECO)/joined_clocks.stamp: $(ECO)/place.stamp FORCE
+	$(call stamp,$@,$< eco/joined_clocks.tcl)
+
+$(ECO)/joined.stamp: $(ECO)/joined_clocks.stamp FORCE
 	$(call stamp,$@,$< eco/joined.tcl)
 
 $(ECO)/route.stamp: $(ECO)/joined.stamp FORCE
@@ -472,7 +475,10 @@ $(ECO)/netlist.odb: $(ECO)/netlist.stamp $(ECO)/synth.done | $(BUILD)/final.odb 
 $(ECO)/place.odb: $(ECO)/place.stamp | $(ECO)/netlist.odb $(VIEWS_DIR)/lenoir_boa_slow.spef
 	RELEASED_PARASITICS=$(VIEWS_DIR)/lenoir_boa_slow.spef $(TIMED) $(ECO_OPENROAD) eco/place.tcl 2>&1 | tee $(ECO)/logs/place.log
 
-$(ECO)/joined.odb: $(ECO)/joined.stamp | $(ECO)/place.odb
+$(ECO)/joined_clocks.odb: $(ECO)/joined_clocks.stamp | $(ECO)/place.odb
+	$(TIMED) $(ECO_OPENROAD) eco/joined_clocks.tcl 2>&1 | tee $(ECO)/logs/joined_clocks.log
+
+$(ECO)/joined.odb: $(ECO)/joined.stamp | $(ECO)/joined_clocks.odb
 	$(TIMED) $(ECO_OPENROAD) eco/joined.tcl 2>&1 | tee $(ECO)/logs/joined.log
 
 $(ECO)/routed.odb: $(ECO)/route.stamp | $(ECO)/joined.odb
@@ -495,6 +501,7 @@ $(ECO)/final.gds: $(ECO)/repair.stamp | $(ECO)/final.odb
 eco-synth: $(ECO)/synth.done
 eco-netlist: $(ECO)/netlist.odb
 eco-place: $(ECO)/place.odb
+eco-joined-clocks: $(ECO)/joined_clocks.odb
 eco-joined: $(ECO)/joined.odb
 eco-route: $(ECO)/routed.odb
 eco-repair: $(ECO)/final.odb

@@ -170,6 +170,57 @@ proc set_layer_adjustments {{metal2 0.5} {metal3 0.3}} {
     set_global_routing_layer_adjustment Metal5 0.15
 }
 
+# The released nets that gained a pin lost their wires: the region gate feeds that the branch taps join and the
+# SRAM clock nets that the BIST clock gates join, which are the joined clock nets, and the joined signal nets.
+# Returns the three lists {clocks signals new}, the last of the new nets, none of them with a wire yet.
+proc unrouted_nets {} {
+    set lists {{} {} {}}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        set kind [expr {[eco_net $net] ? 2 : [$net getSigType] eq "CLOCK" ? 0 : 1}]
+        lset lists $kind [concat [lindex $lists $kind] [list $net]]
+    }
+    return $lists
+}
+
+# Nets that wait for a later route are made special, which both routers pass over. The detailed router reads the
+# guides of special nets too, and a joined net keeps release 1.0's guides until the global router routes it
+# again (DRT-0218 on the tie nets of the macros' BIST pins), so they go while the net waits. The router keeps
+# its view of which nets are special for the whole session, so a net held here is routed in a later session.
+proc hold_nets {nets} {
+    foreach net $nets {
+        $net setSpecial
+        $net clearGuides
+    }
+}
+
+# Antenna repair on the global routes, before the detailed route, as in the released route stage. Diodes that
+# only follow a detailed route need a second detailed route around them: after the 29 diodes of run 018's
+# release run that route began with 1,430 markers and stopped moving in its fourth round. From the same joined
+# database, the repair on the global routes put in 48 diodes first; the detailed route then left 8 nets over
+# the rules, and the route after their 12 diodes ended with 0 markers. Every placed cell is locked while the
+# repair places its diodes, so that only the diodes take sites and no routed pin moves.
+proc repair_antennas_on_guides {} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set unrouted [lmap net [$::block getNets] { expr {[$net getWire] eq "NULL" ? $net : [continue]} }]
+    set before [llength [$::block getInsts]]
+    # With the released nets' detailed wires in the database the repair takes the routing source for detailed
+    # (GRT-0121) and leaves the wires that it makes from the global routes on the new nets, where the detailed
+    # router then finds pins without an access point (DRT-1231); those wires go again.
+    repair_antennas -iterations 1
+    foreach net $unrouted { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] } }
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    puts "ECO: [expr {[llength [$::block getInsts]] - $before}] diodes inserted on the global routes"
+    check_placement -verbose
+    global_connect
+}
+
 # Detailed routing with up to three rounds of antenna repair; returns the nets still in violation. Around the
 # routing blockages the router stops after its ninth round: a marker against a blockage can stand to the end,
 # and each later round took longer and more memory on a development layout (run 016).

@@ -273,9 +273,9 @@ puts "ECO: [dict size $resized] gates sized or moved, [dict size $rerouted] nets
 
 # NEW WIRES BESIDE PROTECTED ONES
 
-# Released clock nets that the ECO joined were routed again in the route stage without blockages beside them,
-# so new nets can run next to them. Every new net on a track beside a protected wire is routed again here, with
-# the blockages in place.
+# The route stage's blockages leave the Metal3 over cells with pins still to be routed open, so new nets can
+# still run beside a protected wire: 419 of them on run 018's development layout. Every new net on a track beside a protected wire is routed again here, with the
+# blockages in place.
 set blockages [protect_wires [protected_nets]]
 set evicted 0
 foreach name [dict keys $::adjacent_nets] {
@@ -293,6 +293,7 @@ if {$evicted} {
 # Only these nets and those of the sized gates are routed here, among the released wires, which the global router
 # counts as full; a few of its cells can read over capacity (GRT-0116), and the detailed router then resolves them.
 global_route -congestion_report_file $build_dir/repair_congestion.rpt -allow_congestion
+repair_antennas_on_guides
 
 # DETAILED ROUTE
 

@@ -40,6 +40,7 @@ legalize
 free_released
 global_route -end_incremental
 global_connect
+repair_antennas_on_guides
 estimate_parasitics -global_routing
 report_stage_timing eco_global_route_repaired
 # The saved database holds no blockage.
@@ -49,7 +50,8 @@ set blockages [place_blockages $outlines]
 
 # DETAILED ROUTE
 
-# Long new nets can break the antenna rules; each repair reroutes the nets that got a diode.
+# A detailed route can still break an antenna rule that the global routes kept; each repair reroutes the nets
+# that got a diode.
 set start [clock seconds]
 route_detailed $build_dir/route_drc.rpt $build_dir/route_antennas.txt
 puts "ECO: detailed route took [expr {[clock seconds] - $start}] s"
