@@ -292,8 +292,9 @@ if {$evicted} {
 }
 # Only these nets and those of the sized gates are routed here, among the released wires, which the global router
 # counts as full; a few of its cells can read over capacity (GRT-0116), and the detailed router then resolves them.
+# The antenna repair stays after the detailed route here: after one on these global routes the detailed router
+# refused the guides as congested (DRT-0352), where without it the router takes them.
 global_route -congestion_report_file $build_dir/repair_congestion.rpt -allow_congestion
-repair_antennas_on_guides
 
 # DETAILED ROUTE
 
