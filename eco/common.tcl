@@ -223,13 +223,16 @@ proc repair_antennas_on_guides {} {
 
 # Detailed routing with up to three rounds of antenna repair; returns the nets still in violation. Around the
 # routing blockages the router stops after its ninth round: a marker against a blockage can stand to the end,
-# and each later round took longer and more memory on a development layout (run 016).
+# and each later round took longer and more memory on a development layout (run 016). The repair stage's global
+# route allows congestion, and so must the antenna repair's own global route of the diodes' nets: without it
+# the detailed router refused the guides after the repair (DRT-0352, repair stage on a development layout of
+# commit a875d2a).
 proc route_detailed {drc_report antenna_report} {
     detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 8
     set rounds 0
     while {[check_antennas] && $rounds < 3} {
         incr rounds
-        repair_antennas
+        repair_antennas -allow_congestion
         detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 8
     }
     puts "ECO: $rounds antenna repair rounds"
