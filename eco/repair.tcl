@@ -294,7 +294,11 @@ if {$evicted} {
 # counts as full; a few of its cells can read over capacity (GRT-0116), and the detailed router then resolves them.
 # The antenna repair stays after the detailed route here: after one on these global routes the detailed router
 # refused the guides as congested (DRT-0352), where without it the router takes them.
-global_route -congestion_report_file $build_dir/repair_congestion.rpt -allow_congestion
+# The few over-full cells lie in the memory test's area, where most of these nets run, and the global router
+# went round them: u_memtest._182_, on the ECO's worst setup path, took 838 um of wire for pins 122 um apart
+# after its driver's neighbour was sized, and setup fell to -1.343 ns (development layout of commit 5e0f7c6).
+# The tenth of the nets with the worst slack therefore keep their routes short, and the others go round.
+global_route -congestion_report_file $build_dir/repair_congestion.rpt -allow_congestion -critical_nets_percentage 10
 
 # DETAILED ROUTE
 
@@ -302,6 +306,43 @@ set drc_report $build_dir/repair_drc.rpt
 set start [clock seconds]
 set antenna_nets [route_detailed $drc_report $build_dir/repair_antennas.txt]
 puts "ECO: detailed route after the repair took [expr {[clock seconds] - $start}] s"
+
+# A net routed here whose wire is over twice its pins' half perimeter and 50 um longer loses its wire and is
+# routed again alone, up to twice; each is listed with its wire before and after.
+proc half_perimeter {net} {
+    set boxes [lmap iterm [$net getITerms] { $iterm getBBox }]
+    set xs [concat {*}[lmap box $boxes { list [$box xMin] [$box xMax] }]]
+    set ys [concat {*}[lmap box $boxes { list [$box yMin] [$box yMax] }]]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc detoured {names} {
+    set found {}
+    foreach name $names {
+        set net [$::block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL" || [llength [$net getITerms]] < 2} continue
+        set length [[$net getWire] getLength]
+        if {$length > 2 * [half_perimeter $net] + 50000} { dict set found $name $length }
+    }
+    return $found
+}
+set detour_lines {}
+for {set round 1} {$round <= 2} {incr round} {
+    set found [detoured [dict keys $rerouted]]
+    if {![dict size $found]} break
+    dict for {name length} $found {
+        set net [$block findNet $name]
+        lappend detour_lines [format "  round %d: %s, %.1f um of wire for a half perimeter of %.1f um" $round $name \
+            [expr {$length / 1000.0}] [expr {[half_perimeter $net] / 1000.0}]]
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: [dict size $found] nets routed round, routed again alone"
+    global_route -congestion_report_file $build_dir/repair_detour_congestion.rpt -allow_congestion
+    set antenna_nets [route_detailed $drc_report $build_dir/repair_antennas.txt]
+}
+dict for {name length} [detoured [dict keys $rerouted]] {
+    lappend detour_lines [format "  left: %s, %.1f um of wire" $name [expr {$length / 1000.0}]]
+}
+foreach line $detour_lines { puts "ECO: detour$line" }
 unprotect_wires $blockages
 report_markers $drc_report
 
