@@ -170,6 +170,22 @@ proc set_layer_adjustments {{metal2 0.5} {metal3 0.3}} {
     set_global_routing_layer_adjustment Metal5 0.15
 }
 
+# Wire length of a routed net in database units, vias left out.
+proc wire_length {net} {
+    set length 0
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {![$shape isVia]} { incr length [$shape getLength] }
+        }
+    }
+    return $length
+}
+
 # The released nets that gained a pin lost their wires: the region gate feeds that the branch taps join and the
 # SRAM clock nets that the BIST clock gates join, which are the joined clock nets, and the joined signal nets.
 # Returns the three lists {clocks signals new}, the last of the new nets, none of them with a wire yet.

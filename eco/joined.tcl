@@ -33,20 +33,6 @@ foreach net $joined_signals {
 set release [odb::dbDatabase_create]
 odb::read_db $release $release_dir/final.odb
 set released_block [[$release getChip] getBlock]
-proc wire_length {net} {
-    set length 0
-    set iterator [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $iterator begin [$net getWire]
-    while {[$iterator getNextPath $path]} {
-        while {[$iterator getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {![$shape isVia]} { incr length [$shape getLength] }
-        }
-    }
-    return $length
-}
 # Each joined clock net's wire against release 1.0's, after the signal nets' route, which can rip a clock wire up.
 foreach name [read_list $build_dir/joined_clocks.txt] {
     set net [$block findNet $name]

@@ -320,7 +320,7 @@ proc detoured {names} {
     foreach name $names {
         set net [$::block findNet $name]
         if {$net eq "NULL" || [$net getWire] eq "NULL" || [llength [$net getITerms]] < 2} continue
-        set length [[$net getWire] getLength]
+        set length [wire_length $net]
         if {$length > 2 * [half_perimeter $net] + 50000} { dict set found $name $length }
     }
     return $found
