@@ -296,8 +296,10 @@ if {$evicted} {
 # refused the guides as congested (DRT-0352), where without it the router takes them.
 # The few over-full cells lie in the memory test's area, where most of these nets run, and the global router
 # went round them: u_memtest._182_, on the ECO's worst setup path, took 838 um of wire for pins 122 um apart
-# after its driver's neighbour was sized, and setup fell to -1.343 ns (development layout of commit 5e0f7c6).
-# The tenth of the nets with the worst slack therefore keep their routes short, and the others go round.
+# after its driver moved by one row in the legalisation, and setup fell to -1.343 ns (development layout of
+# commit 5e0f7c6).
+# The global router is told to keep the tenth of the nets with the worst slack short, but on that layout its
+# guides gave the same detailed route as without it; the detour check below routes such nets again.
 global_route -congestion_report_file $build_dir/repair_congestion.rpt -allow_congestion -critical_nets_percentage 10
 
 # DETAILED ROUTE
