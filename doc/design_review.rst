@@ -12,7 +12,8 @@ failing simulation. DR-27 settles a difference between Icarus and Verilator
 that the second of those reviews saw in its own harness. A review of release
 1.3's clock and routing changes, before its release run, added DR-28 to
 DR-32, each shown on a development layout. Release 1.4 added DR-33, its
-reason, and DR-34 from the mutation run of its patch.
+reason, DR-34 from the mutation run of its patch, and DR-35 and DR-36 from
+a stopped release run and a development layout of its layout stages.
 The state column gives the outcome of the last run of that test on the
 committed design.
 
@@ -331,20 +332,29 @@ committed design.
        1,102 um and from 96 to 187 fF. Each SRAM clock net also takes two
        BIST clock gates (4.6 fF each, one 28.75 um from the released wire).
      - high
-     - A joined stage routes every released net that gained a pin alone,
-       before any new net and with no blockage, so that it takes a route
-       like release 1.0's; the route stage then lays the blockages beside
-       those wires too. The BIST clock gates stay on the SRAM clock nets,
-       one at each macro's clock pin, since their macros' hold needs the
-       early branch.
+     - A stage of its own routes the joined clock nets first and alone;
+       the joined stage then routes the joined signal nets, with the route
+       stage's blockages beside every protected wire, the new clock wires
+       among them, and the route stage keeps new wires off those tracks
+       too. The BIST clock gates stay on the SRAM clock nets, one at each
+       macro's clock pin, since their macros' hold needs the early branch.
      - The joined stage's wire of each joined clock net, and ``make
        eco-shift`` in the release run: wire and capacitance of each joined
        clock net against release 1.0.
-     - open: wire within 10% of release 1.0's on every joined clock net
-       (``clock_sram_west_1_net`` 637.3 um against 616.1), capacitance not:
-       +30.9% on ``clock_sram_west_1_net`` and +40.4% on
-       ``clock_tap_gates_0_net``, from released nets that the joined stage
-       routed beside them (development layout, run 018)
+     - open: every joined clock net's wire within 10% of release 1.0's
+       (+3.2 to +8.5%), capacitance not on four: ``clock_tap_gates_0_net``
+       +29.0%, ``clock_tap_gates_1_net`` +19.6%, ``clock_sram_west_1_net``
+       +13.4% (run 018's development layout +30.9%) and
+       ``clock_sram_east_1_net`` -28.9% (run 019). Routed alone, the global
+       router gives them other layers than release 1.0's
+       (``clock_sram_east_1_net`` 429 um of Metal3 where release 1.0 had
+       421 um of Metal5), and new or rerouted nets still run beside them on
+       Metal2 and Metal3. Tried on development layouts: the joined clock
+       nets held to Metal4 and Metal5 brought ``clock_tap_gates_0_net`` to
+       +5.7% but ``clock_tap_gates_2_net`` to -24% and left the SRAM clock
+       nets as they were; keeping release 1.0's wires left the new pins
+       unconnected, since the detailed router takes a net with a wire as
+       routed
    * - DR-31
      - New wires still ran on tracks beside protected released wires:
        2.07 mm, 1.19 mm of it on Metal2, which was left open, and 0.88 mm on
@@ -389,7 +399,7 @@ committed design.
        power-breakdown`` in the release run.
      - passes: ``branch_clock`` still in 55,775 cycles and running in 90,721
        of the test and 64 of shift, and it fires on the always-open copy;
-       the ECO's clock cells 0.057 mW (development layout, run 018)
+       the ECO's clock cells 0.057 mW (run 019)
    * - DR-34
      - The mutation run of the new patch left a survivor: ``merge`` stuck at
        0 in the entry gate's enable. It differs only while ENABLE is clear,
@@ -404,3 +414,38 @@ committed design.
      - ``make proofs`` case ``entry_merge``.
      - passes: proven at induction length 1 under the specification's clock
        ratio and reset times (``make proofs``)
+   * - DR-35
+     - After the route stage's first detailed route the antenna check found
+       29 nets over the rules. The detailed route after their diodes began
+       with 1,430 markers and stood for 35 minutes at "Completing 80% with
+       27 violations" in its fourth round, and the release run was stopped
+       (run 018).
+     - high
+     - The route stage repairs antennas on the global routes before its
+       detailed route, as the released route stage does, with every placed
+       cell locked. The repair after a detailed route allows congestion, as
+       the repair stage's global route does: without it the detailed router
+       refused the guides after the repair stage's diodes (DRT-0352).
+     - The route and repair stages' antenna rounds and markers in the
+       release run.
+     - passes: 58 diodes on the global routes, 6 nets over the rules after
+       the detailed route, one repair round of 8 diodes, then 0 markers and
+       0 antenna nets in the route stage; two rounds (21 and 2 diodes) and
+       0 of each in the repair stage (run 019)
+   * - DR-36
+     - In the repair stage ``u_memtest._182_``, on the ECO's worst setup
+       path, took 838 um of wire for pins 122 um apart: its driver moved by
+       one row in the repair's legalisation, and the global route of the
+       repaired nets went round the over-full cells in the memory test's
+       area. Setup fell to -1.343 ns at func slow (development layout of
+       commit 5e0f7c6).
+     - high
+     - A net that the repair stage routes, whose wire is over twice its
+       pins' half perimeter and 50 um longer, loses its wire and is routed
+       again alone, up to twice; the stage lists each such net.
+     - The repair stage's detour lines and sign-off's setup slack in the
+       release run.
+     - passes: 20 nets came out routed round (``u_memtest._182_`` 838.6 um
+       for a half perimeter of 138.3 um), each was routed again alone, none
+       was left, 0 markers, and the stage's extracted setup read +0.176 ns
+       at func slow (run 019)

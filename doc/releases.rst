@@ -3,7 +3,7 @@ Lenoir-BOA releases
 
 Release 1.0 is the block as frozen for chip integration. Releases 1.1 to 1.4
 add the memory test (specification, "Memory test") by an ECO on release 1.0's
-routed database; release 1.4 has no run of record yet. The released RTL,
+routed database; release 1.4 is the latest, signed off by run 019. The released RTL,
 testbench and flow stay as they are, and ``make signoff`` still rebuilds
 release 1.0 with run 008's routed DEF beside the ECO. eco/ holds the RTL and
 testbench patches and the ECO's stages (netlist, place, route, repair), and
@@ -41,9 +41,9 @@ had only its own configuration.
      - not signed off (SIGNOFF PASS in both configurations and every own check
        passed, power target of the ECO missed, signoff/pending ``power-eco``)
    * - 1.4
-     - eac3e7f (intended)
-     - none; run 018 stopped in the ECO's route
-     - not signed off (no run of record)
+     - e650671
+     - 019 (run 018, at eac3e7f, stopped in the ECO's route)
+     - signed off
 
 Release 1.0
 -----------
@@ -258,13 +258,26 @@ Release 1.4
 
 Release 1.4 stops the memory test's clock branches while the test is idle,
 where release 1.3's toggled on every core cycle and took 0.240 mW (run 017).
-Commit eac3e7f was meant as its release commit, but its release run, run 018
-(`record of run 018 <../runs/018-release-1.4.rst>`__), rebuilt and signed
-off release 1.0 and then stalled in the ECO's second detailed route, after
-the antenna repair, and was stopped. Release 1.4 has no run of record and is
-not signed off. Its figures below come from a development layout of the same
-scripts, built stage by stage at other thread counts and signed off in its
-own build folder.
+Its release commit is e650671 and its run of record run 019 (`record of run
+019 <../runs/019-release-1.4.rst>`__), one ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` from an empty build of a clean clone:
+
+::
+
+    SIGNOFF PASS lenoir_boa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    make signoff-release: the sign-off run of release 1.0 and every own check passed
+    SIGNOFF PASS lenoir_boa-memtest: 30 passed; not applicable: rebuilt, levels, faults, record
+    make signoff: release 1.0 and the memory test ECO signed off, every own check passed and signoff/pending is empty
+
+Release 1.4 is signed off: one run gave SIGNOFF PASS in both
+configurations, with the ECO's goals, every own check passed and
+signoff/pending was empty. Release 1.0 was rebuilt exactly (run 008's routed
+DEF MD5).
+
+Run 018, at commit eac3e7f, stalled in the ECO's detailed route after the
+antenna repair and was stopped (DR-35); three release runs after it were
+stopped by hand before the ECO's route stage, each once a development run of
+the same stages showed that it would fail (run 019's record).
 
 What changes against release 1.3:
 
@@ -277,10 +290,14 @@ What changes against release 1.3:
   (specification, "Memory test"; interface, registers).
 - The ECO's own targets (power, worst setup and worst hold against release
   1.0, no resized cell) are goals in signoff/lenoir_boa_memtest.toml.
-- A joined stage routes the released nets that gain a pin alone, ahead of
-  every new net, and the route stage keeps new wires off them (DR-30).
-- The repair stage sizes the drivers of new nets whose macro input pins read
-  over 0.5 ns, and its global route keeps less in reserve.
+- A stage of its own routes the joined clock nets first and alone, the
+  joined stage the joined signal nets with blockages beside them, and the
+  route stage keeps new wires off both (DR-30).
+- The route stage repairs antennas on the global routes before its detailed
+  route, and the repair after a detailed route allows congestion (DR-35).
+- The repair stage routes again alone each net whose wire comes out over
+  twice its half perimeter (DR-36), and sizes the drivers of new nets whose
+  macro input pins read over 0.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -289,68 +306,79 @@ What changes against release 1.3:
      - Target
      - 1.0 (run 008)
      - 1.3 (run 017)
-     - 1.4, development layout (run 018)
+     - 1.4 (run 019)
    * - verdicts
      - SIGNOFF PASS in both configurations, every own check, signoff/pending
        empty
      - SIGNOFF PASS, every own check
      - SIGNOFF PASS in both, every own check, ``power-eco`` pending
-     - SIGNOFF PASS (31 checks, with the goals)
+     - SIGNOFF PASS in both (30 checks, with the goals), every own check, pending empty
    * - power on the workload
      - the ECO within 0.3 mW of release 1.0
      - 56.982 mW
      - 57.302 mW (+0.320)
-     - 57.114 mW (+0.132)
+     - 57.113 mW (+0.131)
    * - of which the ECO's clock cells
      - under 0.05 mW while idle (aim)
      - 0
      - 0.240 mW
-     - 0.057 mW
+     - 0.057 mW, aim missed
    * - setup, func, slow
      - no worse than release 1.0
      - +0.125 ns
      - +0.140 ns
-     - +0.189 ns
+     - +0.176 ns
    * - hold, func, fast
      - no worse than release 1.0
      - +0.0148 ns
      - +0.0153 ns
-     - +0.0152 ns
+     - +0.0156 ns
    * - ``clk_core`` skew (final floorplan check)
      - 200 ps
      - 177 ps
      - 170 ps
-     - 171 ps
+     - 174 ps over 4,831 registers
    * - cells added
-     - at most 1,906
+     - at most 1,906, none resized or moved
      - no ECO
      - 1,413
-     - 1,361
+     - 1,361; 372 removed, 0 resized, 0 moved
+   * - global-route overflow, router markers
+     - none
+     - 0, 0
+     - 0, 0
+     - 0; 0 in the joined, route and repair stages
    * - ``clock_sram_west_1_net`` against 1.0 (616.1 um, 96.1 fF)
      - within 10%
      - no ECO
      - 1,103.9 um, +65.3 fF (+67.9%)
-     - 637.3 um (+3.4%), +29.7 fF (+30.9%)
+     - 636.0 um (+3.2%), +12.9 fF (+13.4%)
 
 Open in release 1.4:
 
-- No run of record. Run 018 stalled in the route stage's detailed route
-  after the antenna repair, at 6 threads, for 35 minutes in one round; the
-  development layout's route at 8 threads did not stall. The cause is not
-  known.
-- DR-30 is met for wire (every joined clock net within 10% of release 1.0's
-  wire) but not for capacitance: ``clock_sram_west_1_net`` +30.9% and
-  ``clock_tap_gates_0_net`` +40.4% (development layout), mostly from
-  released nets that the joined stage routed beside them on Metal5, since
-  that stage routes every joined net at once with no blockage.
+- DR-30 is met for wire (every joined clock net within 10% of release 1.0's)
+  but not for capacitance: ``clock_tap_gates_0_net`` +29.0%,
+  ``clock_tap_gates_1_net`` +19.6%, ``clock_sram_west_1_net`` +13.4% and
+  ``clock_sram_east_1_net`` -28.9% (run 019). Routed alone, the global router
+  gives them other layers than release 1.0's, and new or rerouted nets still
+  run beside them on Metal2 and Metal3 (design review, DR-30, with what was
+  tried).
 - The ECO's clock cells take 0.057 mW on the workload, over the 0.05 mW
   aim: the four taps and branch gate heads, the entry gate's chain and the
   four BIST clock gates on the SRAM clock nets run on every cycle.
 - DR-31 (Metal2 open) stands as in release 1.3.
+- The ECO's own stage reports read -0.002 ns of hold at fast on release
+  1.0's pixel port path into ``g_lane[2].u_lane.s1_pixel[7]``, where
+  sign-off reads +0.0156 ns: the flow loads both corners, so the port
+  budgets' reference register is chosen against both, while sign-off times
+  one corner at a time.
+- The repair stage's global route asks for the tenth of the nets with the
+  worst slack to be kept short; on the development layout its guides gave
+  the same detailed route as without it, and the detour check (DR-36) does
+  the work.
 
-signoff/pending is empty: release 1.3's row ``power-eco`` is removed, since
-the committed design meets the power goal on its development layout, and
-the missing run of record is no sign-off item.
+signoff/pending is empty.
+
 
 Open items
 ----------

@@ -178,3 +178,12 @@ slack at the slow corner; hold is not timed before the clock tree.
      - 0 (the ECO's global route)
      - 0
      - 651,473 (1.4, development)
+   * - :doc:`019 <019-release-1.4>`
+     - e650671
+     - GDS, whole sign-off runs of release 1.0 (PASS) and 1.4 (PASS)
+     - 0.176 (1.4)
+     - 0
+     - 0.016
+     - 0 (the ECO's global route)
+     - 0
+     - 651,580 (1.4)
