@@ -290,9 +290,9 @@ What changes against release 1.3:
   (specification, "Memory test"; interface, registers).
 - The ECO's own targets (power, worst setup and worst hold against release
   1.0, no resized cell) are goals in signoff/lenoir_boa_memtest.toml.
-- A stage of its own routes the joined clock nets first and alone, the
-  joined stage the joined signal nets with blockages beside them, and the
-  route stage keeps new wires off both (DR-30).
+- A stage of its own routes the joined clock nets first and alone, and the
+  joined stage the joined signal nets with blockages beside the clock nets'
+  new wires, which the route stage keeps as well (DR-30).
 - The route stage repairs antennas on the global routes before its detailed
   route, and the repair after a detailed route allows congestion (DR-35).
 - The repair stage routes again alone each net whose wire comes out over
