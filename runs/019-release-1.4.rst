@@ -231,6 +231,10 @@ mode and corner, from the runs' report.json, in ns:
      - 85%, 70%, 90%
      - 29 of 30, 16 of 20; 100% lines, 98.7% branches
 
+The repair stage's own count is 1,450 cells added, fill aside; the
+difference to sign-off's 1,361 is the 89 antenna diodes (58, 8, 21 and 2),
+which sign-off's count leaves out. Both are within the goal.
+
 The mutation run's survivors are release 1.0's three (``filling_rows``
 never reset, ``row_valid`` stuck at 1 twice), ACTIVE's hold term and
 ``merge`` stuck at 0 in the entry gate's enable, as on run 018's development
