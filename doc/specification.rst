@@ -539,8 +539,9 @@ its enable path is timed like that of any other gate. In the layout the
 branch gate is copied to the head of each of the test's clock branches,
 right behind the tap on the region's gate feed, so that the whole branch is
 still while ENABLE is clear, and to each group of at most eight registers,
-as every gate of the test is. The entry gate takes an ungated branch of its
-own from the nearest tap.
+as every gate of the test is. The entry gate stands at the tap nearest to
+its registers, beside that region's branch gate, with a branch of its own
+behind it, so that this branch too is still while the entry gate is closed.
 
 ACTIVE switches each macro between its two ports through A_BIST_EN, which the
 macro's Liberty view gives no timing check. A_BIST_EN is a quasi-static mode

@@ -82,14 +82,15 @@ proc clock_output {inst} {
     return [expr {$iterm ne "NULL" ? $iterm : [$inst findITerm X]}]
 }
 
-# The registers behind a branch's leaf, a clock gate copy through its drive buffer or a leaf buffer.
+# The registers behind a clock cell: behind a branch's drive buffer, a clock gate copy and its drive buffer, or a
+# leaf buffer, through every buffer and clock gate below it.
 proc gated_registers {gate} {
     set registers {}
     foreach iterm [[[clock_output $gate] getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
-            foreach load [[[$inst findITerm X] getNet] getITerms] { if {[$load isInputSignal]} { lappend registers $load } }
+        if {[regexp {^sg13g2_(buf|slgcp)} [[$inst getMaster] getName]]} {
+            lappend registers {*}[gated_registers $inst]
         } else {
             lappend registers $iterm
         }

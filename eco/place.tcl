@@ -187,7 +187,8 @@ foreach inst $new_cells {
         set master [$gate getMaster]
         $gate setLocation [expr {$sum_x / [llength $members] - [$master getWidth] / 2}] [expr {$sum_y / [llength $members] - [$master getHeight] / 2}]
         $gate setPlacementStatus PLACED
-        if {!$on_macros} {
+        # The entry gate's registers take their drive buffer at the end of the entry gate's chain, below.
+        if {!$on_macros && $inst ne $entry_gate} {
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "[$gate getName]_drive"]
             set driven [odb::dbNet_create $block "[$gate getName]_drive_net"]
             $driven setSigType CLOCK
@@ -274,7 +275,7 @@ dict for {gate macro} $macro_gates {
 # registers keep their arrival. A copy of the branch gate follows the tap, so that the rest of the branch is still
 # while ENABLE is clear. A chain of buf_2 stages behind it delays the branch, as release 1.0's balance buffers do,
 # and a buf_8 at the leaves' centre drives the leaf buffers and the read registers' gate copies. The entry gate,
-# which must run to set ENABLE, takes an ungated chain of its own from the nearest region's tap. The released
+# which must run to set ENABLE, stands at the nearest region's tap as a head of its own, with a chain behind it. The released
 # arrivals come from release 1.0's extracted parasitics, since placement estimates read them 0.2 ns late. Each pass
 # sets a chain's length from the last pass's delays, so that the branch's registers come to the released
 # registers' mean; the repair stage sets it again from the routed layout's parasitics.
@@ -376,23 +377,33 @@ dict for {region leaves} $regions {
     dict set touched [$feed getName] 1
     dict set branches $region [dict create tap $tap head $head drive $drive gates $leaves stages 5 chain {} x [list $tap_x $centre_x] y [list $tap_y $centre_y]]
 }
-# The entry gate's chain starts at the tap of the region nearest to it, ahead of that region's branch gate.
+# The entry gate stands at the tap of the region nearest to its registers, beside that region's branch gate, and
+# its chain follows it, so that the chain too is still while the entry gate is closed. Ahead of the gate, the
+# chain's four buf_2 stages and its buf_2 drive ran on every cycle and took 0.023 of the 0.057 mW that the ECO's
+# clock cells drew on the workload (run 019).
 if {[llength $entry_gates] != 1} { fail "the entry gate drives [llength $entry_gates] groups, expected one" }
-lassign [pin_point [clock_input $entry_gate]] entry_x entry_y
+set entry_registers {}
+foreach iterm [[[$entry_gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend entry_registers [$iterm getInst] }
+}
+if {![llength $entry_registers]} { fail "the entry gate clocks no register" }
+lassign [centre [lmap inst $entry_registers { clock_input $inst }]] entry_x entry_y
 set entry_region ""
 dict for {region branch} $branches {
     lassign [pin_point [[dict get $branch tap] findITerm A]] x y
-    if {$entry_region eq "" || abs($x - $entry_x) < $entry_distance} {
+    if {$entry_region eq "" || abs($x - $entry_x) + abs($y - $entry_y) < $entry_distance} {
         set entry_region $region
-        set entry_distance [expr {abs($x - $entry_x)}]
+        set entry_distance [expr {abs($x - $entry_x) + abs($y - $entry_y)}]
     }
 }
 set tap [dict get $branches $entry_region tap]
-set drive [branch_drive entry sg13g2_buf_2 $entry_gates]
-place_at $drive $entry_x $entry_y
 lassign [pin_point [$tap findITerm A]] tap_x tap_y
-dict set branches entry [dict create tap $tap head $tap drive $drive gates $entry_gates stages 5 chain {} x [list $tap_x $entry_x] y [list $tap_y $entry_y]]
-puts "ECO: [expr {[dict size $branches] - 1}] gated branches, and the entry gate's chain from the tap of region $entry_region"
+[$entry_gate findITerm CLK] connect [[$tap findITerm X] getNet]
+place_at $entry_gate $tap_x $tap_y
+set drive [branch_drive entry sg13g2_buf_8 $entry_registers]
+place_at $drive $entry_x $entry_y
+dict set branches entry [dict create tap $tap head $entry_gate drive $drive gates [list $drive] stages 5 chain {} x [list $tap_x $entry_x] y [list $tap_y $entry_y]]
+puts "ECO: [expr {[dict size $branches] - 1}] gated branches, and the entry gate with its chain at the tap of region $entry_region"
 
 # The reset and scan enable trees were buffered to the fanout limit, so the new pins come in groups of eight
 # along the strip, each behind a buffer of its own on the nearest net that has room.

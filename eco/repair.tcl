@@ -55,9 +55,7 @@ foreach drive [$block getInsts] {
     set chain {}
     while {[set stage [$block findInst eco_clock_branch_${name}_[llength $chain]]] ne "NULL"} { lappend chain $stage }
     set head [clock_driver [[[expr {[llength $chain] ? [lindex $chain 0] : $drive}] findITerm A] getNet]]
-    set gates {}
-    foreach iterm [[[$drive findITerm X] getNet] getITerms] { if {[$iterm isInputSignal]} { lappend gates [$iterm getInst] } }
-    set arrivals [branch_arrivals $gates]
+    set arrivals [branch_arrivals [list $drive]]
     set start [slow_arrival [clock_output $head]]
     set end [slow_arrival [$drive findITerm A]]
     set step [expr {[llength $chain] ? ($end - $start) / [llength $chain] : 0.1e-9}]
