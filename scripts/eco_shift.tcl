@@ -583,9 +583,11 @@ proc rise_rows {title records} {
     return $rows
 }
 # Released clock nets that gained a pin of a new cell: the branch taps on the gate feeds and the BIST clock gates on
-# the SRAM clock nets.
+# the SRAM clock nets. Each must keep its wire and its capacitance within 10% of release 1.0's (design review,
+# DR-30); the report is written whole before the step fails on a net outside it.
 set row "  %-32s %6s %9s %9s %8s %9s %9s %8s"
 set joined_rows {}
+set joined_misses {}
 foreach net [$base_block getNets] {
     set eco_net [$block findNet [$net getName]]
     if {$eco_net eq "NULL" || [$eco_net getSigType] ne "CLOCK"} continue
@@ -597,13 +599,22 @@ foreach net [$base_block getNets] {
     set after_length [wire_length [lindex [dict get $eco_wires [$net getName]] 0]]
     set before [dict get $base_caps $name]
     set after [dict get $eco_caps $name]
-    lappend joined_rows [format $row $name $added [um $before_length] [um $after_length] \
-        [format %+.1f%% [expr {100.0 * ($after_length - $before_length) / $before_length}]] [ff $before] [ff $after] \
-        [format %+.1f%% [expr {100.0 * ($after - $before) / $before}]]]
+    set wire_change [expr {100.0 * ($after_length - $before_length) / $before_length}]
+    set cap_change [expr {100.0 * ($after - $before) / $before}]
+    lappend joined_rows [format $row $name $added [um $before_length] [um $after_length] [format %+.1f%% $wire_change] \
+        [ff $before] [ff $after] [format %+.1f%% $cap_change]]
+    if {abs($wire_change) > 10.0 || abs($cap_change) > 10.0} {
+        lappend joined_misses [format "%s (wire %+.1f%%, capacitance %+.1f%%)" $name $wire_change $cap_change]
+    }
 }
 if {![llength $joined_rows]} { fail "no released clock net gained a pin of a new cell" }
 lappend lines "" "RELEASED CLOCK NETS THAT THE ECO JOINS (wire in um, capacitance in fF)" \
     [format $row net "new" "wire 1.0" "wire ECO" change "cap 1.0" "cap ECO" change] {*}$joined_rows
+if {[llength $joined_misses]} {
+    lappend lines "  [llength $joined_misses] of [llength $joined_rows] outside 10% of release 1.0's wire or capacitance: [join $joined_misses {, }]"
+} else {
+    lappend lines "  every one of the [llength $joined_rows] within 10% of release 1.0's wire and capacitance"
+}
 
 lappend lines {*}[rise_rows "CLOCK NETS WITH THE LARGEST RISE (fF)" $clock_rises]
 lappend lines {*}[rise_rows "SIGNAL NETS WITH THE LARGEST RISE (fF)" $signal_rises]
@@ -649,3 +660,6 @@ $state, [um $before_length] to [um $after_length] um of wire)"
 
 write_lines $output_file $lines
 puts [join $lines \n]
+if {[llength $joined_misses]} {
+    fail "[llength $joined_misses] joined clock nets outside 10% of release 1.0's wire or capacitance (DR-30)"
+}
