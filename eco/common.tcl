@@ -289,14 +289,11 @@ proc occupy {layer box {net ""}} {
     }
 }
 
-proc protect_wires {protected_names} {
-    set tech [ord::get_db_tech]
-    set layers {}
-    foreach name {Metal3 Metal4 Metal5} { dict set layers $name [$tech findLayer $name] }
+# Every shape on Metal3 to Metal5 in ::occupied, by 5 um bins: wires, vias and special wires, macros, and the Metal3
+# over cells whose pins are still to be routed. Returns the wire segments of the nets named in protected_names, each
+# as {layer tracks x1 y1 x2 y2}, with two tracks a side for the trunk and tap nets and one for the rest.
+proc occupy_layout {layers protected_names} {
     array unset ::occupied
-    set ::adjacent_nets {}
-
-    # Every shape on the three layers.
     set protected_shapes {}
     set iterator [odb::dbWirePathItr]
     set path [odb::dbWirePath]
@@ -330,9 +327,7 @@ proc protect_wires {protected_names} {
                 set shape [$path_shape cget -shape]
                 set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
                 if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    set names [expr {$via eq "NULL" ? [dict keys $layers] : [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]}]
-                    foreach name $names { if {[dict exists $layers $name]} { occupy $name $box $owner } }
+                    occupy_via $layers $shape $box $owner
                 } else {
                     set name [[$path_shape cget -layer] getName]
                     if {![dict exists $layers $name]} continue
@@ -357,12 +352,17 @@ proc protect_wires {protected_names} {
             break
         }
     }
+    return $protected_shapes
+}
 
-    # A blockage on each free stretch of the tracks beside each protected segment along its layer's direction.
+# A blockage on each free stretch of the given tracks beside each segment along its layer's direction, each segment as
+# {layer offsets x1 y1 x2 y2} with the offsets in tracks, against the shapes in ::occupied. The new nets found on the
+# tracks next to a segment go into ::adjacent_nets.
+proc track_blockages {layers segments} {
     set blockages {}
     set seen {}
-    foreach segment $protected_shapes {
-        lassign $segment name tracks x1 y1 x2 y2
+    foreach segment $segments {
+        lassign $segment name offsets x1 y1 x2 y2
         set layer [dict get $layers $name]
         set width [$layer getWidth]
         set spacing [$layer getSpacing]
@@ -374,7 +374,7 @@ proc protect_wires {protected_names} {
             lassign [list $y1 $y2 [expr {($x1 + $x2) / 2}]] from to centre
         }
         if {$to - $from < 1000} continue
-        foreach offset [lrange {-1 1 -2 2} 0 [expr {2 * $tracks - 1}]] {
+        foreach offset $offsets {
             set track [expr {$centre + $offset * $pitch}]
             set low [expr {$track - $width / 2}]
             set high [expr {$low + $width}]
@@ -408,6 +408,27 @@ proc protect_wires {protected_names} {
             if {$to - $start >= 1000} { lappend blockages [list $layer $horizontal $start $to $low $high] }
         }
     }
+    return $blockages
+}
+
+# A wire's via in ::occupied, on those of its layers that are among the given ones; a via without a technology via
+# counts on all of them.
+proc occupy_via {layers shape box {owner ""}} {
+    set via [$shape getTechVia]
+    set names [expr {$via eq "NULL" ? [dict keys $layers] : [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]}]
+    foreach name $names { if {[dict exists $layers $name]} { occupy $name $box $owner } }
+}
+
+proc protect_wires {protected_names} {
+    set tech [ord::get_db_tech]
+    set layers {}
+    foreach name {Metal3 Metal4 Metal5} { dict set layers $name [$tech findLayer $name] }
+    set ::adjacent_nets {}
+    set segments [lmap shape [occupy_layout $layers $protected_names] {
+        lassign $shape name tracks x1 y1 x2 y2
+        list $name [lrange {-1 1 -2 2} 0 [expr {2 * $tracks - 1}]] $x1 $y1 $x2 $y2
+    }]
+    set blockages [track_blockages $layers $segments]
     array unset ::occupied
     puts "ECO: [llength $blockages] routing blockages beside [dict size $protected_names] protected released nets; [dict size $::adjacent_nets] new nets beside them"
     return [place_blockages $blockages]

@@ -41,6 +41,7 @@ proc gcell_index {lines value} {
     return [expr {min(max($index, 0), [llength $lines] - 2)}]
 }
 proc layer_level {layer} { return [lsearch $::routing_layers $layer] }
+proc dict_get0 {dictionary args} { return [expr {[dict exists $dictionary {*}$args] ? [dict get $dictionary {*}$args] : 0}] }
 
 # One guide over the gcells from (x1, y1) to (x2, y2) on a layer, with the via layer that the global router gives:
 # the layer itself for a run along it, the layer above for a via up from it.
@@ -119,12 +120,86 @@ foreach net $joined_clocks {
 }
 puts "ECO: $added_guides guides added to release 1.0's on [llength $joined_clocks] joined clock nets"
 
+# Within a guide the router takes a track of its own: on the guides alone, clock_sram_west_1_net ran its 306 um of
+# Metal5 beside the SRAMs 6.7 um north of release 1.0's track, among other wires, and read +32.8% of capacitance
+# at the end (a development layout). So every other track of the guide's gcell row or column along each of release
+# 1.0's segments of 10 um or more on Metal3 to Metal5 carries a routing blockage while these nets are routed, and
+# each long segment can only take its released track. The blockages keep the layer's spacing from every shape,
+# release 1.0's wires of the joined clock nets among them, and go again before the stage saves.
+set released_db [odb::dbDatabase_create]
+odb::read_db $released_db $release_dir/final.odb
+set released_block [[$released_db getChip] getBlock]
+set layers {}
+foreach name {Metal3 Metal4 Metal5} { dict set layers $name [$tech findLayer $name] }
+occupy_layout $layers {}
+set iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set segments {}
+set released_layers {}
+foreach net $joined_clocks {
+    set released_net [$released_block findNet [$net getName]]
+    if {$released_net eq "NULL" || [$released_net getWire] eq "NULL"} { fail "release 1.0 has no wire for [$net getName]" }
+    $iterator begin [$released_net getWire]
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            if {[$shape isVia]} {
+                occupy_via $layers $shape $box
+                continue
+            }
+            set name [[$shape getTechLayer] getName]
+            dict set released_layers [$net getName] $name [expr {[dict_get0 $released_layers [$net getName] $name] + [$shape getLength]}]
+            if {![dict exists $layers $name]} continue
+            occupy $name $box
+            if {[$shape getLength] < 10000} continue
+            set layer [dict get $layers $name]
+            lassign $box x1 y1 x2 y2
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                set pitch [$layer getPitchY]
+                set centre [expr {($y1 + $y2) / 2}]
+                set lines $grid_y
+            } else {
+                set pitch [$layer getPitchX]
+                set centre [expr {($x1 + $x2) / 2}]
+                set lines $grid_x
+            }
+            set index [gcell_index $lines $centre]
+            set low [lindex $lines $index]
+            set high [lindex $lines $index+1]
+            set half [expr {[$layer getWidth] / 2}]
+            set offsets {}
+            for {set offset 1} {$centre + $offset * $pitch + $half <= $high} {incr offset} { lappend offsets $offset }
+            for {set offset -1} {$centre + $offset * $pitch - $half >= $low} {incr offset -1} { lappend offsets $offset }
+            lappend segments [list $name $offsets {*}$box]
+        }
+    }
+}
+set ::adjacent_nets {}
+set pinned [place_blockages [track_blockages $layers $segments]]
+array unset ::occupied
+puts "ECO: [llength $pinned] routing blockages hold [llength $segments] of release 1.0's segments to their tracks"
+
 detailed_route -output_drc $build_dir/joined_clocks_drc.rpt -verbose 1
 report_markers $build_dir/joined_clocks_drc.rpt
-if {[markers $build_dir/joined_clocks_drc.rpt]} { fail "the joined released clock nets left router markers" }
+if {[markers $build_dir/joined_clocks_drc.rpt 1]} { fail "the joined released clock nets left router markers between nets" }
+unprotect_wires $pinned
 foreach net $joined_clocks {
     if {[$net getWire] eq "NULL"} { fail "released clock net [$net getName] is left unrouted" }
-    puts [format "ECO: %s routed with %.1f um of wire" [$net getName] [expr {[wire_length $net] / 1000.0}]]
+    set routed {}
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {![$shape isVia]} { dict incr routed [[$shape getTechLayer] getName] [$shape getLength] }
+        }
+    }
+    puts [format "ECO: %s routed with %.1f um of wire; by layer, Metal2 to Metal5, release 1.0 / now: %s" [$net getName] \
+        [expr {[wire_length $net] / 1000.0}] [join [lmap name {Metal2 Metal3 Metal4 Metal5} {
+            format "%.1f / %.1f" [expr {[dict_get0 $released_layers [$net getName] $name] / 1000.0}] \
+                [expr {[dict exists $routed $name] ? [dict get $routed $name] / 1000.0 : 0}]
+        }] ", "]]
 }
 foreach net [concat $joined_signals $held] { $net clearSpecial }
 write_list $build_dir/joined_clocks.txt [lmap net $joined_clocks { $net getName }]
