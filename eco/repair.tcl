@@ -218,7 +218,9 @@ for {set round 1} {$round <= 6} {incr round} {
 # Liberty views); every other pin of a new net has twice the room.
 set_max_transition 0.5 [current_design]
 set slew_report $build_dir/repair_slew.rpt
-for {set round 1} {$round <= 3} {incr round} {
+# The macro input pins of new nets over 0.5 ns in the slew report, and each such net's new driver a size up; returns
+# the number of such pins and of drivers sized, with the sized drivers in ::resized.
+proc size_slew_drivers {slew_report} {
     report_check_types -max_slew -violators -digits 4 > $slew_report
     set channel [open $slew_report]
     set lines [split [read $channel] \n]
@@ -245,9 +247,13 @@ for {set round 1} {$round <= 3} {incr round} {
         set master [stronger [[$driver getMaster] getName]]
         if {$master eq ""} continue
         $driver swapMaster $master
-        dict set resized $driver 1
+        dict set ::resized $driver 1
         incr changed
     }
+    return [list $over $changed]
+}
+for {set round 1} {$round <= 3} {incr round} {
+    lassign [size_slew_drivers $slew_report] over changed
     puts "ECO: slew round $round: $over macro input pins on new nets over 0.5 ns, $changed drivers sized"
     if {!$changed} break
     legalize
@@ -343,6 +349,41 @@ dict for {name length} [detoured [dict keys $rerouted]] {
     lappend detour_lines [format "  left: %s, %.1f um of wire" $name [expr {$length / 1000.0}]]
 }
 foreach line $detour_lines { puts "ECO: detour$line" }
+
+# SLEW AFTER THE LAST ROUTE
+
+# A net routed again here can come out longer than at the slew rounds above: bank A's A_BIST_REN net went from 686
+# to 1,077 um after its route beside the protected wires, its buf_4 driver was left as it was, and sign-off read
+# 0.689 ns against the pin's 0.595 ns limit (development layout of commit b0d2f4d). So the slews are read again from
+# this layout's extraction, and each new driver still over goes up a size and has its nets, and those of any cell
+# that the legaliser moves, routed again, in up to two rounds.
+for {set round 1} {$round <= 2} {incr round} {
+    read_extracted $build_dir/repair_slew {slow fast}
+    file delete $build_dir/repair_slew_slow.spef $build_dir/repair_slew_fast.spef
+    set places {}
+    foreach inst [$block getInsts] { dict set places $inst [$inst getLocation] }
+    set resized {}
+    lassign [size_slew_drivers $slew_report] over changed
+    puts "ECO: slew after the route, round $round: $over macro input pins on new nets over 0.5 ns, $changed drivers sized"
+    if {!$changed} break
+    legalize
+    dict for {inst place} $places {
+        if {[$inst getLocation] ne $place} { dict set resized $inst 1 }
+    }
+    set nets 0
+    foreach inst [dict keys $resized] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            dict set rerouted [$net getName] 1
+            incr nets
+        }
+    }
+    puts "ECO: [dict size $resized] gates sized or moved, $nets nets to route again"
+    global_route -congestion_report_file $build_dir/repair_slew_congestion.rpt -allow_congestion
+    set antenna_nets [route_detailed $drc_report $build_dir/repair_antennas.txt]
+}
 unprotect_wires $blockages
 report_markers $drc_report
 
