@@ -264,15 +264,22 @@ set_layer_adjustments 0.4 0.2
 dict for {inst place} $places {
     if {[$inst getLocation] ne $place} { dict set resized $inst 1 }
 }
-set rerouted {}
-foreach inst [dict keys $resized] {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        dict set rerouted [$net getName] 1
+# The nets of the given cells lose their wires and join ::rerouted; returns how many.
+proc route_again {insts} {
+    set nets {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            dict set ::rerouted [$net getName] 1
+            dict set nets [$net getName] 1
+        }
     }
+    return [dict size $nets]
 }
+set rerouted {}
+route_again [dict keys $resized]
 puts "ECO: [dict size $resized] gates sized or moved, [dict size $rerouted] nets to route again"
 
 # NEW WIRES BESIDE PROTECTED ONES
@@ -370,17 +377,7 @@ for {set round 1} {$round <= 2} {incr round} {
     dict for {inst place} $places {
         if {[$inst getLocation] ne $place} { dict set resized $inst 1 }
     }
-    set nets 0
-    foreach inst [dict keys $resized] {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            dict set rerouted [$net getName] 1
-            incr nets
-        }
-    }
-    puts "ECO: [dict size $resized] gates sized or moved, $nets nets to route again"
+    puts "ECO: [dict size $resized] gates sized or moved, [route_again [dict keys $resized]] nets to route again"
     global_route -congestion_report_file $build_dir/repair_slew_congestion.rpt -allow_congestion
     set antenna_nets [route_detailed $drc_report $build_dir/repair_antennas.txt]
 }
