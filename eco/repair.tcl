@@ -219,8 +219,10 @@ for {set round 1} {$round <= 6} {incr round} {
 set_max_transition 0.5 [current_design]
 set slew_report $build_dir/repair_slew.rpt
 # The macro input pins of new nets over 0.5 ns in the slew report, and each such net's new driver a size up; returns
-# the number of such pins and of drivers sized, with the sized drivers in ::resized.
+# the number of such pins and of drivers sized, with the sized drivers in ::resized and the nets whose driver is at
+# its largest size in ::unsized.
 proc size_slew_drivers {slew_report} {
+    set ::unsized {}
     report_check_types -max_slew -violators -digits 4 > $slew_report
     set channel [open $slew_report]
     set lines [split [read $channel] \n]
@@ -239,13 +241,16 @@ proc size_slew_drivers {slew_report} {
         if {$net eq "NULL" || ![eco_net $net]} continue
         incr over
         set driver [clock_driver $net]
-        if {$driver ne "NULL" && [eco_cell $driver] && ![[$driver getMaster] isBlock]} { dict set drivers $driver 1 }
+        if {$driver ne "NULL" && [eco_cell $driver] && ![[$driver getMaster] isBlock]} { dict set drivers $driver $net }
     }
     if {$parsed != [llength [lsearch -all $lines *VIOLATED*]]} { fail "$slew_report has violations in a form that was not read" }
     set changed 0
-    foreach driver [dict keys $drivers] {
+    dict for {driver net} $drivers {
         set master [stronger [[$driver getMaster] getName]]
-        if {$master eq ""} continue
+        if {$master eq ""} {
+            dict set ::unsized $net 1
+            continue
+        }
         $driver swapMaster $master
         dict set ::resized $driver 1
         incr changed
@@ -363,16 +368,32 @@ foreach line $detour_lines { puts "ECO: detour$line" }
 # to 1,077 um after its route beside the protected wires, its buf_4 driver was left as it was, and sign-off read
 # 0.689 ns against the pin's 0.595 ns limit (development layout of commit b0d2f4d). So the slews are read again from
 # this layout's extraction, and each new driver still over goes up a size and has its nets, and those of any cell
-# that the legaliser moves, routed again, in up to two rounds.
-for {set round 1} {$round <= 2} {incr round} {
+# that the legaliser moves, routed again, in up to three rounds. A driver at its largest size gets a buf_8 beside
+# it that drives the net in its place: with the sizing alone, the flops that drive bank A's A_BIST_EN and
+# A_BIST_DIN[10] stayed at 1.064 ns against 1.0 and 0.627 ns against 0.595 at sign-off (development layout of
+# commit 1d3270a).
+for {set round 1} {$round <= 3} {incr round} {
     read_extracted $build_dir/repair_slew {slow fast}
     file delete $build_dir/repair_slew_slow.spef $build_dir/repair_slew_fast.spef
     set places {}
     foreach inst [$block getInsts] { dict set places $inst [$inst getLocation] }
     set resized {}
     lassign [size_slew_drivers $slew_report] over changed
-    puts "ECO: slew after the route, round $round: $over macro input pins on new nets over 0.5 ns, $changed drivers sized"
-    if {!$changed} break
+    set buffered 0
+    foreach net [dict keys $::unsized] {
+        set driver [clock_driver $net]
+        if {[string match eco_slew_buffer* [$driver getName]]} continue
+        lassign [location $driver] x y
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex [get_lib_cells sg13g2_buf_8] 0] -location [list $x $y] \
+            -buffer_name eco_slew_buffer -net_name eco_slew_net
+        set buffer [clock_driver $net]
+        puts "ECO: [$buffer getName] drives [$net getName] in place of [$driver getName]"
+        dict set resized $buffer 1
+        incr buffered
+    }
+    puts "ECO: slew after the route, round $round: $over macro input pins on new nets over 0.5 ns, $changed drivers sized,\
+$buffered buffers inserted"
+    if {!$changed && !$buffered} break
     legalize
     dict for {inst place} $places {
         if {[$inst getLocation] ne $place} { dict set resized $inst 1 }
