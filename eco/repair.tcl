@@ -372,6 +372,7 @@ foreach line $detour_lines { puts "ECO: detour$line" }
 # it that drives the net in its place: with the sizing alone, the flops that drive bank A's A_BIST_EN and
 # A_BIST_DIN[10] stayed at 1.064 ns against 1.0 and 0.627 ns against 0.595 at sign-off (development layout of
 # commit 1d3270a).
+set slew_buffers 0
 for {set round 1} {$round <= 3} {incr round} {
     read_extracted $build_dir/repair_slew {slow fast}
     file delete $build_dir/repair_slew_slow.spef $build_dir/repair_slew_fast.spef
@@ -383,11 +384,22 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach net [dict keys $::unsized] {
         set driver [clock_driver $net]
         if {[string match eco_slew_buffer* [$driver getName]]} continue
-        lassign [location $driver] x y
-        insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex [get_lib_cells sg13g2_buf_8] 0] -location [list $x $y] \
-            -buffer_name eco_slew_buffer -net_name eco_slew_net
-        set buffer [clock_driver $net]
-        puts "ECO: [$buffer getName] drives [$net getName] in place of [$driver getName]"
+        # The driver keeps a short net to the buffer, and the buffer takes over the net with its loads.
+        set name eco_slew_buffer_[incr ::slew_buffers]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+        set short [odb::dbNet_create $block ${name}_net]
+        foreach iterm [$driver getITerms] {
+            if {[$iterm getNet] eq $net && [$iterm isOutputSignal]} {
+                $iterm disconnect
+                $iterm connect $short
+            }
+        }
+        [$buffer findITerm A] connect $short
+        [$buffer findITerm X] connect $net
+        set box [$driver getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax] - [[$buffer getMaster] getWidth]) / 2}] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        puts "ECO: $name drives [$net getName] in place of [$driver getName]"
         dict set resized $buffer 1
         incr buffered
     }
