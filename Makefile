@@ -452,7 +452,7 @@ $(ECO)/route.stamp: $(ECO)/joined.stamp FORCE
 	$(call stamp,$@,$< eco/route.tcl eco/memtest.sdc)
 
 $(ECO)/repair.stamp: $(ECO)/route.stamp FORCE
-	$(call stamp,$@,$< eco/repair.tcl)
+	$(call stamp,$@,$< eco/repair.tcl eco/slew_check.tcl)
 
 $(ECO)/views.stamp: $(ECO)/repair.stamp FORCE
 	$(call stamp,$@,$< flow/views.tcl flow/backend.tcl eco/memtest.sdc)

@@ -221,9 +221,9 @@ set slew_report $build_dir/repair_slew.rpt
 # The macro input pins of new nets over 0.5 ns in the slew report, and each such net's new driver a size up; returns
 # the number of such pins and of drivers sized, with the sized drivers in ::resized and the nets whose driver is at
 # its largest size in ::unsized.
-proc size_slew_drivers {slew_report} {
+proc size_slew_drivers {slew_report {report 1}} {
     set ::unsized {}
-    report_check_types -max_slew -violators -digits 4 > $slew_report
+    if {$report} { report_check_types -max_slew -violators -digits 4 > $slew_report }
     set channel [open $slew_report]
     set lines [split [read $channel] \n]
     close $channel
@@ -372,14 +372,19 @@ foreach line $detour_lines { puts "ECO: detour$line" }
 # it that drives the net in its place: with the sizing alone, the flops that drive bank A's A_BIST_EN and
 # A_BIST_DIN[10] stayed at 1.064 ns against 1.0 and 0.627 ns against 0.595 at sign-off (development layout of
 # commit 1d3270a).
+# The extraction runs in a session of its own (eco/slew_check.tcl) on a copy of this database, since
+# extract_parasitics drops the detailed router's patches from the wires: read here, it left 7,706 Metal2 wires
+# under their minimum area at sign-off (run 020).
 set slew_buffers 0
 for {set round 1} {$round <= 3} {incr round} {
-    read_extracted $build_dir/repair_slew {slow fast}
-    file delete $build_dir/repair_slew_slow.spef $build_dir/repair_slew_fast.spef
+    write_db $build_dir/repair_slew.odb
+    exec openroad -exit -no_init -threads [ord::thread_count] [file join $project_root eco slew_check.tcl] \
+        > $build_dir/repair_slew_check.log 2>@1
+    file delete $build_dir/repair_slew.odb
     set places {}
     foreach inst [$block getInsts] { dict set places $inst [$inst getLocation] }
     set resized {}
-    lassign [size_slew_drivers $slew_report] over changed
+    lassign [size_slew_drivers $slew_report 0] over changed
     set buffered 0
     foreach net [dict keys $::unsized] {
         set driver [clock_driver $net]
