@@ -332,29 +332,41 @@ committed design.
        1,102 um and from 96 to 187 fF. Each SRAM clock net also takes two
        BIST clock gates (4.6 fF each, one 28.75 um from the released wire).
      - high
-     - A stage of its own routes the joined clock nets first and alone;
-       the joined stage then routes the joined signal nets, with the route
-       stage's blockages beside every protected wire, the new clock wires
-       among them, and the route stage keeps new wires off those tracks
-       too. The BIST clock gates stay on the SRAM clock nets, one at each
-       macro's clock pin, since their macros' hold needs the early branch.
+     - A stage of its own routes the joined clock nets first and alone, on
+       release 1.0's own guides, which their released wires followed, with a
+       short guide path from each new pin to the nearest of those gcells, so
+       that the detailed router gives them release 1.0's gcells and layers;
+       the global router does not route them again. While they are routed,
+       routing blockages take every other track of the guide's gcell row or
+       column along each of release 1.0's segments of 10 um or more on
+       Metal3 to Metal5, so that each such segment takes its released
+       track. The joined stage then
+       routes the joined signal nets, with the route stage's blockages
+       beside every protected wire, the new clock wires among them, and the
+       route stage keeps new wires off those tracks too. The BIST clock
+       gates stay on the SRAM clock nets, one at each macro's clock pin,
+       since their macros' hold needs the early branch.
      - The joined stage's wire of each joined clock net, and ``make
        eco-shift`` in the release run: wire and capacitance of each joined
-       clock net against release 1.0.
-     - open: every joined clock net's wire within 10% of release 1.0's
-       (+3.2 to +8.5%), capacitance not on four: ``clock_tap_gates_0_net``
-       +29.0%, ``clock_tap_gates_1_net`` +19.6%, ``clock_sram_west_1_net``
-       +13.4% (run 018's development layout +30.9%) and
-       ``clock_sram_east_1_net`` -28.9% (run 019). Routed alone, the global
-       router gives them other layers than release 1.0's
-       (``clock_sram_east_1_net`` 429 um of Metal3 where release 1.0 had
-       421 um of Metal5), and new or rerouted nets still run beside them on
-       Metal2 and Metal3. Tried on development layouts: the joined clock
+       clock net against release 1.0, with the verdict on the 10% as the
+       table's last line (on run 019's layout: four outside).
+     - open on two of six (run 020): every joined clock net's wire within
+       10% of release 1.0's (+0.5 to +8.1%) and four within 10% on
+       capacitance (+3.0 to +8.7%), where run 019 had four outside
+       (-28.9 to +29.0%); ``clock_tap_gates_3_net`` +11.2% and
+       ``clock_sram_west_1_net`` +11.4%. Every released segment of 10 um or
+       more now lies on its released track. What is left is new wire and its
+       neighbours: the tap on ``clock_tap_gates_3_net`` stands 18 um from
+       the feed's wire after its legalisation, so its stub takes 19 um of
+       Metal4, and the two BIST clock gates on ``clock_sram_west_1_net`` take
+       32 um of stubs (+5.1% of wire); rerouted released nets run beside the
+       new stubs on Metal2 and Metal3. Tried on development layouts: release
+       1.0's guides alone gave release 1.0's layers but not its tracks
+       (``clock_sram_west_1_net`` +32.8%); before run 019, the joined clock
        nets held to Metal4 and Metal5 brought ``clock_tap_gates_0_net`` to
-       +5.7% but ``clock_tap_gates_2_net`` to -24% and left the SRAM clock
-       nets as they were; keeping release 1.0's wires left the new pins
-       unconnected, since the detailed router takes a net with a wire as
-       routed
+       +5.7% but ``clock_tap_gates_2_net`` to -24%, and keeping release
+       1.0's wires left the new pins unconnected, since the detailed router
+       takes a net with a wire as routed
    * - DR-31
      - New wires still ran on tracks beside protected released wires:
        2.07 mm, 1.19 mm of it on Metal2, which was left open, and 0.88 mm on
@@ -449,3 +461,45 @@ committed design.
        for a half perimeter of 138.3 um), each was routed again alone, none
        was left, 0 markers, and the stage's extracted setup read +0.176 ns
        at func slow (run 019)
+   * - DR-37
+     - The repair stage read the new nets' slews before its own route. Bank
+       A's A_BIST_REN net (``net8373``) then went from 686 to 1,077 um when
+       it was routed again beside the protected wires, its buf_4 driver
+       stayed as it was, and sign-off's electrical check failed at 0.689 ns
+       against the pin's 0.595 ns limit (bank B's 0.608 ns), on a
+       development layout of commit b0d2f4d.
+     - high
+     - After its last route the repair stage reads the slews again from its
+       own extraction; each new driver of a macro input pin still over
+       0.5 ns goes up a size, and its nets and those of any cell that the
+       legaliser moves are routed again, in up to two rounds.
+     - The repair stage's slew lines and sign-off's electrical check in the
+       release run.
+     - passes: after the last route 5 macro input pins read over 0.5 ns;
+       one driver was sized and four flops at their largest size
+       (``test_active``, ``test_data[10]``, ``test_data[8]``,
+       ``test_enable[1]``) got a buf_8 each, and the second round found none
+       over; sign-off's electrical check passes (run 020)
+   * - DR-38
+     - The entry gate's chain ran ahead of the gate, ungated: its four
+       buf_2 stages and buf_2 drive took 0.023 of the 0.057 mW that the
+       ECO's clock cells drew on the workload (run 019), over the 0.05 mW
+       aim.
+     - medium
+     - The entry gate stands at the tap nearest its registers, beside that
+       region's branch gate, with its chain behind it, so that the chain is
+       still while the gate is closed (specification, "Memory test").
+     - ``make power-breakdown`` in the release run.
+     - passes: the ECO's clock cells take 0.034 mW on the workload, against
+       0.057 mW in run 019 (run 020)
+   * - DR-39
+     - The repair stage's slew check after its last route extracted
+       parasitics in the stage, and extract_parasitics drops the detailed
+       router's patches from the wires it reads. The saved layout then had
+       7,706 Metal2, 1,529 Metal3 and 520 Metal4 wires under their minimum
+       area, and sign-off's routing check failed (run 020, commit 3b3371a).
+     - high
+     - The slew check extracts a copy of the database in a session of its
+       own (eco/slew_check.tcl) and the repair stage reads only its report.
+     - Sign-off's routing check on the ECO.
+     - open: commit 7f3c3f7 has no sign-off run

@@ -379,6 +379,83 @@ Open in release 1.4:
 
 signoff/pending is empty.
 
+After release 1.4
+-----------------
+
+The commits after e650671, up to 7f3c3f7, work on release 1.4's open items.
+They have no signed-off run, so release 1.4 stays at e650671:
+
+- The joined clock stage routes the joined clock nets on release 1.0's own
+  guides, with a short guide path from each new pin, and holds each
+  released segment of 10 um or more to its released track by routing
+  blockages on every other track of its gcell row or column (DR-30).
+- The entry gate stands at the tap nearest its registers with its chain
+  behind it, so that the chain is still while the gate is closed (DR-38).
+- After its last route the repair stage reads the new nets' slews again,
+  sizes each new driver of a macro input pin over 0.5 ns, gives a buf_8 to
+  a driver at its largest size, and routes their nets again (DR-37). Since
+  commit 7f3c3f7 it reads them from an extraction in a session of its own
+  (DR-39).
+- ``make eco-shift`` ends its joined-net table with DR-30's verdict.
+
+Run 020 (`record of run 020 <../runs/020-release-1.4.rst>`__), one ``make
+signoff`` from an empty build of a clean clone of commit 3b3371a, gave:
+
+::
+
+    SIGNOFF PASS lenoir_boa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    make signoff-release: the sign-off run of release 1.0 and every own check passed
+    FAIL  routing      5 of 9 items passed, 302 s
+
+It was stopped by hand in the ECO's DRC, before the ECO's SIGNOFF line and
+its own checks, to land within the session's time.
+
+The ECO failed sign-off's routing check alone, on 7,706 Metal2, 1,529 Metal3
+and 520 Metal4 wires under their minimum area and 6 Metal2 spacing markers.
+The repair stage's new slew check had extracted parasitics in the stage, and
+extract_parasitics drops the detailed router's patches from the wires (DR-39).
+Commit 7f3c3f7 moves that extraction to a session of its own; it has no
+sign-off run, and its development run of the repair stage had not ended
+when this was written.
+
+Against run 019, run 020's layout shows what the other changes give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - 1.4 at e650671 (run 019)
+     - 3b3371a (run 020)
+   * - power on the workload
+     - the ECO within 0.3 mW of release 1.0 (56.982 mW)
+     - 57.113 mW (+0.131)
+     - 57.094 mW (+0.112), development figure on the same layout
+   * - of which the ECO's clock cells
+     - under 0.05 mW while idle (aim)
+     - 0.057 mW
+     - 0.034 mW, aim met
+   * - setup, func, slow
+     - at least +0.125 ns
+     - +0.176 ns
+     - sign-off's slack check passed (repair stage +0.180 ns)
+   * - hold, func, fast
+     - at least +0.0148 ns
+     - +0.0156 ns
+     - sign-off's slack check passed
+   * - ``clk_core`` skew (final floorplan check)
+     - 200 ps
+     - 174 ps over 4,831 registers
+     - 185 ps over 4,831 registers
+   * - cells added
+     - at most 1,906, none resized or moved
+     - 1,361; 372 removed
+     - 1,431 by the repair stage's count (run 019: 1,450); sign-off's frozen check passed
+   * - joined clock nets within 10% of 1.0's wire and capacitance (DR-30)
+     - all six
+     - wire all six, capacitance two
+     - wire all six, capacitance four (+11.2% and +11.4% on two)
+
 
 Open items
 ----------

@@ -187,3 +187,12 @@ slack at the slow corner; hold is not timed before the clock tree.
      - 0 (the ECO's global route)
      - 0
      - 651,580 (1.4)
+   * - :doc:`020 <020-release-1.4>`
+     - 3b3371a
+     - GDS, whole sign-off runs of release 1.0 (PASS) and the ECO (FAIL, routing)
+     - passed (repair stage +0.180)
+     - 0
+     - passed
+     - 0 (the ECO's global route)
+     - 9,761 router markers at sign-off
+     - not recorded

@@ -54,7 +54,13 @@ Release 1.0 (commit d715fd7) is signed off by run 010, and release 1.4
 `SIGNOFF PASS` in both configurations with the ECO's goals, every own check
 passed and signoff/pending was empty, with release 1.0 rebuilt exactly.
 Releases 1.1 to 1.3 are not signed off (release notes); release 1.3 (run
-017) missed the ECO's power target by 0.020 mW (57.302 mW, +0.320).
+017) missed the ECO's power target by 0.020 mW (57.302 mW, +0.320). The
+commits after release 1.4 route the joined clock nets on release 1.0's
+tracks, stop the entry gate's chain and repair slews after the ECO's last
+route. On run 020's layout (commit 3b3371a) the ECO's clock cells take
+0.034 mW and four of six joined clock nets keep 1.0's capacitance within
+10%, but that run failed sign-off's routing check (DR-39), and the fix in
+commit 7f3c3f7 has no sign-off run yet.
 
 Closed are the specification, interface, integration notes and review, the
 model, the RTL (frozen at commit 8d2cff4), the testbench, the flow to GDS and
@@ -62,9 +68,10 @@ the hand-off views, release 1.0's sign-off and the ECO flow.
 
 Open items:
 
-- Joined clock nets' capacitance, four over 10% (design review, DR-30)
-- The ECO's clock cells 0.057 mW against the 0.05 mW aim (release notes,
-  "Release 1.4")
+- Commits after e650671 (to 7f3c3f7) not signed off: run 020 failed the
+  ECO's routing check (release notes, "After release 1.4"; DR-39)
+- Joined clock nets' capacitance, two over 10% on run 020's layout (design
+  review, DR-30)
 - Metal2 not blocked in the ECO's route (design review, DR-31)
 - Five mutants survive, each proven unobservable (release notes, "Open
   items")
