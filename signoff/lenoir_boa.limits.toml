@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 66000                       # twice the planned 33,000 placed cells
+cells = 33000                       # the planned 33,000 placed cells
 
 # CLOCKS
 
