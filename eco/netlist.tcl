@@ -310,6 +310,118 @@ for {set bit 0} {$bit < 32} {incr bit} {
     incr added
 }
 
+# BANK CHOICE
+
+# The next frame's first word can leave in the cycle of the swap, so the banks' control and address pins take
+# bank_a_filling's next value in place of its output. Each gate of those pins' cones that reads the register's
+# output tree reads that value instead, or its inverse where the tree had inverted the output. The register's own
+# D net comes 2.5 ns late through the swap's buffer tree, so the value is formed again, beside the registers.
+set filling [dict get $registers u_banks.bank_a_filling]
+set swap_gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_nor2b_1] eco_bank_swap]
+set swap_net [odb::dbNet_create $block eco_bank_swap_net]
+[$swap_gate findITerm A] connect [tap_input u_banks.pass_busy]
+[$swap_gate findITerm B_N] connect [tap_input u_profile.done_delay\[4\]]
+[$swap_gate findITerm Y] connect $swap_net
+set next_gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_xor2_1] eco_bank_next]
+set next_state [odb::dbNet_create $block eco_bank_next_net]
+[$next_gate findITerm A] connect [tap_input u_banks.bank_a_filling]
+[$next_gate findITerm B] connect $swap_net
+[$next_gate findITerm X] connect $next_state
+incr added 2
+set polarity [dict create [[$filling findITerm Q] getNet] 0]
+set tree [dict keys $polarity]
+for {set index 0} {$index < [llength $tree]} {incr index} {
+    set net [lindex $tree $index]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv)_} $master -> kind]} continue
+        set output [[[$iterm getInst] findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+        dict set polarity $output [expr {[dict get $polarity $net] ^ ($kind eq "inv")}]
+        lappend tree $output
+    }
+}
+
+set bank_pins {}
+foreach bank {a b} {
+    set macro [$block findInst u_banks.u_bank_$bank.u_macro]
+    foreach pin {A_MEN A_WEN A_REN A_ADDR[0] A_ADDR[1] A_ADDR[2] A_ADDR[3] A_ADDR[4] A_ADDR[5] A_ADDR[6] A_ADDR[7]} {
+        lappend bank_pins [$macro findITerm $pin]
+    }
+}
+set cone {}
+set pending [lmap iterm $bank_pins { $iterm getNet }]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $polarity $net]} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $cone [$inst getName]] || [$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        dict set cone [$inst getName] $inst
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend pending [$input getNet] }
+        }
+    }
+}
+
+# Every gate that the change reaches must drive the banks' pins alone.
+set moved {}
+set changed {}
+foreach inst [dict values $cone] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $polarity [$iterm getNet]]} {
+            lappend moved $iterm
+            if {$inst ni $changed} { lappend changed $inst }
+        }
+    }
+}
+if {![llength $moved]} { fail "no gate of the banks' pin cones reads u_banks.bank_a_filling" }
+for {set index 0} {$index < [llength $changed]} {incr index} {
+    set inst [lindex $changed $index]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal] || $load in $bank_pins} continue
+            set next [$load getInst]
+            if {![dict exists $cone [$next getName]]} { fail "[$inst getName] of the banks' pin cones also drives [$next getName]" }
+            if {$next ni $changed} { lappend changed $next }
+        }
+    }
+}
+
+# The choice nets are new, so they are buffered here to the fanout limit of eight, loads grouped from west to
+# east; the place stage's repair cannot buffer in front of released loads.
+proc choice_cell {master name input} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $::block ${name}_net]
+    [$inst findITerm A] connect $input
+    [$inst findITerm [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]] connect $net
+    incr ::added
+    return $net
+}
+set sides {0 {} 1 {}}
+foreach iterm $moved {
+    touch [$iterm getNet]
+    dict lappend sides [dict get $polarity [$iterm getNet]] [list $iterm [lindex [[$iterm getInst] getLocation] 0]]
+}
+foreach {inverted master name} {0 sg13g2_buf_4 eco_bank_choice 1 sg13g2_inv_4 eco_bank_choice_inverted} {
+    set loads [lsort -integer -index 1 [dict get $sides $inverted]]
+    if {![llength $loads]} continue
+    set root [choice_cell $master $name $next_state]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set driver $root
+        if {$groups > 1} { set driver [choice_cell sg13g2_buf_4 ${name}_$group $root] }
+        foreach load [lrange $loads [expr {$group * 8}] [expr {$group * 8 + 7}]] {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $driver
+        }
+    }
+}
+puts "ECO: [llength $moved] inputs of [dict size $cone] gates in the banks' pin cones moved to bank_a_filling's next value, [llength $changed] gates changed"
+
 # BIST PORTS
 
 # Each BIST pin was tied low by a tie cell of its own. The tie cells go, the mask pins join the functional mask's

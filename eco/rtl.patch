@@ -433,7 +433,34 @@ diff -ruN a/rtl/profile_banks.sv b/rtl/profile_banks.sv
  );
  
    // BANK STATE
-@@ -150,7 +165,14 @@
+@@ -135,14 +150,19 @@
+   logic [ENTRY_BITS-1:0] bank_b_data;
+   logic [ENTRY_BITS-1:0] capture_a;
+   logic [ENTRY_BITS-1:0] capture_b;
++  logic                  bank_a_takes;
+ 
+-  assign bank_a_write = write & bank_a_filling;
+-  assign bank_a_enable = bank_a_write | (read_active & ~bank_a_filling);
+-  assign bank_a_address = bank_a_filling ? word_row : read_row;
+-
+-  assign bank_b_write = write & ~bank_a_filling;
+-  assign bank_b_enable = bank_b_write | (read_active & bank_a_filling);
+-  assign bank_b_address = bank_a_filling ? read_row : word_row;
++  // The next frame's first word can come in the cycle of the swap, so the macros take the bank state that the
++  // swap's edge sets: bank_a_filling's next value.
++  assign bank_a_takes = bank_a_filling ^ swap;
++
++  assign bank_a_write = write & bank_a_takes;
++  assign bank_a_enable = bank_a_write | (read_active & ~bank_a_takes);
++  assign bank_a_address = bank_a_takes ? word_row : read_row;
++
++  assign bank_b_write = write & ~bank_a_takes;
++  assign bank_b_enable = bank_b_write | (read_active & bank_a_takes);
++  assign bank_b_address = bank_a_takes ? read_row : word_row;
+ 
+   sram_256x48 u_bank_a (
+     .clk        (clk),
+@@ -150,7 +170,14 @@
      .write      (bank_a_write),
      .address    (bank_a_address),
      .write_data (word[ENTRY_BITS-1:0]),
@@ -449,7 +476,7 @@ diff -ruN a/rtl/profile_banks.sv b/rtl/profile_banks.sv
    );
  
    sram_256x48 u_bank_b (
-@@ -159,17 +181,67 @@
+@@ -159,17 +186,67 @@
      .write      (bank_b_write),
      .address    (bank_b_address),
      .write_data (word[ENTRY_BITS-1:0]),
