@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      - west
-     - core clock, 7.30 ns
+     - core clock, 7.30 ns, at most about 8.2 ns with ``clk_reg`` at 20 ns
    * - ``rst_core_n``
      - in
      - 1
@@ -32,7 +32,8 @@ Ports
      - in
      - 1
      - west
-     - register port clock, 20 ns, asynchronous to ``clk_core``
+     - register port clock, 20 ns, asynchronous to and slower than
+       ``clk_core``
    * - ``rst_reg_n``
      - in
      - 1
@@ -196,9 +197,10 @@ Pixel port
 The sensor receiver drives every pixel port on ``clk_core``. The frame, row
 and abort rules are those of the specification. A frame is presented as
 ceil(256/N) groups of W pixels, with W from 32 to 256 and the same for every
-row of the frame. ``pix_row_last``, ``pix_frame_first`` and
-``pix_frame_last`` are read only with ``pix_valid``; ``pix_abort`` is read in
-every cycle.
+row of the frame. A frame of fewer groups is tracked from the R rows that it
+wrote, and any group beyond ceil(256/N) carries invalid rows.
+``pix_row_last``, ``pix_frame_first`` and ``pix_frame_last`` are read only
+with ``pix_valid``; ``pix_abort`` is read in every cycle.
 
 Profile port
 ------------
@@ -305,7 +307,7 @@ registers are cleared to their reset values by the core reset.
      - RW
      - 15:0
      - 0
-     - delay at break-off row 0, Q6.10 drop periods
+     - delay at break-off row 0, unsigned Q6.10 drop periods
    * - 0x08
      - DELAY_PER_ROW
      - RW
@@ -335,7 +337,7 @@ registers are cleared to their reset values by the core reset.
      - RW
      - 15:0
      - 0
-     - delay state loaded by a restart, Q6.10
+     - delay state loaded by a restart, unsigned Q6.10
    * - 0x0D
      - AMP_INIT
      - RW
@@ -355,7 +357,9 @@ registers are cleared to their reset values by the core reset.
      - 31:0
      - 0
      - bits 15:0 aborted frames, bits 31:16 frames rolled back from the
-       queue; both wrap
+       queue; both wrap. An aborted frame is counted three cycles after the
+       cycle in which it is discarded (that of the abort or of the
+       ``pix_frame_first``, or the first cycle that ENABLE closes the port)
    * - 0x12
      - RESULT
      - RO
@@ -467,7 +471,8 @@ Where requests meet
        acknowledged after the reset ends. ``reg_ack`` can rise at the first
        or second ``clk_reg`` edge after ``rst_core_n`` falls (an access
        completed before the reset), and stays low from the third edge until
-       the reset has ended.
+       the reset has ended. A read of a test register (0x18 to 0x1E)
+       acknowledged at the first or second of those edges can return zero.
    * - Register port reset and a register access
      - The access is not acknowledged and may or may not have been
        performed.

@@ -525,8 +525,12 @@ weaknesses follow, with the run each figure comes from.
   file's settings kept 0 (design review, DR-27). With the reset asserted
   after the synchronizers have released, both simulators give the model's
   entries (``make simulators``). No design change was made.
-- The record port gives three records in five cycles and can dip below one
-  in two briefly while the labeler writes, as the specification says.
+- The record port misses the specification's rate of at least one record
+  every two cycles over any 100 cycles while the labeler writes. With the
+  reader always ready and the labeler writing one record every second cycle,
+  the port goes from three records in five cycles to exactly one in two, with
+  extra idle cycles where the rate changes, so the worst 100-cycle window
+  holds 49 records against the 50 required.
 - ``duplicates`` reports shape-alike runs in the divider digits, the
   clock-gate instances and port lists. They are left as they are, since the
   RTL is frozen.

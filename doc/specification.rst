@@ -23,9 +23,11 @@ Sizes and names
    * - Frame
      - 256 rows of W pixels, 32 <= W <= 256, 12-bit pixels
    * - Core clock ``clk_core``
-     - 7.30 ns, reset ``rst_core_n``
+     - 7.30 ns, at most about 8.2 ns with ``clk_reg`` at 20 ns (Core reset),
+       reset ``rst_core_n``
    * - Register clock ``clk_reg``
-     - 20 ns, asynchronous to ``clk_core``, reset ``rst_reg_n``
+     - 20 ns, asynchronous to and slower than ``clk_core``, reset
+       ``rst_reg_n``
    * - Modes
      - ``func`` and ``shift`` (both clocks at 40 ns)
    * - Lane depth B
@@ -91,9 +93,12 @@ is stored with the bank.
 The minimum row width is 32 pixels. At that width a frame outlasts a tracking
 pass at every N (1,376 cycles for N = 6 against a pass of at most 1,000).
 Rows narrower than 32 pixels are processed by the same rules, but a frame
-that ends while the previous pass still runs is dropped and counted, and rows
-narrower than N pixels lose profile words, because a new group's row end
-restarts the word sequence of the one before.
+that ends while the previous pass still runs is dropped and counted. Rows
+narrower than N pixels are not allowed. A new group's row end restarts the
+word sequence of the one before, so such rows lose profile words, and with
+frames back to back such a frame also cuts the last word sequence of the
+frame before and writes its row 0 into that frame's bank before the swap.
+They cannot hold an edge anyway, since an edge needs nine pixels.
 
 Lane pipeline
 -------------
@@ -283,7 +288,10 @@ CONTROL.restart), enabled by a register copy of the frame-start strobe that is
 taken straight from the pins. The pending snapshot is stored with the filling
 bank when the frame's row 0 is written to it. With back-to-back frames this is
 always after the previous frame's swap, so every frame is tracked and filtered
-with the settings in force when it started. A register write that lands in the
+with the settings in force when it started. The exception is a frame of one
+group whose next frame starts before its row-0 word is written, ten cycles
+after its last pixel. That frame is tracked with the next frame's settings,
+and a restart that it took is lost. A register write that lands in the
 same cycle as a snapshot is taken by the next frame. A restart taken by a
 frame that is later discarded or dropped is lost with that frame.
 
@@ -316,13 +324,17 @@ never both.
 Ping-pong banks
 ~~~~~~~~~~~~~~~
 
-Every valid profile word is written into the filling bank at its row. At most
-one word leaves per cycle, so a bank takes N writes per group. When the word
-sequence of a frame's last group ends and no pass is running, the filled bank
-becomes the tracked bank together with its settings and R, and a pass starts.
-If a pass is still running, the frame is dropped: it is counted, the banks do
-not swap, and the next frame fills the same bank again. A discarded frame
-never reaches the swap.
+Bank A fills first after a core reset. Every valid profile word is written
+into the filling bank at its row. At most one word leaves per cycle, so a bank
+takes N writes per group. When the word sequence of a frame's last group ends
+and no pass is running, the filled bank becomes the tracked bank together with
+its settings and R, and a pass starts. The decision falls N + 10 cycles after
+the frame's last pixel, in the cycle in which the next frame's first word can
+already leave, and that word is written into the bank that the swap makes
+filling. A pass runs until its drive update, so the frame is dropped where the
+previous frame's ``drv_valid`` comes in that cycle or later: it is counted,
+the banks do not swap, and the next frame fills the same bank again. A
+discarded frame never reaches the swap.
 
 Tracking pass
 ~~~~~~~~~~~~~
@@ -463,7 +475,9 @@ Normal use
    flight. A frame whose last pixel is accepted in the cycle of the write swaps
    N + 12 cycles later (lane 0's row end in stage 9 and the word sequence of
    the other lanes), at most 18 cycles for N = 6, so its pass is always seen.
-   The controller polls ACTIVE.
+   ACTIVE rises in the cycle after the last of these conditions is met, two
+   cycles after the drive update where a pass was the last. The controller
+   polls ACTIVE.
 #. For each word it selects the macro with MEMTEST.SELECT, writes the data
    into MEM_DATA0 to MEM_DATA2 and then writes MEM_ACCESS with the word address
    and the write flag. For a read it writes MEM_ACCESS with the flag clear and
@@ -502,7 +516,7 @@ word is stable by then. This holds while ``clk_reg`` is slower than
 ``clk_core``. The selects and the gated read registers take their values on the
 edge on which ACTIVE rises, and while ACTIVE is high the selected word changes
 only with a test read or a write of MEMTEST, each at least one register access
-(about 55 core cycles) before the next read. A read of MEM_READ_LOW or
+(about 22 core cycles) before the next read. A read of MEM_READ_LOW or
 MEM_READ_HIGH performed while ACTIVE is high therefore finds the word stable
 for two cycles before it joins, and the paths from the read registers and the
 selects to the register file are constrained over two cycles. The
@@ -706,8 +720,14 @@ The core reset reaches the ``clk_reg`` domain only through a ``sync_2ff``, for
 its assertion as well as its release, so that every ``clk_reg`` register sees
 it on the same edge. While that copy is set, ``reg_port`` holds ``reg_ack``
 low, withdraws its request to the core and keeps the access pending. After the
-copy clears it raises the request again. The core takes a request only after
-it has seen the request low once since its own reset ended. An access
+copy clears it raises the request again, two ``clk_reg`` periods after
+``rst_core_n`` rises at the earliest. The core takes a request only after it
+has seen the request low once since its own reset ended. That takes up to
+three ``clk_core`` periods, one more for a synchronizer's resolution, and the
+up to 7.3 ns that the constraints allow between the reset pin's two paths, so
+four core periods and 7.3 ns must fit in two register periods. With
+``clk_reg`` at 20 ns, ``clk_core`` must therefore be at most about 8.2 ns, or
+a core reset that meets an access can leave it unanswered for good. An access
 therefore lands exactly once: either it was acknowledged before the core reset
 took effect (its write is then cleared by that reset), or it is performed and
 acknowledged after the reset ends. Because the copy takes two ``clk_reg``

@@ -81,7 +81,9 @@ Open items:
 - Test register read across a core reset returns zero (design review, DR-24)
 - Kit SRAM Liberty fails the strict read (release notes, "Open items")
 - LEF obstructions differ from runs 008 to 013 (release notes, "Open items")
-- Record port rate, `duplicates` findings (release notes, "Open items")
+- Record port rate: 49 records in the worst 100 cycles, against the
+  specification's 50 (release notes, "Open items")
+- `duplicates` findings (release notes, "Open items")
 
 ## Documents
 
