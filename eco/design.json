@@ -60,7 +60,7 @@
       "+test=workload",
       "+test=directed",
       "+test=abort",
-      "+test=short",
+      "+test=short_swap",
       "+test=overflow",
       "+test=backpressure",
       "+test=registers",

@@ -315,8 +315,10 @@ def reads(addresses):
 
 
 def read_results(stimulus, frame):
-    """RESULT and NECK, read once the frame's pass has certainly ended."""
-    stimulus.accesses(frame.last + model.PASS_LIMIT + 2 * model.MARGIN, reads([model.RESULT, model.NECK]))
+    """RESULT and NECK, read once the frame's pass has certainly ended. Gives the cycle of the RESULT read."""
+    cycle = frame.last + model.PASS_LIMIT + 2 * model.MARGIN
+    stimulus.accesses(cycle, reads([model.RESULT, model.NECK]))
+    return cycle
 
 
 def tail_for(stimulus, last_pixel, extra=0):
@@ -325,7 +327,7 @@ def tail_for(stimulus, last_pixel, extra=0):
 
 
 def setup(stimulus, items):
-    end = stimulus.accesses(0, items)
+    end = stimulus.accesses(stimulus.cycle, items)
     stimulus.idle_until(end - model.ACCESS_SPACING + model.ACCESS_LANDING + 2)
 
 
@@ -426,6 +428,14 @@ class BankTrace(model.LenoirModel):
             self.tracked.append(([bank.entries[row] for row in range(bank.rows)], bank.settings))
 
 
+def pass_of(trace, frame):
+    """Number of the frame's pass among all passes of the run."""
+    for index, item in enumerate(trace.passes):
+        if item.last_pixel == frame.last:
+            return index
+    raise AssertionError(f"the frame whose last pixel is at cycle {frame.last} is not tracked")
+
+
 def tracking_outcome(entries, settings, **changes):
     settings = replace(settings, **changes)
     result = model.track(entries, settings.break_width, settings.hysteresis)
@@ -463,20 +473,26 @@ def delay_gain_from_next_frame(lanes, update):
     return check
 
 
-def states_held(lanes, tracked):
+def states_held(lanes, frame):
     def check(lines, expected):
-        entries, settings = run_variant(BankTrace, lines, lanes).tracked[tracked]
+        trace = run_variant(BankTrace, lines, lanes)
+        entries, settings = trace.tracked[pass_of(trace, frame)]
         if tracking_outcome(entries, settings)[0] != FRAME_ROWS:
             raise AssertionError("the unbroken jet has a break-off row")
-        if expected.drives[tracked][1:] != expected.drives[tracked - 1][1:]:
+        updates = [drive[0] for drive in expected.drives]
+        if frame.last not in updates[1:]:
+            raise AssertionError("the unbroken jet gives no drive update after another one")
+        update = updates.index(frame.last)
+        if expected.drives[update][1:] != expected.drives[update - 1][1:]:
             raise AssertionError("the drive update of the unbroken jet differs from the one before")
 
     return check
 
 
-def wide_below_top(lanes, tracked, rows):
+def wide_below_top(lanes, frame, rows):
     def check(lines, expected):
-        entries, settings = run_variant(BankTrace, lines, lanes).tracked[tracked]
+        trace = run_variant(BankTrace, lines, lanes)
+        entries, settings = trace.tracked[pass_of(trace, frame)]
         smoothed = model.track(entries, settings.break_width, settings.hysteresis).smoothed
         if any(value >= settings.break_width for value in smoothed[:rows]):
             raise AssertionError("the hidden top rows of the jet are wide")
@@ -486,8 +502,20 @@ def wide_below_top(lanes, tracked, rows):
     return check
 
 
+def read_cycles(stimulus):
+    return [cycle for cycle, line in enumerate(stimulus.lines) if line.get("reg_go") and not line.get("reg_we")]
+
+
 def read_addresses(stimulus):
-    return [line["reg_addr"] for line in stimulus.lines if line.get("reg_go") and not line.get("reg_we")]
+    return [stimulus.lines[cycle]["reg_addr"] for cycle in read_cycles(stimulus)]
+
+
+def read_at(stimulus, expected, cycle):
+    """Data of the read queued in the given cycle."""
+    cycles = read_cycles(stimulus)
+    if cycle not in cycles:
+        raise AssertionError(f"no register read is queued at cycle {cycle}")
+    return expected.reads[cycles.index(cycle)][1]
 
 
 def necks_read(stimulus, index):
@@ -498,6 +526,59 @@ def necks_read(stimulus, index):
         result = next(data for address, data in reversed(values[:position]) if address == model.RESULT)
         if values[position][1] == 0xFFFF or result >> 24 == 0:
             raise AssertionError("the NECK read does not follow a pass that found necks")
+
+    return check
+
+
+def band_frame(seed):
+    """A wide band in row 0, none in rows 1 and 2, then a narrow band on every odd row."""
+    shapes = [[(6.0, 26.0)], [], []] + [[(12.0, 20.0)] if row % 2 else [] for row in range(3, FRAME_ROWS)]
+    return render(NARROW, shapes, seed)
+
+
+def lane_wide_frame(lanes):
+    return [[2000] * lanes for _ in range(FRAME_ROWS)]
+
+
+def swap_takes_next_row_zero(stimulus, pairs):
+    """Each band frame is tracked from its own rows although the next frame's row 0 leaves in its swap cycle."""
+    lanes = stimulus.lanes
+    band_rows = list(range(3, FRAME_ROWS, 2))
+
+    def check(lines, expected):
+        trace = run_variant(BankTrace, lines, lanes)
+        words = dict(expected.profile)
+        banks = set()
+        for band, plain, band_read, plain_read in pairs:
+            swap = band.last + model.LANE_DEPTH + lanes
+            if plain.first != band.last + 1 or plain.row_ends[0] + model.LANE_DEPTH != swap:
+                raise AssertionError("the next frame's row 0 word does not leave in the band frame's swap cycle")
+            tracked = pass_of(trace, band)
+            if trace.passes[tracked].swap != swap or not tracked or trace.passes[tracked - 1].rows % FRAME_ROWS == 0:
+                raise AssertionError("the band frame's pass is not the one after a pass of fewer than 256 rows")
+            banks.add(trace.passes[tracked].bank)
+
+            entries, settings = trace.tracked[tracked]
+            if entries[0] != words[band.row_ends[0] + model.LANE_DEPTH] & ((1 << 48) - 1):
+                raise AssertionError("the band frame's pass does not read its own row 0")
+            breakoff, *_, records = tracking_outcome(entries, settings)
+            if breakoff != 1 or [record >> 48 & 0xFF for record in records] != band_rows:
+                raise AssertionError("the band frame does not break off at row 1 with a drop on every odd row")
+            if not set(records) <= set(expected.records):
+                raise AssertionError("the band frame's records are not all expected at the record port")
+            result = read_at(stimulus, expected, band_read)
+            if result & 0x1FF != 1 or result >> 16 & 0xFF != len(band_rows):
+                raise AssertionError("the RESULT read after the band frame's pass does not show its break-off")
+
+            entries, settings = trace.tracked[pass_of(trace, plain)]
+            if word_pair(entries[0]) or entries[0] != words[swap] & ((1 << 48) - 1):
+                raise AssertionError("the next frame's pass does not read its own row 0")
+            if (tracking_outcome(entries, settings)[0] != FRAME_ROWS
+                    or read_at(stimulus, expected, plain_read) & 0x1FF != FRAME_ROWS):
+                raise AssertionError("the frame of lane-wide rows has a break-off row")
+
+        if banks != {0, 1}:
+            raise AssertionError("the band frames are not tracked from both banks")
 
     return check
 
@@ -622,27 +703,28 @@ def run_abort(lanes):
     return stimulus
 
 
-def run_short(lanes):
-    stimulus = Stimulus(lanes)
+def run_short(lanes, stimulus=None):
+    if stimulus is None:
+        stimulus = Stimulus(lanes)
     setup(stimulus, NARROW_SETUP)
     stimulus.frame(narrow_jet(41, 150))
     stimulus.frame(narrow_jet(42, 182))
 
     # A jet that never breaks off holds the Kalman states. Its wide last rows come just before
     # a tracked frame whose narrow top rows must not count as a break-off.
-    stimulus.frame(unbroken_jet(45))
-    stimulus.checks.append(states_held(lanes, 2))
+    unbroken = stimulus.frame(unbroken_jet(45))
+    stimulus.checks.append(states_held(lanes, unbroken))
     stimulus.frame(narrow_jet(43, 160), groups=3)
 
     # Jet hidden in the first two groups, and two groups past row 255, which give no words and
     # no bank writes
     image = render(NARROW, [[]] * (2 * lanes), 44) + narrow_jet(44, 170)[2 * lanes:]
     frame = stimulus.frame(image + overrun_rows(lanes, 44), groups=full_groups(lanes) + 2)
-    stimulus.checks.append(wide_below_top(lanes, 3, 2 * lanes))
+    stimulus.checks.append(wide_below_top(lanes, frame, 2 * lanes))
     tail_for(stimulus, frame.last, 40)
     stimulus.accesses(stimulus.cycle, reads([model.FRAMES, model.RESULT, model.NECK]))
     stimulus.idle(model.ACCESS_SPACING)
-    stimulus.checks.append(necks_read(stimulus, -1))
+    stimulus.checks.append(necks_read(stimulus, read_addresses(stimulus).count(model.NECK) - 1))
     return stimulus
 
 
@@ -1087,6 +1169,42 @@ def run_memtest_modes(lanes):
     return stimulus
 
 
+def run_back_to_back(lanes, stimulus=None):
+    if stimulus is None:
+        stimulus = Stimulus(lanes)
+    setup(stimulus, [(THRESHOLD, 300), (START_CENTER, NARROW_CENTER), (BREAK_WIDTH, 0x0600)])
+    settle = model.PASS_LIMIT + 2 * model.MARGIN + 2 * model.ACCESS_SPACING
+
+    # A band frame, then at once a frame of lane-wide rows, whose row 0 word leaves in the cycle
+    # of the band frame's swap. Each pair follows a short frame, so the pass before it ends on a
+    # read row other than 0, and the two pairs are filled into opposite banks.
+    pairs = []
+    for seed in (131, 132):
+        stimulus.frame(short_drop_frame(seed), groups=3)
+        stimulus.idle(8)
+        band = stimulus.frame(band_frame(seed))
+        resume = band.last + settle
+
+        def gaps(group, column):
+            return max(0, resume - stimulus.cycle) if (group, column) == (1, 0) else 0
+
+        plain = stimulus.frame(lane_wide_frame(lanes), gaps=gaps)
+        pairs.append((band, plain))
+        stimulus.idle_until(plain.last + settle)
+
+    pairs = [(band, plain, read_results(stimulus, band), read_results(stimulus, plain)) for band, plain in pairs]
+    tail_for(stimulus, pairs[-1][1].last, 40)
+    stimulus.accesses(stimulus.cycle, reads([model.FRAMES, model.ERRORS]))
+    stimulus.idle(model.ACCESS_SPACING)
+    stimulus.checks.append(swap_takes_next_row_zero(stimulus, pairs))
+    return stimulus
+
+
+def run_short_swap(lanes):
+    """The release's short run, then back-to-back frames at the swap."""
+    return run_back_to_back(lanes, run_short(lanes))
+
+
 RUNS = {
     "workload": run_workload,
     "directed": run_directed,
@@ -1100,6 +1218,7 @@ RUNS = {
     "reset_both": run_reset_both,
     "march": run_march,
     "memtest_modes": run_memtest_modes,
+    "short_swap": run_short_swap,
 }
 
 

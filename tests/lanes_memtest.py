@@ -11,14 +11,14 @@ import run_bench  # noqa: E402
 
 ROOT = run_bench.ROOT
 LANES = 6
-RUN = "memtest_modes"
+RUNS = ("memtest_modes", "short_swap")
 ECO_DESIGN = json.loads((ROOT / "eco" / "design.json").read_text())
 ECO_RTL = ROOT / "build" / "eco" / "src" / "rtl"
 
 # The bench build of run_bench reads the release file list and bench, so the ECO's take their place here
 run_bench.BENCH_FILES = [ROOT / name for name in ECO_DESIGN["bench"]["files"]]
 run_bench.rtl_files = lambda folder: [Path(folder) / Path(name).name for name in ECO_DESIGN["files"]]
-lanes.RUNS = (RUN,)
+lanes.RUNS = RUNS
 
 
 def copy_eco_rtl(folder):
@@ -43,9 +43,10 @@ def main():
         try:
             program = run_bench.build_bench(folder / "bench", rtl)
             period = ECO_DESIGN["clocks"][0]["period_ns"]
-            _, passed, line, seconds, _ = run_bench.run_one(
-                program, RUN, [f"+test={RUN}", f"+cases={cases}", f"+period_ns={period}"], folder)
-            lanes.check(LANES, f"{RUN} run", passed, f"{line} in {seconds:.1f} s")
+            for run in RUNS:
+                _, passed, line, seconds, _ = run_bench.run_one(
+                    program, run, [f"+test={run}", f"+cases={cases}", f"+period_ns={period}"], folder)
+                lanes.check(LANES, f"{run} run", passed, f"{line} in {seconds:.1f} s")
         except run_bench.BuildError as error:
             lanes.check(LANES, "bench build", False, str(error))
 
