@@ -366,7 +366,7 @@ check-final: $(BUILD)/final.odb
 
 # From a clean checkout this builds release 1.0's layout and views, runs the sign-off command and then the project's
 # own checks and the routed timing reports; beside it, once release 1.0 is routed, the memory test ECO builds
-# release 1.4 on that database and signs it off in the same way. A failed verdict stops none of the checks, and
+# release 1.5 on that database and signs it off in the same way. A failed verdict stops none of the checks, and
 # the target fails at the end if anything failed in either. The power breakdown, the ECO's wiring and its clock
 # shift and coupling follow in any case, and the ECO counts as signed off only with signoff/pending empty.
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
@@ -392,7 +392,7 @@ signoff-release: $(BUILD)/final.gds $(BUILD)/final.png views
 	if [ -n "$$failed" ]; then echo "make signoff-release: failed: $$failed"; exit 1; fi; \
 	echo "make signoff-release: the sign-off run of release 1.0 and every own check passed"
 
-# MEMORY TEST ECO (RELEASE 1.4)
+# MEMORY TEST ECO (RELEASE 1.5)
 
 # The released RTL and testbench stay as they are. The ECO's patches apply to copies in build/eco/src, which the
 # ECO's design file and sign-off configuration name.
@@ -507,7 +507,7 @@ eco-route: $(ECO)/routed.odb
 eco-repair: $(ECO)/final.odb
 eco-gds: $(ECO)/final.gds
 
-# The hand-off views of release 1.4, one session for each as in release 1.0.
+# The hand-off views of release 1.5, one session for each as in release 1.0.
 ECO_VIEW = VIEWS_ODB=$(ECO)/final.odb VIEWS_SDC=eco/memtest.sdc VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW=$(1) $(TIMED) $(ECO_OPENROAD) flow/views.tcl 2>&1 | tee $(ECO)/logs/views_$(1).log
 
 $(ECO_VIEWS_DIR)/views.done: $(ECO)/views.stamp $(ECO)/final.gds | $(ECO)/final.odb
@@ -518,7 +518,7 @@ $(ECO_VIEWS_DIR)/views.done: $(ECO)/views.stamp $(ECO)/final.gds | $(ECO)/final.
 
 eco-views: $(ECO_VIEWS_DIR)/views.done
 
-# Release 1.4's sign-off run and the own checks on its layout and views.
+# Release 1.5's sign-off run and the own checks on its layout and views.
 ECO_CHECKS := eco-scan-shift eco-xprop eco-check-final eco-liberty-check eco-lef-check
 
 .PHONY: $(ECO_CHECKS)

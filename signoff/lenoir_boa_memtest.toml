@@ -4,7 +4,8 @@ design = "eco/design.json"
 
 patience = 3
 
-# The memory test, brought into release 1.0's routed database by the ECO in eco/ (release 1.4).
+# The memory test and the bank choice at the swap, brought into release 1.0's routed database by the ECO in eco/
+# (release 1.5).
 # A run of record can judge a copy of the ECO's results: -D layout=build/NAME
 [vars]
 layout = "build/eco/flow"
