@@ -14,6 +14,9 @@ that the second of those reviews saw in its own harness. A review of release
 DR-32, each shown on a development layout. Release 1.4 added DR-33, its
 reason, DR-34 from the mutation run of its patch, and DR-35 and DR-36 from
 a stopped release run and a development layout of its layout stages.
+DR-37 to DR-39 came from development layouts and a release run after
+release 1.4, and DR-40 from a simulation of frames back to back (release
+1.5).
 The state column gives the outcome of the last run of that test on the
 committed design.
 
@@ -503,3 +506,20 @@ committed design.
        own (eco/slew_check.tcl) and the repair stage reads only its report.
      - Sign-off's routing check on the ECO.
      - open: commit 7f3c3f7 has no sign-off run
+   * - DR-40
+     - A frame of N-pixel rows that follows a frame at once has its row-0
+       word leave in that frame's swap cycle, and release 1.0 writes it into
+       row 0 of the bank being swapped in. At N = 4 a frame of 32-pixel rows
+       with a band in row 0 and on every odd row from row 3 was then tracked
+       with no break-off (RESULT 0x100) and no record, where it breaks off at
+       row 1 with a drop on every odd row.
+     - high
+     - The macros' write, enable and address follow ``bank_a_filling ^
+       swap``, the bank state that the swap's edge sets (specification,
+       "Ping-pong banks"). The ECO forms that value beside the bank
+       registers and feeds the banks' pin cones from it.
+     - The ECO's bench run ``short_swap`` at N = 4 and, in ``make
+       lanes-eco``, at N = 6; sign-off's equivalence and gate-level runs on
+       the ECO's layout.
+     - passes: ``short_swap`` fails on the patch before the mend and passes
+       with it at N = 4 and N = 6

@@ -328,7 +328,16 @@ set next_state [odb::dbNet_create $block eco_bank_next_net]
 [$next_gate findITerm B] connect $swap_net
 [$next_gate findITerm X] connect $next_state
 incr added 2
+proc driven_net {inst} {
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getNet] } }
+    return NULL
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return ""
+}
 set polarity [dict create [[$filling findITerm Q] getNet] 0]
+set tree_cells {}
 set tree [dict keys $polarity]
 for {set index 0} {$index < [llength $tree]} {incr index} {
     set net [lindex $tree $index]
@@ -336,8 +345,9 @@ for {set index 0} {$index < [llength $tree]} {incr index} {
         if {![$iterm isInputSignal]} continue
         set master [[[$iterm getInst] getMaster] getName]
         if {![regexp {^sg13g2_(buf|inv)_} $master -> kind]} continue
-        set output [[[$iterm getInst] findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+        set output [driven_net [$iterm getInst]]
         dict set polarity $output [expr {[dict get $polarity $net] ^ ($kind eq "inv")}]
+        dict set tree_cells [[$iterm getInst] getName] 1
         lappend tree $output
     }
 }
@@ -390,6 +400,33 @@ for {set index 0} {$index < [llength $changed]} {incr index} {
     }
 }
 
+# A buffer or inverter of the tree whose every load moves takes the new value at its own input instead, so that
+# none of them is left driving nothing.
+set exclusive {}
+proc exclusive_net {net} {
+    if {[dict exists $::exclusive $net]} { return [dict get $::exclusive $net] }
+    set result 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $::cone [$inst getName]]} continue
+        if {[dict exists $::tree_cells [$inst getName]] && [exclusive_net [driven_net $inst]]} continue
+        set result 0
+    }
+    dict set ::exclusive $net $result
+    return $result
+}
+set inputs_moved {}
+foreach iterm $moved {
+    while {[exclusive_net [$iterm getNet]]} {
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq "" || ![dict exists $tree_cells [$driver getName]]} break
+        set iterm [$driver findITerm A]
+    }
+    if {$iterm ni $inputs_moved} { lappend inputs_moved $iterm }
+}
+set moved $inputs_moved
+
 # The choice nets are new, so they are buffered here to the fanout limit of eight, loads grouped from west to
 # east; the place stage's repair cannot buffer in front of released loads.
 proc choice_cell {master name input} {
@@ -420,7 +457,10 @@ foreach {inverted master name} {0 sg13g2_buf_4 eco_bank_choice 1 sg13g2_inv_4 ec
         }
     }
 }
-puts "ECO: [llength $moved] inputs of [dict size $cone] gates in the banks' pin cones moved to bank_a_filling's next value, [llength $changed] gates changed"
+foreach name [dict keys $tree_cells] {
+    if {![loads [driven_net [$block findInst $name]]]} { fail "$name of bank_a_filling's output tree is left driving nothing" }
+}
+puts "ECO: [llength $moved] inputs moved to bank_a_filling's next value for [dict size $cone] gates in the banks' pin cones, [llength $changed] of them changed"
 
 # BIST PORTS
 
