@@ -353,18 +353,15 @@ committed design.
        eco-shift`` in the release run: wire and capacitance of each joined
        clock net against release 1.0, with the verdict on the 10% as the
        table's last line (on run 019's layout: four outside).
-     - open on two of six (run 020): every joined clock net's wire within
+     - open on two of six (run 021): every joined clock net's wire within
        10% of release 1.0's (+0.5 to +8.1%) and four within 10% on
-       capacitance (+3.0 to +8.7%), where run 019 had four outside
-       (-28.9 to +29.0%); ``clock_tap_gates_3_net`` +11.2% and
-       ``clock_sram_west_1_net`` +11.4%. Every released segment of 10 um or
-       more now lies on its released track. What is left is new wire and its
-       neighbours: the tap on ``clock_tap_gates_3_net`` stands 18 um from
-       the feed's wire after its legalisation, so its stub takes 19 um of
-       Metal4, and the two BIST clock gates on ``clock_sram_west_1_net`` take
-       32 um of stubs (+5.1% of wire); rerouted released nets run beside the
-       new stubs on Metal2 and Metal3. Tried on development layouts: release
-       1.0's guides alone gave release 1.0's layers but not its tracks
+       capacitance (-2.6 to +9.8%), where run 019 had four outside;
+       ``clock_tap_gates_1_net`` +12.1% and ``clock_tap_gates_3_net``
+       +11.1%. The tap on ``clock_tap_gates_3_net`` stands 18 um from the
+       feed's wire after its legalisation, so its stub takes 19 um of
+       Metal4, and rerouted released nets run beside the new stubs on Metal2
+       and Metal3. Tried on development layouts: release 1.0's guides alone
+       gave release 1.0's layers but not its tracks
        (``clock_sram_west_1_net`` +32.8%); before run 019, the joined clock
        nets held to Metal4 and Metal5 brought ``clock_tap_gates_0_net`` to
        +5.7% but ``clock_tap_gates_2_net`` to -24%, and keeping release
@@ -482,7 +479,9 @@ committed design.
        one driver was sized and four flops at their largest size
        (``test_active``, ``test_data[10]``, ``test_data[8]``,
        ``test_enable[1]``) got a buf_8 each, and the second round found none
-       over; sign-off's electrical check passes (run 020)
+       over; sign-off's electrical check passes (run 020); in run 021 three
+       pins read over, one driver was sized and two flops got a buf_8, and
+       the electrical check passes
    * - DR-38
      - The entry gate's chain ran ahead of the gate, ungated: its four
        buf_2 stages and buf_2 drive took 0.023 of the 0.057 mW that the
@@ -494,7 +493,7 @@ committed design.
        still while the gate is closed (specification, "Memory test").
      - ``make power-breakdown`` in the release run.
      - passes: the ECO's clock cells take 0.034 mW on the workload, against
-       0.057 mW in run 019 (run 020)
+       0.057 mW in run 019 (run 021)
    * - DR-39
      - The repair stage's slew check after its last route extracted
        parasitics in the stage, and extract_parasitics drops the detailed
@@ -505,7 +504,8 @@ committed design.
      - The slew check extracts a copy of the database in a session of its
        own (eco/slew_check.tcl) and the repair stage reads only its report.
      - Sign-off's routing check on the ECO.
-     - open: commit 7f3c3f7 has no sign-off run
+     - passes: sign-off's routing check on the ECO, 6 of 6 items, no wire
+       under its minimum area (run 021)
    * - DR-40
      - A frame of N-pixel rows that follows a frame at once has its row-0
        word leave in that frame's swap cycle, and release 1.0 writes it into
@@ -522,4 +522,5 @@ committed design.
        lanes-eco``, at N = 6; sign-off's equivalence and gate-level runs on
        the ECO's layout.
      - passes: ``short_swap`` fails on the patch before the mend and passes
-       with it at N = 4 and N = 6
+       with it at N = 4 and N = 6; bench, gatesim (24 of 24), equivalence
+       and RTL checks pass on the ECO (run 021)

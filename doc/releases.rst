@@ -1,9 +1,10 @@
 Lenoir-BOA releases
 ===================
 
-Release 1.0 is the block as frozen for chip integration. Releases 1.1 to 1.4
+Release 1.0 is the block as frozen for chip integration. Releases 1.1 to 1.5
 add the memory test (specification, "Memory test") by an ECO on release 1.0's
-routed database; release 1.4 is the latest, signed off by run 019. The released RTL,
+routed database, and release 1.5 also mends the banks' choice at the swap; it
+is the latest, signed off by run 021. The released RTL,
 testbench and flow stay as they are, and ``make signoff`` still rebuilds
 release 1.0 with run 008's routed DEF beside the ECO. eco/ holds the RTL and
 testbench patches and the ECO's stages (netlist, place, route, repair), and
@@ -44,6 +45,10 @@ had only its own configuration.
      - e650671
      - 019 (run 018, at eac3e7f, stopped in the ECO's route)
      - signed off
+   * - 1.5
+     - ed51d07
+     - 021 (run 020, at 3b3371a, failed the ECO's routing check)
+     - signed off
 
 Release 1.0
 -----------
@@ -77,6 +82,10 @@ block is not filled. Found after the release:
   over the whole die less the pins and checks the cover, so the LEF that
   ``make signoff`` writes now differs from that of runs 008 to 013 in its
   obstructions. The routed layout does not change.
+- A frame of N-pixel rows that follows a frame at once has its row-0 word
+  leave in that frame's swap cycle, and release 1.0 writes it into row 0 of
+  the bank being swapped in, so that frame is tracked with the wrong row 0
+  (design review, DR-40). Release 1.5 mends it by the ECO.
 
 Release 1.1
 -----------
@@ -379,88 +388,133 @@ Open in release 1.4:
 
 signoff/pending is empty.
 
-After release 1.4
------------------
+Release 1.5
+-----------
 
-The commits after e650671, up to 7f3c3f7, work on release 1.4's open items.
-They have no signed-off run, so release 1.4 stays at e650671:
-
-- The joined clock stage routes the joined clock nets on release 1.0's own
-  guides, with a short guide path from each new pin, and holds each
-  released segment of 10 um or more to its released track by routing
-  blockages on every other track of its gcell row or column (DR-30).
-- The entry gate stands at the tap nearest its registers with its chain
-  behind it, so that the chain is still while the gate is closed (DR-38).
-- After its last route the repair stage reads the new nets' slews again,
-  sizes each new driver of a macro input pin over 0.5 ns, gives a buf_8 to
-  a driver at its largest size, and routes their nets again (DR-37). Since
-  commit 7f3c3f7 it reads them from an extraction in a session of its own
-  (DR-39).
-- ``make eco-shift`` ends its joined-net table with DR-30's verdict.
-
-Run 020 (`record of run 020 <../runs/020-release-1.4.rst>`__), one ``make
-signoff`` from an empty build of a clean clone of commit 3b3371a, gave:
+Release 1.5 mends the banks' choice at the swap (DR-40) and carries the work
+on release 1.4's open items. Its release commit is ed51d07 and its run of
+record run 021 (`record of run 021 <../runs/021-release-1.5.rst>`__), one
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from an empty build of a
+clean clone:
 
 ::
 
     SIGNOFF PASS lenoir_boa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     make signoff-release: the sign-off run of release 1.0 and every own check passed
-    FAIL  routing      5 of 9 items passed, 302 s
+    SIGNOFF PASS lenoir_boa-memtest: 30 passed; not applicable: rebuilt, levels, faults, record
+    make signoff: release 1.0 and the memory test ECO signed off, every own check passed and signoff/pending is empty
 
-It was stopped by hand in the ECO's DRC, before the ECO's SIGNOFF line and
-its own checks, to land within the session's time.
+Release 1.5 is signed off: one run gave SIGNOFF PASS in both
+configurations, with the ECO's goals, every own check passed and
+signoff/pending was empty. Release 1.0 was rebuilt exactly (run 008's routed
+DEF MD5), and its synthesized netlist (35,518 cells) and the ECO's (36,477)
+pass the size bar of the planned 33,000 cells.
 
-The ECO failed sign-off's routing check alone, on 7,706 Metal2, 1,529 Metal3
-and 520 Metal4 wires under their minimum area and 6 Metal2 spacing markers.
-The repair stage's new slew check had extracted parasitics in the stage, and
-extract_parasitics drops the detailed router's patches from the wires (DR-39).
-Commit 7f3c3f7 moves that extraction to a session of its own; it has no
-sign-off run, and its development run of the repair stage had not ended
-when this was written.
+What changes against release 1.4:
 
-Against run 019, run 020's layout shows what the other changes give:
+- The banks' write, enable and address follow ``bank_a_filling ^ swap``,
+  so a profile word that leaves in the swap cycle is written into the bank
+  that the swap makes filling (specification, "Ping-pong banks"; DR-40).
+  The ECO forms that value beside the bank registers (a nor2b of
+  ``pass_busy`` and ``frame_done``, an xor2 with ``bank_a_filling``), since
+  the register's own D net arrives about 2.5 ns late through the swap's
+  buffer tree, and drives from it the four buffers of ``bank_a_filling``'s
+  output tree that serve only the banks' pin cones.
+- The ECO's bench runs ``short_swap`` in place of ``short``: the release's
+  short run followed by two band frames, each followed at once by a frame
+  of N-pixel rows. It fails on the patch before the mend at N = 4 and
+  N = 6. ``make lanes-eco`` runs it at six lanes.
+- The joined clock stage routes the joined clock nets on release 1.0's own
+  guides, with a short guide path from each new pin, and holds each
+  released segment of 10 um or more to its released track (DR-30).
+- The entry gate stands at the tap nearest its registers with its chain
+  behind it, so that the chain is still while the gate is closed (DR-38).
+- After its last route the repair stage reads the new nets' slews from an
+  extraction in a session of its own, on a copy of the database, sizes each
+  new driver of a macro input pin over 0.5 ns, gives a buf_8 to a driver at
+  its largest size, and routes their nets again (DR-37, DR-39).
+- ``make eco-shift`` ends its joined-net table with DR-30's verdict.
+- Both configurations are judged against the planned 33,000 cells: the
+  size check passes a synthesized netlist of at most 1.5 times that.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
-     - 1.4 at e650671 (run 019)
-     - 3b3371a (run 020)
+     - 1.0 (run 008)
+     - 1.4 (run 019)
+     - 1.5 (run 021)
+   * - verdicts
+     - SIGNOFF PASS in both configurations, every own check, signoff/pending
+       empty
+     - SIGNOFF PASS, every own check
+     - SIGNOFF PASS in both, every own check, pending empty
+     - SIGNOFF PASS in both (30 checks, with the goals), every own check, pending empty
    * - power on the workload
-     - the ECO within 0.3 mW of release 1.0 (56.982 mW)
+     - the ECO within 0.3 mW of release 1.0
+     - 56.982 mW
      - 57.113 mW (+0.131)
-     - 57.094 mW (+0.112), development figure on the same layout
+     - 57.089 mW (+0.106)
    * - of which the ECO's clock cells
      - under 0.05 mW while idle (aim)
-     - 0.057 mW
-     - 0.034 mW, aim met
+     - 0
+     - 0.057 mW, aim missed
+     - 0.034 mW
    * - setup, func, slow
-     - at least +0.125 ns
+     - no worse than release 1.0
+     - +0.125 ns
      - +0.176 ns
-     - sign-off's slack check passed (repair stage +0.180 ns)
+     - +0.208 ns
    * - hold, func, fast
-     - at least +0.0148 ns
+     - no worse than release 1.0
+     - +0.0148 ns
      - +0.0156 ns
-     - sign-off's slack check passed
+     - +0.0161 ns
    * - ``clk_core`` skew (final floorplan check)
      - 200 ps
+     - 177 ps
      - 174 ps over 4,831 registers
-     - 185 ps over 4,831 registers
+     - 175 ps over 4,831 registers
    * - cells added
      - at most 1,906, none resized or moved
-     - 1,361; 372 removed
-     - 1,431 by the repair stage's count (run 019: 1,450); sign-off's frozen check passed
-   * - joined clock nets within 10% of 1.0's wire and capacitance (DR-30)
-     - all six
-     - wire all six, capacitance two
-     - wire all six, capacitance four (+11.2% and +11.4% on two)
+     - no ECO
+     - 1,361; 372 removed, 0 resized, 0 moved
+     - 1,368; 372 removed, 0 resized, 0 moved
+   * - global-route overflow, router markers
+     - none
+     - 0, 0
+     - 0; 0 in the joined, route and repair stages
+     - 0; 0 in the joined clock, joined, route and repair stages
+   * - joined clock nets within 10% of 1.0's wire and capacitance
+     - all six (DR-30)
+     - no ECO
+     - wire six, capacitance two
+     - wire six, capacitance four
+
+Open in release 1.5:
+
+- DR-30 is met for wire but not for capacitance on two joined clock nets:
+  ``clock_tap_gates_1_net`` +12.1% and ``clock_tap_gates_3_net`` +11.1%
+  (run 021). The tap of the latter stands 18 um from the feed's wire after
+  its legalisation.
+- DR-31 (Metal2 open) stands as in release 1.3.
+- The ECO's bench took 28.0 s of simulation for its twelve runs in run 021,
+  most of it in the ``march`` run, so little is left of the 40 s within
+  which sign-off asks the runs to stay, since the mutation and gate-level
+  checks repeat them.
+
+Run 020, at commit 3b3371a, failed the ECO's routing check on the wires
+that an in-stage extraction had stripped of their patches (DR-39), and run
+021's first start, at commit 7df1808, was stopped in release 1.0's stages
+once a development run of the ECO stopped on DRT-0222 in its joined clock
+stage. Their records give the details.
 
 
 Open items
 ----------
 
-Release 1.4's open items above stand. The block's other open items and known
+Release 1.5's open items above stand. The block's other open items and known
 weaknesses follow, with the run each figure comes from.
 
 - Three of release 1.0's mutants survive, and no test at the ports can show
@@ -481,6 +535,12 @@ weaknesses follow, with the run each figure comes from.
   mutation run keeps 29 of 30 and 16 of 20 (``make verify-eco`` on the
   working tree of commit 1d62279), and its new survivor is ``merge`` stuck at
   0 in the entry gate's enable (DR-34).
+- Release 1.5's mutant draw of the ECO (run 021, 28 of 30 and 16 of 20)
+  keeps those five survivors and adds a sixth: lane 3's ``s3_valid`` stuck at
+  1 as the condition of the update of ``s4_negative_prior``. The prior then
+  also takes ``s4_negative`` in a cycle with no item, but ``s4_negative``
+  holds in such a cycle, so the next item should find the same prior. No
+  test kills it and no proof was run, so it stays open.
 - ``make proofs`` (outside CI) proves the three survivors and the ECO's
   fourth equivalent to the original by induction in Yosys. Each miter
   asserts the unit's outputs equal together with a correspondence between
@@ -491,7 +551,9 @@ weaknesses follow, with the run each figure comes from.
   ECO's own copy of the ``filling_rows`` survivor is proven in a miter of the
   ECO's bank unit, and the entry gate's survivor in one of the register
   port, file and test module, under the specification's clock ratio and
-  reset times; both close at length 1.
+  reset times; both close at length 1. On release 1.5's patch every one of
+  these proofs closes again, the ECO's bank unit with the mended bank choice
+  among them.
 - The block is not filled, and its timing holds no fill capacitance. The
   kit's density rules were not run on it (integration notes, "Metal fill and
   density"), nor in run 017.

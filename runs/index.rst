@@ -196,3 +196,12 @@ slack at the slow corner; hold is not timed before the clock tree.
      - 0 (the ECO's global route)
      - 9,761 router markers at sign-off
      - not recorded
+   * - :doc:`021 <021-release-1.5>`
+     - ed51d07
+     - GDS, whole sign-off runs of release 1.0 (PASS) and 1.5 (PASS)
+     - 0.208 (1.5)
+     - 0
+     - 0.016
+     - 0 (the ECO's global route)
+     - 0
+     - 651,769 (1.5)

@@ -23,19 +23,19 @@ lenoir_boa-memtest,bench_march_cycles,1.06637e+06
 lenoir_boa-memtest,bench_march_reg_cycles_per_access,8
 lenoir_boa-memtest,bench_profile_latency,13
 lenoir_boa-memtest,bench_update_cycles,292
-lenoir_boa-memtest,cell_area_um2,651580
+lenoir_boa-memtest,cell_area_um2,651769
 lenoir_boa-memtest,core_area_um2,1.26374e+06
 lenoir_boa-memtest,die_area_um2,1.29775e+06
 lenoir_boa-memtest,die_aspect_ratio,5
 lenoir_boa-memtest,excepted_endpoints,2988
 lenoir_boa-memtest,exceptions,22
-lenoir_boa-memtest,hold_slack_ns,0.015583
+lenoir_boa-memtest,hold_slack_ns,0.016136
 lenoir_boa-memtest,max_delays_ns,7.3
 lenoir_boa-memtest,multicycles,3
 lenoir_boa-memtest,period_ns,7.3
-lenoir_boa-memtest,power_mw,57.1126
-lenoir_boa-memtest,setup_slack_ns,0.176029
-lenoir_boa-memtest,synth_cells,36698
+lenoir_boa-memtest,power_mw,57.0885
+lenoir_boa-memtest,setup_slack_ns,0.208093
+lenoir_boa-memtest,synth_cells,36477
 lenoir_boa-memtest,timed_endpoints,22891
 lenoir_boa-memtest,tracking_margin_cycles,16092
-lenoir_boa-memtest,wire_length_um,1.98437e+06
+lenoir_boa-memtest,wire_length_um,1.97508e+06
